@@ -403,8 +403,8 @@ After a scan start is accepted, the next 2,048 cycles with ``fe_valid`` high
 give samples n = 0 to 2047 of each chain. ``fe_valid`` may be high in every
 cycle. The window code is w(n) = min(65535, 32768 − C(n)), where C(n) is the
 cosine of 2πn/2048 in Q1.15: with n' = n for n ≤ 1024 and n' = 2048 − n
-otherwise, C is −32768 for n' = 1024, and otherwise the cosine that the table
-above gives for k = n' (1 for k = 0 is 32767). Each windowed component is
+otherwise, C is −32768 for n' = 1024, 0 for n' = 512, and otherwise the
+cosine that the table above gives for k = n' (32767 for k = 0). Each windowed component is
 x_w = floor((x·w(n) + 2048) / 4096), a 16-bit signed value.
 
 Transform
@@ -440,7 +440,8 @@ to 2047 the lower four. FFT bin k gives relative map bin q = (k mod 1024) / 4
 carry the receivers' DC offset and are left out. The map bin of bins 0 to 3
 (channel 8s + 4, bin 0) therefore sums bins 2 and 3 and adds 1024 to its code;
 the map bin of bins 2044 to 2047 (channel 8s + 3, bin 63) sums bins 2044 to
-2046 and adds 425. Codes saturate at 65535.
+2046 and adds 425. The offset is added to the code of a zero sum too. Codes
+saturate at 65535.
 
 Each map bin is then averaged. If its channel has been measured since the
 last clear, m := m + floor((L − m + h) / 2^w), with w = ``AVERAGE_WEIGHT`` and
@@ -450,9 +451,11 @@ scan completes, its eight channels are marked measured.
 Spur detection and tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the fold, each of the scan's eight channels is examined. Its 64 bins
+After the fold, each of the scan's eight channels is examined in the averaged
+map. Only these eight entries of the spur table change. Its 64 bins
 form four quarters of 16 (bins 16q to 16q+15). The floor of a quarter is the
-sum of its 16 codes divided by 16 (floor). A bin whose code exceeds its
+sum of its 16 codes divided by 16 (floor), the candidate's own code
+included. A bin whose code exceeds its
 quarter's floor by at least ``SPUR_THRESHOLD`` is a candidate. The
 channel's candidate is the one with the highest code, the lowest bin on a
 tie. Spur table entry ch (0 to 63) belongs to channel ch and holds:
@@ -469,10 +472,11 @@ bit 27 valid, bits 26:21 channel, bits 20:15 bin, bits 14:7 level (code bits
      - valid, bin and level of the candidate, hits 1, age 0
    * - entry, candidate at its bin
      - level of the candidate, hits + 1 (limited to 15), age 0
-   * - entry, candidate at another bin with a higher level
+   * - entry, candidate at another bin with a higher level (the 8-bit
+       field, strictly greater)
      - bin and level of the candidate, hits 1, age 0
    * - entry, other candidate, or no candidate
-     - age + 1; the entry is removed when the age reaches
+     - age + 1; the entry is removed (all 28 bits 0) when the age reaches
        ``SPUR_AGE_LIMIT``
    * - no entry, no candidate
      - unchanged
