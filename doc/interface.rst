@@ -510,7 +510,9 @@ Requests that meet
    * - case
      - outcome
    * - planner and fold at the map macros
-     - the planner has priority; the fold waits, and its results are the same
+     - the planner has priority; the fold waits, and its results are the same.
+       A select of a channel that the running fold updates reads each map
+       word either before or after its update
    * - planner and indirect access at a map macro
      - the planner has priority; the indirect access waits at most 4 cycles
    * - indirect access and any scan phase or the clear
@@ -550,7 +552,8 @@ Resets
 
 Both resets are asynchronous at the port and synchronized in their own
 domain by two flip-flops, then used synchronously. Each must be held low for
-at least 20 ns (four APB cycles). A shorter pulse may be missed.
+at least 20 ns (four APB cycles). The outcome of a shorter pulse is not
+specified.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +570,8 @@ at least 20 ns (four APB cycles). A shorter pulse may be missed.
        complete with ``apb_pslverr``. ``agc_valid`` is 0.
    * - ``rst_apb_n`` alone
      - every APB register returns to its reset value, ``apb_pready``,
-       ``apb_pslverr`` and ``apb_irq`` are 0, and the reset values are sent
+       ``apb_pslverr`` and ``apb_irq`` are 0, the core configuration
+       becomes not valid, and the reset values are sent
        to the core once the APB domain has left reset, so a core that was
        running keeps its scan but refuses the next scan start until
        ``TABLE_LOADED`` is set again.

@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, and each finding below was
+shown with a failing case and fixed in the plan without easing a requirement
+(R1 to R14 from the first review, S1 to S5 from the second).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - With ``agc_ready`` registered, the command logic acts on the ready of
+       the previous cycle. A ready that falls while a command is offered loses
+       the command, and a ready that rises for two cycles lets the AGC take it
+       twice.
+     - high
+     - ``agc_ready`` alone is not registered and drives the hold logic of the
+       command register at the ``agc_*`` pins (491 ps budget).
+     - ``+test=backpressure``, gate-level bench runs of sign-off
+     - fix in plan; test pending
+   * - R2
+     - Twiddle writes are refused during a scan, but in idle all root gates
+       were closed, so a table write reached the macro with no clock edge and
+       was lost or left ``apb_pready`` low. Indirect reads of any macro failed
+       the same way.
+     - high
+     - A pending indirect access holds the root enable of its macro on.
+     - ``+test=memories``
+     - fix in plan; test pending
+   * - R3
+     - A root enable that powered up at 0 gave its flops no edge during the
+       synchronous reset, and about one start in four left ``agc_valid`` at 1
+       with random data. Four-state simulation hides this, because an X enable
+       makes an X edge that loads the reset.
+     - high
+     - The synchronized reset holds each root enable on, and the minimum reset
+       length covers synchronizer depth, gate latency and two gated edges.
+     - ``+test=resets``, four-state reset simulation, gate-level runs from
+       random states in sign-off
+     - fix in plan; test pending
+   * - R4
+     - A linear 16-bit map cannot hold a floor near 5 and an interferer near
+       10^9 in re² + im². Either the floor reads 0 or interferers above about
+       −19 dBFS all read 65,535, so ranking and backoff fail.
+     - high
+     - The fold converts power to a 16-bit log2 code (6.10) before averaging.
+     - ``+test=levels``
+     - fix in plan; test pending
+   * - R5
+     - A parity bank map is free of conflicts only for an even read-to-write
+       distance L. With L = 7 and the map w[1:0], word 512 is written in cycle
+       8 while word 4 is read from the same macro.
+     - medium
+     - L is fixed, even and padded with registers, and the map is chosen for
+       it.
+     - ``tests/bank_map_check`` (seen to fail on an odd L), macro assertion in
+       each bench run
+     - fix in plan; test pending
+   * - R6
+     - With 8 butterfly units a chain needs two reads and two writes a cycle,
+       and no parity map serves that at any depth from 1 to 32. With 3, 5, 6
+       or 7 units the chains do not split evenly and transform time does not
+       scale.
+     - medium
+     - Only 2, 4 and 8 are built, and an 8-unit schedule gets its own bank map,
+       checked exhaustively before its RTL.
+     - sizing record of the first synthesis, ``tests/bank_map_check`` on an
+       8-unit schedule
+     - fix in plan; test pending
+   * - R7
+     - +1.0 has no Q1.15 code. A rounding loader wrote 0x8000 for cos at k = 0
+       and 1, which made W^512 equal +j and turned half of stage 9 the wrong
+       way, and the window wrapped to −1.0 for five centre samples.
+     - medium
+     - The table holds 0x7FFF there, k = 0, 256 and 512 need no table word, and
+       the window is formed unsigned in 17 bits and clamped.
+     - ``+test=fullscale``, ``model/test_model.py``
+     - fix in plan; test pending
+   * - R8
+     - A toggle handshake reset at one end falls out of phase. After an odd
+       number of transfers, a core reset alone repeated the last APB access,
+       held ``apb_pready`` low during the reset and raised a false
+       ``apb_irq``.
+     - medium
+     - The reset of each domain also clears the far end of each handshake, and
+       core-domain accesses during a core reset end with ``apb_pslverr``.
+     - ``+test=resets``
+     - fix in plan; test pending
+   * - R9
+     - The update map + ((p − map) >> w) truncates downwards. After a clear,
+       with w = 4 and a constant p of 5, the map stays at 0, so the local floor
+       reads 0 and each bin looks like a spur.
+     - medium
+     - The update rounds, map + round((p − map) / 2^w).
+     - ``model/test_model.py``, ``+test=average``
+     - fix in plan; test pending
+   * - R10
+     - The window spreads the DC offset of each receiver into FFT bins 2,047, 0
+       and 1. Bin 2,047 fell into bin 63 of the channel below, so a spur was
+       reported at each scan and the planner spent a notch and backoff on it.
+     - medium
+     - FFT bins 2,047, 0 and 1 are left out of the fold, and the two map bins
+       that lose them are scaled up.
+     - ``+test=dc_offset``
+     - fix in plan; test pending
+   * - R11
+     - The bit-reversed wiring puts bins c and c + 1024 in one word. A fold that
+       took them for neighbours added 0 Hz and −80 MHz into one map bin.
+     - medium
+     - The word layout is specified, and the fold runs one accumulator for each
+       half of the spectrum.
+     - ``+test=halves``
+     - fix in plan; test pending
+   * - R12
+     - Squaring 16 products a cycle in the fold plus the top-four selection
+       need about 1,500 to 1,900 µm², but a 20 by 84 µm map channel offers
+       1,680 µm² before pins, taps and repair.
+     - medium
+     - The butterfly units send power, and the map channel is sized from the
+       placed area (about 40 µm).
+     - placement run with the density and congestion of the map tile recorded
+     - fix in plan; test pending
+   * - R13
+     - An outline sized from the synthesized area misses the scan swap (about
+       550 µm²) and the taps (about 250 µm²), so the starting utilization
+       comes out near 56% after the outline is frozen.
+     - medium
+     - The outline is sized from the area after the scan swap and taps on a
+       trial floorplan.
+     - floorplan check of utilization on the placed design in CI
+     - fix in plan; test pending
+   * - R14
+     - Feeding the block grid at ideal M7 crossings measures only the block
+       share of the drop. At about 1.6 W/mm² the chip M8 and M9 from 50 µm
+       bumps drop 1.3 to 2.7% alone, so a block at 2% sees 3.3 to 4.7%.
+     - medium
+     - The block draws the M8 and M9 straps of the chip over its area and is
+       fed at an assumed bump array, so the 3% covers the whole path.
+     - IR-drop check of ``make signoff`` with sources at the bump array
+     - fix in plan; test pending
+   * - S1
+     - After a clear the log-domain average starts from 0. With the reset
+       weight of 3, an interferer at code 30,000 reads 3,750 after one scan,
+       under the notch threshold above its mean and far below the backoff
+       reference, and backoff stays 0 for 12 scans.
+     - high
+     - The first fold of a channel after a clear stores the code directly, and
+       each channel carries a measured mark.
+     - ``+test=average``, ``model/test_model.py``
+     - fix in plan; test pending
+   * - S2
+     - The maps hold band 1 and the MAC selects channel 5 of band 2 before any
+       band-2 scan. The planner answers with the notches and backoff measured
+       for channel 5 of band 1.
+     - high
+     - The select band is compared with the map band, and a mismatch returns a
+       command with no data.
+     - ``+test=band_change``
+     - fix in plan; test pending
+   * - S3
+     - A core reset held for only three APB cycles ends before its reset state
+       has reached the APB end and come back (17.8 ns). The cleared core end
+       then sees the request toggle still set at the APB end and runs a stale
+       indirect access.
+     - medium
+     - Each handshake end stays in reset until the reset state of the other
+       domain has returned, and the minimum reset length (20 ns) covers that
+       round trip.
+     - ``+test=resets`` at 20 ns in each cycle of a crossing transfer
+     - fix in plan; test pending
+   * - S4
+     - A core reset alone returns the core copy of the thresholds and weight to
+       reset values while the APB registers still read what software wrote, so
+       scans run with settings that software cannot see.
+     - medium
+     - The APB registers hold the configuration, and after either reset the
+       whole configuration is sent again before a scan start or select uses
+       it.
+     - ``+test=resets``
+     - fix in plan; test pending
+   * - S5
+     - A select that meets the first fold after a clear reads a channel in
+       which some words are folded and the rest still hold 0, so the mean,
+       notches and backoff come from part of the channel.
+     - medium
+     - A channel is marked measured only when its fold completes, and an
+       unmeasured channel returns a command with no data.
+     - ``+test=collisions``
+     - fix in plan; test pending
