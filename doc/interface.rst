@@ -270,7 +270,7 @@ above are in the core domain and are read through the crossing.
      - ``SPUR_COUNT``
      - RO
      - 0
-     - valid entries in the spur table
+     - valid entries in the spur table, indirect writes included
    * - 0x200
      - ``MEM_ADDRESS``
      - RW
@@ -476,8 +476,8 @@ bit 27 valid, bits 26:21 channel, bits 20:15 bin, bits 14:7 level (code bits
        field, strictly greater)
      - bin and level of the candidate, hits 1, age 0
    * - entry, other candidate, or no candidate
-     - age + 1; the entry is removed (all 28 bits 0) when the age reaches
-       ``SPUR_AGE_LIMIT``
+     - age + 1; the entry is removed (all 28 bits 0) when age + 1 reaches
+       ``SPUR_AGE_LIMIT``, so a lowered limit acts at the next update
    * - no entry, no candidate
      - unchanged
 
@@ -528,7 +528,9 @@ Requests that meet
        counted in ``SUPERSEDED_COUNT``
    * - select during the map clear, for another band, or for an unmeasured
        channel
-     - a command with no data
+     - a command with no data. A select that reaches the planner in the
+       cycle of the scan start or earlier is served from the map as it was
+       before the clear
    * - scan start while idle
      - accepted if the configuration is valid and ``TABLE_LOADED`` is set,
        else refused (``REFUSED_COUNT``, ``IRQ_STATUS`` bit 1)
@@ -593,8 +595,10 @@ Sample memory
 
 Word w (0 to 1023) of a chain holds positions 2w (bits 31:0) and 2w + 1
 (bits 63:32), each with I in the low 16 bits and Q in the high 16 bits. The
-bank map places word w in macro m(w) at row floor(w / 4); m(w) is given by the
-bank-map table that ``tests/bank_map_check`` proves free of conflicts.
+bank map places word w in macro m(w) = 2·w[1] + (w[0] XOR w[2]) at row
+floor(w / 4). Indirect access to sample macros uses the same rows. The map
+suits the transform's read-to-write distance of 12 cycles, and
+``tests/bank_map_check`` checks it over the whole schedule.
 
 Appendix
 --------
