@@ -1,0 +1,84 @@
+set shift_period 10000.0
+set crossing_bound 941
+
+# scan clocks
+# Both clock ports are driven separately while shifting, so the two domains
+# stay asynchronous.
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+create_clock -name clk_apb -period $shift_period [get_ports clk_apb]
+set_clock_uncertainty -setup 30 [get_clocks clk_apb]
+set_clock_uncertainty -hold 8 [get_clocks clk_apb]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# scan enable
+# shift mode: every flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# electrical
+set_load 4 [all_outputs]
+set_load 4 [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram views are typical only, so their delays get twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+source /opt/signoff/sdc.tcl
+set outside(clk_core) [at_mean_arrival clk_core]
+set outside(clk_apb) [at_mean_arrival clk_apb]
+
+# scan chains
+source [file join [file dirname [info script]] scan_ports.tcl]
+foreach port [get_ports scan_in*] {
+  set_input_delay {*}$outside([scan_port_clock $port]) -max 2500 $port
+  set_input_delay {*}$outside([scan_port_clock $port]) -min 0 $port
+}
+foreach port [get_ports scan_out*] {
+  set_output_delay {*}$outside([scan_port_clock $port]) -max 2500 $port
+  set_output_delay {*}$outside([scan_port_clock $port]) -min 0 $port
+}
+
+# functional ports
+# The outside circuits keep their delays while the chains shift.
+set_input_delay {*}$outside(clk_core) -max 380 [get_ports fe_*]
+set_input_delay {*}$outside(clk_core) -min 0 [get_ports fe_*]
+set_input_delay {*}$outside(clk_core) -max 420 [get_ports agc_ready]
+set_input_delay {*}$outside(clk_core) -min 0 [get_ports agc_ready]
+set_output_delay {*}$outside(clk_core) -max 420 [get_ports {agc_valid agc_data[*]}]
+set_output_delay {*}$outside(clk_core) -min 0 [get_ports {agc_valid agc_data[*]}]
+set_input_delay {*}$outside(clk_core) -max 510 [get_ports mac_*]
+set_input_delay {*}$outside(clk_core) -min 0 [get_ports mac_*]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+set_input_delay {*}$outside(clk_apb) -max 2500 $apb_inputs
+set_input_delay {*}$outside(clk_apb) -min 0 $apb_inputs
+set_output_delay {*}$outside(clk_apb) -max 2500 $apb_outputs
+set_output_delay {*}$outside(clk_apb) -min 0 $apb_outputs
+
+# resets
+# Both resets are asynchronous at the pins and enter a synchronizer in their
+# own domain. The input delay only starts their paths, which are bounded and
+# have no hold check.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_apb 0 [get_ports rst_apb_n]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_core_n rst_apb_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
+
+# crossings
+# The data inputs of the flops still see the functional crossings. They are
+# bounded as in functional mode and have no hold check.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
