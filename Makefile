@@ -1,0 +1,107 @@
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+OPENROAD := openroad -threads 8 -exit
+
+.PHONY: synth cell-count synth-timing floorplan place cts route final
+.DELETE_ON_ERROR:
+
+# The checkout is laid anew every session, so stages key on a hash of their
+# inputs' content instead of file dates. A stamp changes only with that hash.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum | cmp -s - $@ || sha256sum $(1) | sha256sum > $@
+endef
+
+# synthesis
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/func.sdc $(sort $(wildcard flow/synth/*))
+SYNTH_WORK := $(abspath $(BUILD)/synth/orfs)
+SYNTH_RESULTS := $(SYNTH_WORK)/results/asap7/interference_scanner/base
+NETLIST := $(BUILD)/synth/interference_scanner.v
+SYNTH_ODB := $(BUILD)/synth/interference_scanner.odb
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+synth: $(NETLIST)
+
+$(NETLIST) $(SYNTH_ODB) &: $(BUILD)/synth/inputs.sha256
+	rm -rf $(SYNTH_WORK)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/synth/config.mk \
+	  WORK_HOME=$(SYNTH_WORK) NUM_CORES=8 synth
+	cp $(SYNTH_RESULTS)/1_synth.v $(NETLIST)
+	cp $(SYNTH_RESULTS)/1_synth.odb $(SYNTH_ODB)
+
+cell-count: $(BUILD)/synth/cell_count.txt
+	cat $<
+
+$(BUILD)/synth/cell_count.txt: $(NETLIST)
+	ODB=$(SYNTH_ODB) $(OPENROAD) -no_splash flow/scripts/cell_count.tcl > $@
+
+synth-timing: $(SYNTH_ODB)
+	ODB=$(SYNTH_ODB) SDC=constraints/func.sdc $(OPENROAD) -no_splash flow/scripts/synth_timing.tcl \
+	  | tee $(BUILD)/synth/timing.txt
+
+# floorplan
+# Reads $(SYNTH_ODB), constraints/flow.sdc and the slow and fast libraries.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOORPLAN_INPUTS := $(addprefix flow/scripts/,floorplan.tcl scan_swap.tcl pdn.tcl)
+FLOORPLAN_ODB := $(BUILD)/floorplan/interference_scanner.odb
+
+# Runs one OpenROAD script into a log and shows the log's end when it fails.
+define openroad
+	$(OPENROAD) -no_splash $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+$(BUILD)/floorplan/inputs.sha256: FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+floorplan: $(FLOORPLAN_ODB)
+
+# taps follow the flops' threshold voltage, the first in synthesis
+$(FLOORPLAN_ODB): export PLATFORM_DIR := $(PLATFORM_DIR)
+$(FLOORPLAN_ODB): export TAP_CELL := TAPCELL_ASAP7_75t_L
+$(FLOORPLAN_ODB): $(SYNTH_ODB) $(BUILD)/floorplan/inputs.sha256
+	INPUT_DB=$(SYNTH_ODB) OUTPUT_DB=$(@D)/macros.odb \
+	  $(call openroad,flow/scripts/floorplan.tcl,$(@D)/floorplan.log)
+	INPUT_DB=$(@D)/macros.odb OUTPUT_DB=$(@D)/scan.odb \
+	  $(call openroad,flow/scripts/scan_swap.tcl,$(@D)/scan_swap.log)
+	INPUT_DB=$(@D)/scan.odb OUTPUT_DB=$@ \
+	  $(call openroad,flow/scripts/pdn.tcl,$(@D)/pdn.log)
+	grep -E "^(cells|core|taps)" $(@D)/floorplan.log
+
+# placement
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+RAM_LIBS := $(foreach ram,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(LIB_DIR)/$(ram).lib)
+corner_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+FLOW_SDC := constraints/flow.sdc
+PLACE_INPUTS := flow/scripts/place.tcl $(sort $(wildcard constraints/*))
+PLACE_ODB := $(BUILD)/place/interference_scanner.odb
+
+$(BUILD)/place/inputs.sha256: FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+place: $(PLACE_ODB)
+
+$(PLACE_ODB): export PLATFORM_DIR := $(PLATFORM_DIR)
+$(PLACE_ODB): export SLOW_LIB_FILES := $(call corner_libs,SS) $(RAM_LIBS)
+$(PLACE_ODB): export FAST_LIB_FILES := $(call corner_libs,FF) $(RAM_LIBS)
+$(PLACE_ODB): export QT_QPA_PLATFORM := offscreen
+$(PLACE_ODB): $(FLOORPLAN_ODB) $(BUILD)/place/inputs.sha256
+	INPUT_DB=$(FLOORPLAN_ODB) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
+	  $(call openroad,flow/scripts/place.tcl,$(@D)/place.log)
+	grep -E "^(Design area|slow corner|fast corner|Total +[0-9])" $(@D)/place.log
+
+.PHONY: floorplan-check
+floorplan-check: $(PLACE_ODB)
+	FLOORPLAN_DB=$(FLOORPLAN_ODB) PLACED_DB=$(PLACE_ODB) $(OPENROAD) -no_splash flow/scripts/floorplan_check.tcl
+
+# scan chains, clock tree, routing, final database and views
+-include flow/backend.mk
+
+# the project's own checks
+include flow/own_checks.mk
+
+.PHONY: FORCE
+FORCE:
