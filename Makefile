@@ -105,3 +105,35 @@ include flow/own_checks.mk
 
 .PHONY: FORCE
 FORCE:
+
+# continuous integration
+# Each step runs even when an earlier one fails, and the last line counts them.
+SIGNOFF_CONFIG := signoff/interference_scanner.toml
+CI_STEPS := model bank-map function place floorplan-check early
+
+.PHONY: ci ci-model ci-bank-map ci-function ci-place ci-floorplan-check ci-early model-test bank-map-check
+
+model-test:
+	python3 model/test_model.py
+
+bank-map-check:
+	python3 tests/bank_map_check/bank_map_check.py rtl/transform_control.sv
+
+ci-model: model-test
+ci-bank-map: bank-map-check
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j 8
+ci-place: place
+ci-floorplan-check: floorplan-check
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff-early -j 8
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

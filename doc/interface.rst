@@ -109,9 +109,29 @@ drops ``agc_valid`` before the command is taken. ``agc_ready`` may change in any
 cycle and does not depend on ``agc_valid``.
 
 The APB port follows AMBA APB (version 2 transfers with ``pready`` and
-``pslverr``). Accesses to registers in the APB domain complete in the first
-access cycle. Accesses to registers in the core domain hold ``apb_pready`` low
-until the core has answered, typically 6 to 10 APB cycles.
+``pslverr``). Because the inputs are registered at the pins and ``apb_pready``
+comes from a register, every access has at least one wait state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - access
+     - APB cycles, setup included
+   * - register in the APB domain
+     - 3
+   * - configuration register write while the previous configuration
+       transfer is in flight
+     - 3 to 7
+   * - register in the core domain
+     - 6
+   * - ``MEM_COMMAND`` while idle
+     - 7, or up to 8 while the planner holds a map macro
+   * - core-domain access just after an APB reset
+     - 7 to 14
+
+A core-domain access waits for a configuration transfer in flight, so a read
+after a configuration write sees the new configuration in the core.
 
 MAC sideband
 ------------
@@ -305,7 +325,11 @@ above are in the core domain and are read through the crossing.
 
 Reserved bits read 0 and ignore writes. An access to an address not in the
 table completes with ``apb_pslverr``. A write to a read-only register has no
-effect and completes with ``apb_pslverr``. A read of ``MEM_COMMAND`` returns 0.
+effect and completes with ``apb_pslverr``. A read of ``MEM_COMMAND`` returns 0
+without an error. A ``MEM_COMMAND`` value other than 1 or 2 completes with
+``apb_pslverr``. A refused read leaves ``MEM_RDATA_LOW`` and ``MEM_RDATA_HIGH``
+unchanged. Events of one kind that come less than 8 core cycles apart set
+their ``IRQ_STATUS`` bit once.
 The counters wrap at 2^32. ``apb_irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``,
 driven by a register.
 
@@ -399,8 +423,11 @@ Processing
 Capture and window
 ~~~~~~~~~~~~~~~~~~
 
-After a scan start is accepted, the next 2,048 cycles with ``fe_valid`` high
-give samples n = 0 to 2047 of each chain. ``fe_valid`` may be high in every
+Counting the cycle in which ``mac_sb`` carries an accepted scan start as
+cycle 0, sample 0 is the first ``fe_valid`` at the port in cycle 4 or later
+(cycle 5 or later for a scan start that restarts a capture, and later still
+behind an indirect access in the core), and the next 2,048 cycles with
+``fe_valid`` high give samples n = 0 to 2047 of each chain. ``fe_valid`` may be high in every
 cycle. The window code is w(n) = min(65535, 32768 − C(n)), where C(n) is the
 cosine of 2πn/2048 in Q1.15: with n' = n for n ≤ 1024 and n' = 2048 − n
 otherwise, C is −32768 for n' = 1024, 0 for n' = 512, and otherwise the
@@ -520,7 +547,8 @@ Requests that meet
    * - twiddle table write during a scan
      - refused with ``apb_pslverr``
    * - scan start while an indirect access is in the core
-     - the scan starts when the access has completed, at most 4 cycles later
+     - the scan starts when the access has completed, at most 4 cycles later;
+       it counts as capture in the meantime, so an abort then discards it
    * - select while a command waits for ``agc_ready``
      - the select waits; it is served when the command has been taken
    * - select while the planner is busy or another select waits
@@ -543,7 +571,13 @@ Requests that meet
      - the maps, the measured marks and the spur table are cleared (256
        cycles, alongside the capture) and the map band becomes the new band
    * - abort during capture
-     - the capture is discarded and the block returns to idle
+     - the capture is discarded and the block returns to idle. An abort or
+       scan start in the cycle in which the last sample is written comes too
+       late: the scan completes, and such a scan start is refused and
+       counted
+   * - scan start during capture while the configuration is not valid or
+       ``TABLE_LOADED`` is clear
+     - the capture is discarded and the start is refused; both are counted
    * - abort in any other phase, or while idle
      - ignored; a scan past capture always completes
    * - two commands on the sideband
@@ -585,10 +619,40 @@ specified.
 
 The ends of every crossing are held in reset until the other domain's reset
 state has returned through the synchronizers, so no request or event toggle
-survives a reset on either side. The first access after a reset's release
-behaves as any other. No port accepts a transfer while its domain is in
-reset: ``fe_valid`` and ``mac_sb`` are ignored, ``agc_valid`` is 0, and
-``apb_pready`` stays 0.
+survives a reset on either side. The table gives the times measured from the
+release of a 20 ns pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - event
+     - ``rst_core_n``
+     - ``rst_apb_n``
+   * - the domain's own reset ends
+     - 1.7 ns
+     - 7.5 ns
+   * - the other domain sees the release
+     - 12.5 ns
+     - 14 ns
+   * - both ends of every crossing are free
+     - 13.9 ns
+     - 22.5 ns
+
+No port accepts a transfer while its domain is in reset: ``fe_valid`` and
+``mac_sb`` are ignored, ``agc_valid`` is 0, and ``apb_pready`` stays 0. An APB
+access whose setup phase falls while the APB domain is still in reset is held
+and completes once the domain has left reset. A core-domain access that the
+APB domain samples within two ``clk_apb`` edges of the release of
+``rst_core_n`` may complete with ``apb_pslverr``. An event in the core (a scan
+done, a refused start, a discarded capture) while the crossing is still held
+in reset is kept and reaches ``IRQ_STATUS`` once the crossing is free. An
+APB reset clears ``IRQ_STATUS``, and with it every event that reached the APB
+domain before the reset took hold. An event raised within 16 core cycles
+before or after the fall of ``rst_apb_n`` may be lost or kept. One raised
+later during the APB reset is kept and sets its bit after the reset. After
+a core reset the map clear runs for 256 cycles, and ``MEM_COMMAND`` is
+refused meanwhile.
 
 Sample memory
 -------------

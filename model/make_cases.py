@@ -150,6 +150,23 @@ def average():
     return model.Config(average_weight=3), [Scan(0, 6, floor, selects) for _ in range(3)]
 
 
+# Every table word holds 0x7FFF in both fields, so the factors have a gain near 1.41 and a full-scale
+# tone drives the butterflies into saturation, which the standard table never reaches from 12-bit samples.
+@dataclass
+class TableConfig(model.Config):
+    words: list = None
+
+
+SATURATION_BIN = 700
+
+
+def saturation():
+    rng = np.random.default_rng(909)
+    config = TableConfig(words=[0x7FFF_7FFF] * 256)
+    signal = interferers([(0, SATURATION_BIN)], rng)
+    return config, [Scan(3, 6, signal, [(3, 54), (3, 50), (3, 49)])]
+
+
 def spur_ageing():
     rng = np.random.default_rng(808)
     config = model.Config(average_weight=0, spur_age_limit=2)
@@ -181,6 +198,7 @@ CASES = {
     "band_change": band_change,
     "average": average,
     "spur_ageing": spur_ageing,
+    "saturation": saturation,
 }
 
 
@@ -188,7 +206,8 @@ CASES = {
 
 def run_case(config, scans):
     """Samples, map memory, spur table and commands after every scan of a case."""
-    state = model.ScanState(config=config, words=table_words())
+    words = getattr(config, "words", None) or table_words()
+    state = model.ScanState(config=config, words=words)
     results = []
     for scan in scans:
         real, imag = model.quantize(scan.signal)
@@ -221,6 +240,8 @@ def write_case(folder, config, scans, results):
 
     write_hex(folder / "config.hex", [config.average_weight, config.notch_threshold, config.spur_threshold,
                                       config.backoff_reference, config.spur_age_limit], 8, 5)
+    if getattr(config, "words", None):
+        write_hex(folder / "twiddle_words.hex", config.words, 8, 256)
 
     assert len(scans) <= MAX_SCANS
     descriptions = [scan.band | scan.segment << 2 | len(scan.selects) << 8 for scan in scans]

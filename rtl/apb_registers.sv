@@ -184,7 +184,8 @@ module apb_registers (
   } bus_state_t;
 
   bus_state_t  bus_state;
-  logic        setup;
+  logic        taken;
+  logic        transfer;
   logic [9:0]  word;
   logic        config_register;
   logic        apb_register;
@@ -201,7 +202,8 @@ module apb_registers (
   logic        core_answered;
   logic [2:0]  event_arrived;
 
-  assign setup = psel & ~penable;
+  // an access phase whose setup was missed in reset counts as a new transfer
+  assign transfer = psel & ~(penable & taken);
   assign word = paddr[11:2];
 
   assign config_register = word >= 10'h001 && word <= 10'h005;
@@ -232,9 +234,9 @@ module apb_registers (
   end
 
   assign config_pending = ~link_rst_apb & (config_request ^ config_ack_apb);
-  assign config_write = (bus_state == BUS_CONFIG || (bus_state == BUS_IDLE && setup && pwrite && config_register)) && !config_pending;
+  assign config_write = (bus_state == BUS_CONFIG || (bus_state == BUS_IDLE && transfer && pwrite && config_register)) && !config_pending;
   assign config_send = ~link_rst_apb & config_send_needed & ~config_pending & ~config_write;
-  assign core_target = setup && ((!pwrite && core_register) || (pwrite && mem_command && mem_command_valid));
+  assign core_target = transfer && ((!pwrite && core_register) || (pwrite && mem_command && mem_command_valid));
   assign core_issue = (bus_state == BUS_CORE_QUEUE || (bus_state == BUS_IDLE && core_target)) && !link_rst_apb && !config_pending && !config_send_needed;
   assign core_answered = core_request == core_ack_apb;
   assign event_arrived = (event_toggle_apb ^ event_seen) & {3{~link_rst_apb}};
@@ -242,6 +244,7 @@ module apb_registers (
   always_ff @(posedge clk_apb) begin
     if (rst_apb) begin
       bus_state <= BUS_IDLE;
+      taken <= 1'b0;
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= 32'd0;
@@ -264,9 +267,15 @@ module apb_registers (
       pslverr <= 1'b0;
       prdata <= 32'd0;
 
+      if (bus_state == BUS_IDLE && transfer) begin
+        taken <= 1'b1;
+      end else if (!penable) begin
+        taken <= 1'b0;
+      end
+
       case (bus_state)
         BUS_IDLE: begin
-          if (setup) begin
+          if (transfer) begin
             if (pwrite && config_register) begin
               if (!config_write) begin
                 bus_state <= BUS_CONFIG;
@@ -358,7 +367,7 @@ module apb_registers (
       end
 
       // interrupt status, a new event wins over a clear in the same cycle
-      if (bus_state == BUS_IDLE && setup && pwrite && word == 10'h007) begin
+      if (bus_state == BUS_IDLE && transfer && pwrite && word == 10'h007) begin
         irq_status <= (irq_status & ~pwdata[2:0]) | event_arrived;
       end else begin
         irq_status <= irq_status | event_arrived;
@@ -388,8 +397,14 @@ module apb_registers (
     end
   end
 
+  // the core toggles are at 0 before this end leaves reset, so a toggle that
+  // arrives with the release is still seen
   always_ff @(posedge clk_apb) begin
-    event_seen <= event_toggle_apb;
+    if (link_rst_apb) begin
+      event_seen <= 3'd0;
+    end else begin
+      event_seen <= event_toggle_apb;
+    end
   end
 
   // core end of the configuration crossing
@@ -561,28 +576,37 @@ module apb_registers (
   end
 
   // core events, each toggle held at least eight core cycles so that the
-  // apb synchronizer samples every level
+  // apb synchronizer samples every level. An event stays waiting while the
+  // crossing is held in reset and only the core reset drops it.
   logic [2:0] event_pulse;
   logic [2:0] event_waiting;
+  logic [2:0] event_send;
   logic [2:0] event_spacing [3];
 
   assign event_pulse = {capture_discarded, start_refused, scan_done};
 
   for (genvar e = 0; e < 3; e++) begin : g_event
+    assign event_send[e] = ~link_rst_core & event_waiting[e] & (event_spacing[e] == 3'd0);
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core) begin
+        event_waiting[e] <= 1'b0;
+      end else if (event_send[e]) begin
+        event_waiting[e] <= event_pulse[e];
+      end else begin
+        event_waiting[e] <= event_waiting[e] | event_pulse[e];
+      end
+    end
+
     always_ff @(posedge clk_core) begin
       if (link_rst_core) begin
         event_toggle[e] <= 1'b0;
-        event_waiting[e] <= 1'b0;
         event_spacing[e] <= 3'd0;
-      end else if (event_waiting[e] && event_spacing[e] == 3'd0) begin
+      end else if (event_send[e]) begin
         event_toggle[e] <= ~event_toggle[e];
-        event_waiting[e] <= event_pulse[e];
         event_spacing[e] <= 3'd7;
-      end else begin
-        event_waiting[e] <= event_waiting[e] | event_pulse[e];
-        if (event_spacing[e] != 3'd0) begin
-          event_spacing[e] <= event_spacing[e] - 3'd1;
-        end
+      end else if (event_spacing[e] != 3'd0) begin
+        event_spacing[e] <= event_spacing[e] - 3'd1;
       end
     end
   end

@@ -108,6 +108,7 @@ module butterfly_unit (
   logic signed [15:0] top_im;
   logic signed [16:0] difference_re;
   logic signed [16:0] difference_im;
+  logic signed [16:0] negated_re;
 
   assign upper_re = pair_upper[15:0];
   assign upper_im = pair_upper[31:16];
@@ -119,6 +120,10 @@ module butterfly_unit (
   assign top_im = 16'((17'(upper_im) + 17'(lower_im) + 17'sd1) >>> 1);
   assign difference_re = 17'(upper_re) - 17'(lower_re);
   assign difference_im = 17'(upper_im) - 17'(lower_im);
+
+  // The fourth product takes -d_re instead of -sin, because the sine arrives from the
+  // shared twiddle unit with no time left for a negation.
+  assign negated_re = 17'(lower_re) - 17'(upper_re);
 
   // twiddle factors, with the bypass factors as the 17-bit code 32768
   logic signed [16:0] factor_cos;
@@ -165,20 +170,20 @@ module butterfly_unit (
       operand_x[0] <= difference_re;
       operand_x[1] <= difference_im;
       operand_x[2] <= difference_im;
-      operand_x[3] <= difference_re;
+      operand_x[3] <= negated_re;
       operand_y[0] <= factor_cos;
       operand_y[1] <= factor_sin;
       operand_y[2] <= factor_cos;
-      operand_y[3] <= -factor_sin;
+      operand_y[3] <= factor_sin;
     end
   end
 
-  // multiply, first stage: partial products on the two bytes of y
+  // multiply, first stage: x times each four-bit slice of y, the top slice signed
   logic               multiply_power;
   logic [1:0]         multiply_state;
   logic [31:0]        multiply_top;
-  logic signed [25:0] partial_high [4];
-  logic signed [25:0] partial_low  [4];
+  logic signed [21:0] partial_high [4];
+  logic signed [20:0] partial_low  [4][3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -193,31 +198,56 @@ module butterfly_unit (
   always_ff @(posedge clk) begin
     multiply_top <= operand_top;
     for (int i = 0; i < 4; i++) begin
-      partial_high[i] <= 26'(operand_x[i] * signed'(operand_y[i][16:8]));
-      partial_low[i] <= 26'(operand_x[i] * signed'({1'b0, operand_y[i][7:0]}));
+      partial_high[i] <= 22'(operand_x[i] * signed'(operand_y[i][16:12]));
+      for (int p = 0; p < 3; p++) begin
+        partial_low[i][p] <= 21'(operand_x[i] * signed'({1'b0, operand_y[i][4*p +: 4]}));
+      end
     end
   end
 
-  // multiply, second stage: products summed in pairs, rounded for the transform
+  // multiply, second stage: slices summed into the four products
+  logic               product_power;
+  logic [1:0]         product_state;
+  logic [31:0]        product_top;
+  logic signed [33:0] product [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_power <= 1'b0;
+      product_state <= STEP_NONE;
+    end else begin
+      product_power <= multiply_power;
+      product_state <= multiply_state;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_top <= multiply_top;
+    for (int i = 0; i < 4; i++) begin
+      product[i] <= (34'(partial_high[i]) <<< 12) + (34'(partial_low[i][2]) <<< 8) + (34'(partial_low[i][1]) <<< 4) + 34'(partial_low[i][0]);
+    end
+  end
+
+  // multiply, third stage: products summed in pairs, rounded for the transform
   logic [1:0]         sum_state;
   logic [31:0]        sum_top;
   logic signed [34:0] product_sum [2];
   logic signed [34:0] rounding;
 
-  assign rounding = multiply_power ? 35'sd0 : 35'sd32768;
+  assign rounding = product_power ? 35'sd0 : 35'sd32768;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_state <= STEP_NONE;
     end else begin
-      sum_state <= multiply_state;
+      sum_state <= product_state;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_top <= multiply_top;
+    sum_top <= product_top;
     for (int i = 0; i < 2; i++) begin
-      product_sum[i] <= (35'(partial_high[2*i]) <<< 8) + 35'(partial_low[2*i]) + (35'(partial_high[2*i+1]) <<< 8) + 35'(partial_low[2*i+1]) + rounding;
+      product_sum[i] <= 35'(product[2*i]) + 35'(product[2*i+1]) + rounding;
     end
   end
 

@@ -86,12 +86,13 @@ module map_store (
     end
   end
 
-  // measured marks
+  // measured marks, set with a shifted mask because Yosys turns a part-select
+  // write at a variable offset into a form that Verilator simulates as 0
   always_ff @(posedge clk) begin
     if (rst || clear_start) begin
       channel_measured <= '0;
     end else if (fold_complete) begin
-      channel_measured[8*segment +: 8] <= 8'hFF;
+      channel_measured <= channel_measured | (64'hFF << {segment, 3'd0});
     end
   end
 

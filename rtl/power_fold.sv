@@ -311,11 +311,17 @@ module power_fold (
     end
   end
 
+  // the fields are written at constant offsets because Yosys turns a write at a
+  // variable offset into a select at a negative offset, which Verilator reads as 0
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       word_index <= queue_head[39:34];
-      upper_word[16*queue_head[33:32] +: 16] <= queue_head[31:16];
-      lower_word[16*queue_head[33:32] +: 16] <= queue_head[15:0];
+      for (int k = 0; k < 4; k++) begin
+        if (queue_head[33:32] == 2'(k)) begin
+          upper_word[16*k +: 16] <= queue_head[31:16];
+          lower_word[16*k +: 16] <= queue_head[15:0];
+        end
+      end
     end
   end
 

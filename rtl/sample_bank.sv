@@ -115,20 +115,10 @@ module sample_bank #(
   end
 
   // read multiplexer, select registered alongside the macro access
-  logic       read_valid   [3];
-  logic [1:0] read_select  [3];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < 3; i++) begin
-        read_valid[i] <= 1'b0;
-      end
-    end else begin
-      read_valid[0] <= read_enable && !indirect;
-      read_valid[1] <= read_valid[0];
-      read_valid[2] <= read_valid[1];
-    end
-  end
+  // The butterfly unit registers the multiplexer output, not this bank. This saves the
+  // cycle that its three-stage multiply adds, and the power pass keeps at most eight
+  // beats in flight.
+  logic [1:0] read_select [3];
 
   always_ff @(posedge clk) begin
     read_select[0] <= read_macro;
@@ -136,11 +126,7 @@ module sample_bank #(
     read_select[2] <= read_select[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid[2]) begin
-      read_data <= output_data[read_select[2]];
-    end
-  end
+  assign read_data = output_data[read_select[2]];
 
   // indirect access
   logic       indirect_pending [3];

@@ -39,7 +39,7 @@ module transform_control (
   localparam logic [9:0] BANK_MASK_HIGH = 10'b00_0000_0010;
 
   // read registers to operand tags, power beat and transform end
-  localparam int OPERAND_LEAD = 3;
+  localparam int OPERAND_LEAD = 2;
   localparam int POWER_LATENCY = 7;
   localparam int DRAIN = READ_TO_WRITE + 2;
 
@@ -163,46 +163,40 @@ module transform_control (
     read_count <= count;
   end
 
-  // twiddle request, two cycles behind the read
-  logic       lookup_pending;
-  logic [9:0] lookup_index;
-
+  // twiddle request, one cycle behind the read
   always_ff @(posedge clk) begin
     if (rst) begin
-      lookup_pending <= 1'b0;
       twiddle_request <= 1'b0;
     end else begin
-      lookup_pending <= read_enable && read_transform;
-      twiddle_request <= lookup_pending;
+      twiddle_request <= read_enable && read_transform;
     end
   end
 
   always_ff @(posedge clk) begin
-    lookup_index <= read_twiddle;
-    twiddle_index <= lookup_index;
+    twiddle_index <= read_twiddle;
   end
 
   // operand tags for the butterfly units
-  logic [OPERAND_LEAD-2:0] tag_valid;
-  logic [1:0]              tag_role [OPERAND_LEAD-1];
+  logic [OPERAND_LEAD-1:0] tag_valid;
+  logic [1:0]              tag_role [OPERAND_LEAD];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_valid <= '0;
-      operand_valid <= 1'b0;
     end else begin
-      tag_valid <= {tag_valid[OPERAND_LEAD-3:0], read_enable};
-      operand_valid <= tag_valid[OPERAND_LEAD-2];
+      tag_valid <= {tag_valid[OPERAND_LEAD-2:0], read_enable};
     end
   end
 
   always_ff @(posedge clk) begin
     tag_role[0] <= read_role;
-    for (int i = 1; i < OPERAND_LEAD - 1; i++) begin
+    for (int i = 1; i < OPERAND_LEAD; i++) begin
       tag_role[i] <= tag_role[i - 1];
     end
-    operand_role <= tag_role[OPERAND_LEAD-2];
   end
+
+  assign operand_valid = tag_valid[OPERAND_LEAD-1];
+  assign operand_role = tag_role[OPERAND_LEAD-1];
 
   // write addresses, the reads delayed by READ_TO_WRITE
   logic       pending_enable [READ_TO_WRITE-1];

@@ -8,7 +8,6 @@ module interference_scanner_tb;
   localparam int CORE_RESET_GRACE = 8;
   localparam int APB_RESET_GRACE = 3;
   localparam int APB_WAIT_LIMIT = 200;
-  localparam int CONFIGURATION_WAIT_LIMIT = 8;
   localparam int COMMAND_WAIT_LIMIT = 400;
   localparam int SCAN_WAIT_LIMIT = 60000;
   localparam int PACE_STEP = 320;
@@ -262,6 +261,7 @@ module interference_scanner_tb;
   logic [95:0] samples [0:SAMPLES-1];
   int stream_index = 0;
   int stream_left = 0;
+  int stream_hold = 0;
   bit stream_paced = 1'b0;
   bit fe_noise = 1'b0;
   bit fe_random = 1'b0;
@@ -279,7 +279,12 @@ module interference_scanner_tb;
       tick = pace_accumulator >= PACE_PERIOD;
       if (tick) pace_accumulator -= PACE_PERIOD;
     end
-    if (stream_left > 0 && tick) begin
+    // before sample 0 of a timed start, fe_valid carries data that the capture must ignore
+    if (stream_hold > 0) begin
+      fe_valid = 1'b1;
+      fe_data = random_sample();
+      stream_hold--;
+    end else if (stream_left > 0 && tick) begin
       fe_valid = 1'b1;
       fe_data = samples[stream_index];
       stream_index++;
@@ -310,6 +315,13 @@ module interference_scanner_tb;
     return {case_root, "/", case_name, "/", name};
   endfunction
 
+  function automatic bit file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor != 0) $fclose(descriptor);
+    return descriptor != 0;
+  endfunction
+
   function automatic bit file_present(input string path);
     int descriptor;
     descriptor = $fopen(path, "r");
@@ -336,6 +348,7 @@ module interference_scanner_tb;
   // APB master
   bit apb_wait_check = 1'b1;
   bit apb_wait_reported = 1'b0;
+  int last_access_cycles = 0;
 
   function automatic bit apb_domain_register(input logic [11:0] address);
     logic [11:0] word;
@@ -350,6 +363,50 @@ module interference_scanner_tb;
     return word >= REG_CONTROL && word <= REG_SPUR_AGE_LIMIT;
   endfunction
 
+  function automatic bit core_domain_register(input logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    return word >= REG_STATUS && word <= REG_SPUR_COUNT;
+  endfunction
+
+  // A core-domain access waits for a configuration transfer in flight, which follows every configuration
+  // write and the release of either reset, so its cycle count is only bounded in these windows.
+  real config_written_ns = -1.0e9;
+  real core_released_ns = -1.0e9;
+  real apb_released_ns = -1.0e9;
+
+  always @(posedge rst_core_n) core_released_ns = $realtime;
+  always @(posedge rst_apb_n) apb_released_ns = $realtime;
+
+  function automatic void check_access_cycles(input bit write, input logic [11:0] address, input bit error,
+                                              input int cycles, input real start_ns);
+    int low;
+    int high;
+    if (apb_domain_register(address)) begin
+      low = 3;
+      high = (write && configuration_register(address)) ? 7 : 3;
+    end else if (error) begin
+      return;
+    end else if (write && {address[11:2], 2'b00} == REG_MEM_COMMAND) begin
+      low = 7;
+      high = 8;
+    end else if (!write && core_domain_register(address)) begin
+      low = 6;
+      high = 6;
+    end else begin
+      return;
+    end
+    if (!apb_domain_register(address)) begin
+      if (start_ns - apb_released_ns < 200.0) high = 10;
+      if (start_ns - config_written_ns < 50.0 || start_ns - core_released_ns < 200.0) high = 11;
+    end
+    if (cycles < low || cycles > high) begin
+      fail($sformatf("APB %s of %h took %0d cycles, expected %0d to %0d (reported once)", write ? "write" : "read",
+                     address, cycles, low, high));
+      apb_wait_reported = 1'b1;
+    end
+  endfunction
+
   // indirect access
   function automatic int macro_width(input int macro);
     if (macro < MACRO_TWIDDLE) return 64;
@@ -359,6 +416,7 @@ module interference_scanner_tb;
 
   // sideband
   longint last_sideband_cycle = 0;
+  bit sideband_taken = 1'b0;
 
   function automatic logic [15:0] sideband_word(input logic [2:0] operation, input logic [1:0] band,
                                                 input logic [5:0] channel);
@@ -452,10 +510,16 @@ module interference_scanner_tb;
       for (int i = 0; i < 5; i++) case_config[i] = '0;
       for (int i = 0; i < 16; i++) case_scans[i] = 32'h8000_0000;
 
-      path = {case_root, "/twiddle_words.hex"};
-      if (file_present(path)) $readmemh(path, twiddle_words);
-      if (twiddle_words[0] !== 32'h7FFF_0000 || twiddle_words[1] !== 32'h7FFF_0065)
-        fail($sformatf("twiddle words 0 and 1 read %h %h", twiddle_words[0], twiddle_words[1]));
+      // a case may bring its own table in place of the standard one
+      path = case_file("twiddle_words.hex");
+      if (file_exists(path)) begin
+        $readmemh(path, twiddle_words);
+      end else begin
+        path = {case_root, "/twiddle_words.hex"};
+        if (file_present(path)) $readmemh(path, twiddle_words);
+        if (twiddle_words[0] !== 32'h7FFF_0000 || twiddle_words[1] !== 32'h7FFF_0065)
+          fail($sformatf("twiddle words 0 and 1 read %h %h", twiddle_words[0], twiddle_words[1]));
+      end
 
       path = case_file("config.hex");
       if (file_present(path)) $readmemh(path, case_config);
@@ -493,11 +557,13 @@ module interference_scanner_tb;
     task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                                 output logic [31:0] rdata, output bit error, output bit aborted);
       int waits;
+      real start_ns;
       rdata = '0;
       error = 1'b0;
       aborted = 1'b0;
       waits = 0;
       @(negedge clk_apb);
+      start_ns = $realtime;
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = write;
@@ -528,12 +594,10 @@ module interference_scanner_tb;
       #0.1;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
-      if (apb_wait_check && apb_domain_register(address) && !apb_wait_reported) begin
-        if (write && configuration_register(address) ? (waits < 1 || waits > CONFIGURATION_WAIT_LIMIT) : waits != 1) begin
-          fail($sformatf("APB-domain register %h took %0d wait cycles (reported once)", address, waits));
-          apb_wait_reported = 1'b1;
-        end
-      end
+      // setup and access phase included
+      last_access_cycles = waits + 2;
+      if (apb_wait_check && !apb_wait_reported) check_access_cycles(write, address, error, waits + 2, start_ns);
+      if (write && configuration_register(address)) config_written_ns = $realtime;
     endtask
 
     task automatic apb_write_expect(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
@@ -612,12 +676,16 @@ module interference_scanner_tb;
                                    write ? "write" : "read", macro, word));
     endtask
 
+    // Sequences that run side by side take turns, since the sideband carries one command a cycle.
     task automatic send_sideband(input logic [2:0] operation, input logic [1:0] band, input logic [5:0] channel);
       @(negedge clk_core);
+      while (sideband_taken) @(negedge clk_core);
+      sideband_taken = 1'b1;
       mac_sb = sideband_word(operation, band, channel);
       last_sideband_cycle = core_cycle;
       @(negedge clk_core);
       mac_sb = '0;
+      sideband_taken = 1'b0;
     endtask
 
     task automatic forget_core_state();
@@ -806,6 +874,28 @@ module interference_scanner_tb;
       fe_noise = noise;
     endtask
 
+    // Samples start in the first cycle that may carry sample 0, counted from the cycle of the scan start,
+    // and fe_valid is high with other data in every cycle before it.
+    task automatic start_scan_timed(input logic [1:0] band, input logic [2:0] segment, input int first_cycle);
+      bit noise;
+      noise = fe_noise;
+      fe_noise = 1'b0;
+      @(negedge clk_core);
+      #0.1;
+      stream_paced = 1'b0;
+      stream_index = 0;
+      stream_left = SAMPLES;
+      stream_hold = first_cycle;
+      @(negedge clk_core);
+      mac_sb = sideband_word(OP_SCAN_START, band, {segment, 3'($urandom())});
+      last_sideband_cycle = core_cycle;
+      if (map_band != int'(band)) map_band = band;
+      @(negedge clk_core);
+      mac_sb = '0;
+      while (stream_left > 0) @(negedge clk_core);
+      fe_noise = noise;
+    endtask
+
     task automatic stream_samples(input int count, input bit paced);
       bit noise;
       noise = fe_noise;
@@ -876,15 +966,20 @@ module interference_scanner_tb;
       if (mismatches != 0) fail($sformatf("%s: %0d map words differ", label, mismatches));
     endtask
 
-    task automatic check_spur_table(input string label);
+    // The entries of the scan's segment are read first and the last one updated leads, so that the table is
+    // judged as the scan's end leaves it, before any later access.
+    task automatic check_spur_table(input int last_entry, input string label);
       logic [63:0] data;
       int mismatches;
       int valid;
       mismatches = 0;
       valid = 0;
-      for (int entry = 0; entry < 64; entry++) begin
+      foreach (expected_spurs[entry]) if (expected_spurs[entry][27]) valid++;
+      check_register(REG_SPUR_COUNT, valid, {label, ", SPUR_COUNT at the end of the scan"});
+      for (int i = 0; i < 64; i++) begin
+        int entry;
+        entry = (last_entry - i) & 63;
         memory_read(MACRO_SPUR, entry, data);
-        if (expected_spurs[entry][27]) valid++;
         if (data !== {36'd0, expected_spurs[entry]}) begin
           mismatches++;
           if (mismatches <= 4) $display("  spur entry %0d reads %h, expected %h", entry, data, expected_spurs[entry]);
@@ -895,17 +990,21 @@ module interference_scanner_tb;
     endtask
 
     task automatic check_scan_results(input int scan, input string label);
+      check_spur_table(8 * scan_segment(scan) + 7, label);
       check_scan_status(label);
       check_map_rows(32 * scan_segment(scan), 32, label);
-      check_spur_table(label);
     endtask
 
     task automatic run_case_scan(input int scan, input bit paced);
       string label;
       label = $sformatf("%s scan %0d", case_name, scan);
       load_scan(scan);
-      start_scan(scan_band(scan), scan_segment(scan));
-      stream_samples(SAMPLES, paced);
+      if (paced) begin
+        start_scan(scan_band(scan), scan_segment(scan));
+        stream_samples(SAMPLES, paced);
+      end else begin
+        start_scan_timed(scan_band(scan), scan_segment(scan), 4);
+      end
       wait_scan_done(32'd1, label);
       check_scan_results(scan, label);
       run_case_selects(scan, label);
@@ -1015,6 +1114,170 @@ module interference_scanner_tb;
       check_planner(case_scan_count - 1);
       if (name == "band_change") check_map_sparse(5, "band_change, whole map");
       check_counters({name, " end"});
+    endtask
+
+    // writable registers, with the bits that hold a value
+    task automatic writable_registers(output logic [11:0] address [9], output logic [31:0] mask [9]);
+      address = '{REG_CONTROL, REG_NOTCH_THRESHOLD, REG_SPUR_THRESHOLD, REG_BACKOFF_REFERENCE, REG_SPUR_AGE_LIMIT,
+                  REG_IRQ_ENABLE, REG_MEM_ADDRESS, REG_MEM_WDATA_LOW, REG_MEM_WDATA_HIGH};
+      mask = '{32'h0000_0071, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_0007, 32'h0000_0007,
+               32'h0000_1FFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    endtask
+
+    task automatic check_writable(input logic [31:0] expected [9], input string label);
+      logic [11:0] address [9];
+      logic [31:0] mask [9];
+      writable_registers(address, mask);
+      for (int i = 0; i < 9; i++) check_register(address[i], expected[i], label);
+    endtask
+
+    // Every write reaches its own register only, and reads, which carry random pwdata, change nothing.
+    task automatic test_register_decode();
+      logic [11:0] address [9];
+      logic [31:0] mask [9];
+      logic [31:0] expected [9];
+      logic [31:0] data;
+      logic [11:0] registers [$];
+      logic [11:0] alias_masks [5];
+      logic [11:0] alias_address;
+      logic [63:0] word;
+      int order [9];
+      int notch;
+      int backoff;
+      bit mapped;
+      logic [31:0] read_low;
+      logic [31:0] read_high;
+      bit error;
+      bit aborted;
+
+      writable_registers(address, mask);
+      for (int i = 0; i < 9; i++) apb_read(address[i], expected[i]);
+      apb_read(REG_MEM_RDATA_LOW, read_low);
+      apb_read(REG_MEM_RDATA_HIGH, read_high);
+      check_writable(expected, "register decode start");
+
+      // one register at a time, in a random order, each round with fresh values
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < 9; i++) order[i] = i;
+        order.shuffle();
+        foreach (order[n]) begin
+          int i;
+          i = order[n];
+          data = $urandom();
+          if (address[i] == REG_CONTROL) data[0] = 1'b1;
+          if (address[i] == REG_IRQ_ENABLE) data[2:0] = 3'd0;
+          if (address[i] == REG_SPUR_AGE_LIMIT) data[2:0] = 3'(round + 1);
+          else data[2:0] = ~3'(round + 1);
+          apb_write(address[i], data);
+          expected[i] = data & mask[i];
+          check_writable(expected, $sformatf("round %0d, after writing %h", round, address[i]));
+        end
+      end
+
+      // repeated reads of the configuration
+      for (int i = 0; i < 5; i++)
+        repeat (4) check_register(address[i], expected[i], "configuration register read again");
+
+      // the planner follows the values written, however often they are read
+      notch = 32'h0000_0300;
+      backoff = 32'h0000_2400;
+      apb_write(REG_NOTCH_THRESHOLD, notch);
+      apb_write(REG_BACKOFF_REFERENCE, backoff);
+      expected[1] = notch;
+      expected[3] = backoff;
+      for (int i = 0; i < 6; i++) begin
+        check_register(REG_BACKOFF_REFERENCE, backoff, "BACKOFF_REFERENCE read again");
+        check_register(REG_NOTCH_THRESHOLD, notch, "NOTCH_THRESHOLD read again");
+        apb_write(REG_SPUR_THRESHOLD, expected[2]);
+        apb_write(REG_MEM_WDATA_LOW, $urandom());
+      end
+      apb_write(REG_MEM_WDATA_LOW, expected[7]);
+      wait_core_ready("planner after repeated reads");
+      for (int i = 0; i < 4; i++) begin
+        logic [5:0] channel;
+        channel = case_selects[i][5:0];
+        select_channel(case_selects[i][7:6], channel, planned_command(case_selects[i][7:6], channel, notch, backoff),
+                       $sformatf("select of channel %0d after repeated configuration reads", channel));
+        check_register(REG_BACKOFF_REFERENCE, backoff, "BACKOFF_REFERENCE between selects");
+      end
+
+      // a pending event, and a word that an alias of MEM_COMMAND must not write
+      apb_write(REG_CONTROL, expected[0] & ~32'd1);
+      send_sideband(OP_SCAN_START, scan_band(0), {scan_segment(0), 3'd0});
+      expected_refused++;
+      apb_write(REG_CONTROL, expected[0]);
+      wait_core_cycles(100);
+      check_register(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS after a refused start with no interrupt enabled");
+      apb_write(REG_MEM_ADDRESS, {19'd0, 5'(MACRO_TWIDDLE), 8'd123});
+      apb_write(REG_MEM_WDATA_LOW, 32'hDEAD_0BAD);
+      expected[6] = {19'd0, 5'(MACRO_TWIDDLE), 8'd123};
+      expected[7] = 32'hDEAD_0BAD;
+
+      // aliases with address bits 11:9 set are unmapped, refused and change nothing
+      registers = '{REG_ID, REG_CONTROL, REG_NOTCH_THRESHOLD, REG_SPUR_THRESHOLD, REG_BACKOFF_REFERENCE,
+                    REG_SPUR_AGE_LIMIT, REG_IRQ_ENABLE, REG_IRQ_STATUS, REG_STATUS, REG_SCAN_COUNT, REG_REFUSED_COUNT,
+                    REG_DISCARD_COUNT, REG_FFT_CYCLES_LAST, REG_FFT_CYCLES_MAX, REG_SELECT_COUNT,
+                    REG_SUPERSEDED_COUNT, REG_SPUR_COUNT, REG_MEM_ADDRESS, REG_MEM_WDATA_LOW, REG_MEM_WDATA_HIGH,
+                    REG_MEM_COMMAND, REG_MEM_RDATA_LOW, REG_MEM_RDATA_HIGH};
+      alias_masks = '{12'h200, 12'h400, 12'h800, 12'hC00, 12'hE00};
+      foreach (registers[r]) begin
+        foreach (alias_masks[m]) begin
+          alias_address = registers[r] | alias_masks[m];
+          mapped = 1'b0;
+          foreach (registers[other]) if (registers[other] == alias_address) mapped = 1'b1;
+          if (!mapped) begin
+            apb_transfer(1'b0, alias_address, '0, data, error, aborted);
+            if (!error) fail($sformatf("read of alias %h was not refused", alias_address));
+            data = registers[r] == REG_MEM_COMMAND ? 32'(1 + m % 2) : 32'hFFFF_FFFF;
+            apb_write_expect(alias_address, data, 1'b1);
+          end
+        end
+      end
+      check_writable(expected, "after writes to aliases");
+      check_register(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS after writes to aliases");
+      check_register(REG_ID, ID_VALUE, "ID after writes to aliases");
+      check_status_idle("after writes to aliases");
+      check_counters("after writes to aliases");
+      check_register(REG_MEM_RDATA_LOW, read_low, "MEM_RDATA_LOW after aliases of MEM_COMMAND");
+      check_register(REG_MEM_RDATA_HIGH, read_high, "MEM_RDATA_HIGH after aliases of MEM_COMMAND");
+      memory_read(MACRO_TWIDDLE, 123, word);
+      if (word !== {32'd0, twiddle_words[123]}) fail($sformatf("an alias of MEM_COMMAND wrote twiddle word 123 (%h)", word));
+      apb_write(REG_IRQ_STATUS, 32'h2);
+      check_register(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS after clearing the refused start");
+    endtask
+
+    // An indirect write issued around the end of the clear after a core reset is either refused, and the
+    // word stays cleared, or done, and the clear must not overwrite it afterwards.
+    task automatic writes_at_clear_end();
+      logic [63:0] word;
+      logic [63:0] value;
+      logic [31:0] unused;
+      bit refused;
+      bit aborted;
+      int macro;
+      int done;
+      done = 0;
+      for (int step = 0; step < 32; step++) begin
+        macro = (step % 3 == 2) ? MACRO_SPUR : MACRO_MAP + step % 4;
+        value = pattern(macro, step) & (macro == MACRO_SPUR ? 64'h0FFF_FFFF : '1);
+        apb_write(REG_MEM_ADDRESS, {19'd0, 5'(macro), 8'(step)});
+        apb_write(REG_MEM_WDATA_LOW, value[31:0]);
+        apb_write(REG_MEM_WDATA_HIGH, value[63:32]);
+        @(negedge clk_apb);
+        #(0.3 * step);
+        pulse_reset(1'b1, 1'b0, 20.0);
+        #(225.0 + 1.1 * step);
+        apb_transfer(1'b1, REG_MEM_COMMAND, 32'd2, unused, refused, aborted);
+        if (!refused) done++;
+        wait_core_ready("write at the end of the clear");
+        wait_core_cycles(300);
+        memory_read(macro, step, word);
+        if (word !== (refused ? 64'd0 : value))
+          fail($sformatf("%s write at the end of the clear, macro %0d word %0d: reads %h", refused ? "refused" : "accepted",
+                         macro, step, word));
+      end
+      $display("%0d of 32 writes at the end of the clear were done", done);
+      if (done == 0 || done == 32) fail("the writes did not straddle the end of the clear");
     endtask
 
     task automatic test_memories();
@@ -1166,6 +1429,11 @@ module interference_scanner_tb;
       check_register(REG_MEM_COMMAND, 32'd0, "MEM_COMMAND read");
       check_register(12'h003, ID_VALUE, "ID at byte address 3");
       check_register(12'h103, 32'h0000_0008 | 32'h20 | (map_band << 6), "STATUS at byte address 103");
+
+      test_register_decode();
+      apply_config(1'b1);
+      writes_at_clear_end();
+      apply_config(1'b1);
 
       // reserved bits
       apb_write(REG_CONTROL, 32'hFFFF_FFFF);
@@ -1366,7 +1634,8 @@ module interference_scanner_tb;
       apb_write(REG_IRQ_ENABLE, 32'h7);
     endtask
 
-    // The reset starts in each APB cycle of a core-register read, at a random point of the cycle.
+    // The reset starts in each APB cycle of a core-register read, at a random point of the cycle. In the
+    // last kind a configuration write comes first, so that the read waits for its transfer to the core.
     task automatic reset_sweep(input int kind, input int step);
       string label;
       logic [31:0] data;
@@ -1378,14 +1647,18 @@ module interference_scanner_tb;
       bit apb;
       real delay;
       core = kind != 1;
-      apb = kind != 0;
-      label = $sformatf("%s reset %0d APB cycles into a SELECT_COUNT read",
-                        kind == 0 ? "core" : (kind == 1 ? "APB" : "core and APB"), step);
+      apb = kind == 1 || kind == 2;
+      label = $sformatf("%s reset %0d APB cycles into %sa SELECT_COUNT read",
+                        kind == 1 ? "APB" : (kind == 2 ? "core and APB" : "core"), step,
+                        kind == 3 ? "a configuration write and " : "");
       select_channel(2'd3, 6'(step), no_data_command(2'd3, 6'(step)), label);
       count = expected_commands;
       delay = step * 5.0 + $urandom_range(0, 4999) / 1000.0;
       fork
-        apb_transfer(1'b0, REG_SELECT_COUNT, '0, data, error, aborted);
+        begin
+          if (kind == 3) apb_write(REG_SPUR_THRESHOLD, case_config[2]);
+          apb_transfer(1'b0, REG_SELECT_COUNT, '0, data, error, aborted);
+        end
         begin
           @(negedge clk_apb);
           #(delay);
@@ -1407,6 +1680,148 @@ module interference_scanner_tb;
         apb_write(REG_IRQ_ENABLE, 32'h7);
       end
       expect_no_command(10, label);
+    endtask
+
+    task automatic expect_first_access_cycles(input int low, input int high, input string label);
+      if (last_access_cycles < low || last_access_cycles > high)
+        fail($sformatf("%s: the first access took %0d APB cycles, expected %0d to %0d", label, last_access_cycles, low,
+                       high));
+    endtask
+
+    // Events across the resets, each reset of 20 ns. An event raised well before the fall of rst_apb_n
+    // reaches IRQ_STATUS and is cleared with it. One raised within 16 core cycles of the fall may be
+    // lost or kept. Events raised later in the APB reset, once the core end of the crossing is held,
+    // are kept.
+    task automatic events_across_resets(input logic [1:0] band, input logic [2:0] segment);
+      logic [31:0] data;
+      logic [63:0] word;
+      bit error;
+      bit aborted;
+      string label;
+
+      // raised well ahead of the fall, then a core register as the first access
+      label = "refused start ahead of the fall of rst_apb_n";
+      apb_write(REG_IRQ_ENABLE, 32'd0);
+      apply_config(1'b0);
+      send_sideband(OP_SCAN_START, band, {segment, 3'd0});
+      expected_refused++;
+      wait_core_cycles(40);
+      pulse_reset(1'b0, 1'b1, 20.0);
+      apb_wait_check = 1'b0;
+      apb_transfer(1'b0, REG_REFUSED_COUNT, '0, data, error, aborted);
+      apb_wait_check = 1'b1;
+      if (error || aborted || data != expected_refused)
+        fail($sformatf("%s: first access read REFUSED_COUNT %0d (pslverr %0d), expected %0d", label, data, error,
+                       expected_refused));
+      expect_first_access_cycles(7, 14, {label, ", REFUSED_COUNT read"});
+      wait_core_cycles(300);
+      check_register(REG_IRQ_STATUS, 32'h0, {label, ", cleared by the APB reset"});
+      apb_write(REG_IRQ_STATUS, 32'h7);
+
+      // a capture discarded while the crossing is held, then a configuration write as the first access
+      label = "abort in capture after the fall of rst_apb_n";
+      apply_config(1'b1);
+      send_sideband(OP_SCAN_START, band, {segment, 3'd0});
+      wait_core_cycles(20);
+      rst_apb_n = 1'b0;
+      wait_core_cycles(6);
+      send_sideband(OP_ABORT, band, '0);
+      expected_discards++;
+      #(20.0 - 7.0 * core_period_ns);
+      rst_apb_n = 1'b1;
+      apb_wait_check = 1'b0;
+      apb_transfer(1'b1, REG_CONTROL, {25'd0, case_config[0][2:0], 4'd1}, data, error, aborted);
+      apb_wait_check = 1'b1;
+      if (error || aborted) fail($sformatf("%s: first access, a CONTROL write, ended with pslverr %0d", label, error));
+      expect_first_access_cycles(3, 7, {label, ", CONTROL write"});
+      check_register(REG_CONTROL, {25'd0, case_config[0][2:0], 4'd1}, {label, ", CONTROL written first"});
+      wait_core_cycles(300);
+      apb_read(REG_IRQ_STATUS, data);
+      if (data != 32'h0 && data != 32'h4)
+        fail($sformatf("%s: IRQ_STATUS reads %h, expected 0 or 4 for an event near the fall", label, data));
+      apb_write(REG_IRQ_STATUS, 32'h7);
+      check_status_idle(label);
+      check_counters(label);
+
+      // the same late in a longer reset, when the core end of the crossing is held for certain
+      label = "abort in capture 25 core cycles into a 40 ns APB reset";
+      apply_config(1'b1);
+      send_sideband(OP_SCAN_START, band, {segment, 3'd0});
+      wait_core_cycles(20);
+      rst_apb_n = 1'b0;
+      wait_core_cycles(25);
+      send_sideband(OP_ABORT, band, '0);
+      expected_discards++;
+      #(40.0 - 26.0 * core_period_ns);
+      rst_apb_n = 1'b1;
+      wait_core_cycles(300);
+      check_register(REG_IRQ_STATUS, 32'h4, label);
+      apb_write(REG_IRQ_STATUS, 32'h7);
+      check_status_idle(label);
+      check_counters(label);
+
+      // after an APB reset a scan start in capture discards it and is refused until TABLE_LOADED is set
+      label = "scan start in capture after an APB reset";
+      apply_config(1'b1);
+      send_sideband(OP_SCAN_START, band, {segment, 3'd0});
+      wait_core_cycles(20);
+      pulse_reset(1'b0, 1'b1, 20.0);
+      wait_core_cycles(300);
+      check_register(REG_STATUS, 32'h0000_0029 | (map_band << 6), {label, ", STATUS before the start"});
+      send_sideband(OP_SCAN_START, band, {segment, 3'd0});
+      expected_discards++;
+      expected_refused++;
+      wait_core_cycles(100);
+      check_register(REG_IRQ_STATUS, 32'h6, label);
+      apb_write(REG_IRQ_STATUS, 32'h7);
+      check_status_idle(label);
+      check_counters(label);
+
+      // an indirect read as the first access, of the word that MEM_ADDRESS names after the reset
+      label = "indirect read first after an APB reset";
+      memory_write(0, 0, 64'h1234_5678_9ABC_DEF0);
+      pulse_reset(1'b0, 1'b1, 20.0);
+      apb_wait_check = 1'b0;
+      apb_transfer(1'b1, REG_MEM_COMMAND, 32'd1, data, error, aborted);
+      apb_wait_check = 1'b1;
+      if (error || aborted) fail($sformatf("%s: MEM_COMMAND ended with pslverr %0d", label, error));
+      expect_first_access_cycles(7, 14, label);
+      check_register(REG_MEM_RDATA_LOW, 32'h9ABC_DEF0, {label, " of sample macro 0 word 0"});
+      check_register(REG_MEM_RDATA_HIGH, 32'h1234_5678, {label, " of sample macro 0 word 0"});
+
+      // refused start while the crossing is held after a core reset
+      label = "refused start just after a core reset";
+      apply_config(1'b1);
+      pulse_reset(1'b1, 1'b0, 20.0);
+      wait_core_cycles(5);
+      send_sideband(OP_SCAN_START, band, {segment, 3'd0});
+      expected_refused++;
+      wait_core_ready(label);
+      wait_core_cycles(100);
+      check_register(REG_IRQ_STATUS, 32'h2, label);
+      apb_write(REG_IRQ_STATUS, 32'h7);
+      check_counters(label);
+      apb_write(REG_IRQ_ENABLE, 32'h7);
+    endtask
+
+    // A configuration write in each APB cycle after a core reset meets the configuration that is sent
+    // again, and waits for it as for any transfer in flight.
+    task automatic config_writes_after_core_reset();
+      logic [31:0] value;
+      for (int step = 0; step < 12; step++) begin
+        value = 32'h0000_0A00 + step;
+        pulse_reset(1'b1, 1'b0, 20.0);
+        repeat (step) @(negedge clk_apb);
+        apb_write(REG_SPUR_THRESHOLD, value);
+        apb_write(REG_NOTCH_THRESHOLD, value ^ 32'h0000_0110);
+        check_register(REG_SPUR_THRESHOLD, value, $sformatf("SPUR_THRESHOLD written %0d APB cycles after a core reset", step));
+        check_register(REG_NOTCH_THRESHOLD, value ^ 32'h0000_0110,
+                       $sformatf("NOTCH_THRESHOLD written %0d APB cycles after a core reset", step));
+        wait_core_ready("configuration writes after a core reset");
+      end
+      apb_write(REG_SPUR_THRESHOLD, case_config[2]);
+      apb_write(REG_NOTCH_THRESHOLD, case_config[1]);
+      wait_core_ready("configuration writes after a core reset");
     endtask
 
     task automatic test_resets();
@@ -1506,6 +1921,9 @@ module interference_scanner_tb;
       check_counters("after an APB reset");
       apply_config(1'b1);
 
+      events_across_resets(band, segment);
+      config_writes_after_core_reset();
+
       // no request survives a reset
       stale_after_core_reset(1);
       stale_after_core_reset(2);
@@ -1513,7 +1931,7 @@ module interference_scanner_tb;
       stale_after_apb_reset(2);
 
       // minimum-length resets across a transfer between clocks
-      for (int index = 0; index < 3 * 14; index++) reset_sweep(index / 14, index % 14);
+      for (int index = 0; index < 4 * 14; index++) reset_sweep(index / 14, index % 14);
 
       select_channel(band, channel, no_data_command(band, channel), "resets end");
       check_counters("resets end");
@@ -1556,8 +1974,73 @@ module interference_scanner_tb;
       clear_irq(32'h4, "abort after a scan start beside an indirect access");
     endtask
 
+    // A command in the cycles after the last sample either ends the capture or comes too late for it, and
+    // then the scan completes. The sweep moves one cycle at a time and stops at the first late command.
+    task automatic capture_end_sweep(input logic [2:0] operation, input logic [1:0] band, input logic [2:0] segment,
+                                     output bit late_seen);
+      logic [31:0] discards;
+      logic [31:0] refused;
+      string label;
+      late_seen = 1'b0;
+      fe_noise = 1'b0;
+      for (int offset = 0; offset < 12 && !late_seen; offset++) begin
+        label = $sformatf("%s %0d cycles after the last sample", operation == OP_ABORT ? "abort" : "scan start", offset);
+        @(negedge clk_core);
+        #0.1;
+        stream_paced = 1'b0;
+        stream_index = 0;
+        stream_left = SAMPLES;
+        stream_hold = 4;
+        @(negedge clk_core);
+        mac_sb = sideband_word(OP_SCAN_START, band, {segment, 3'($urandom())});
+        @(negedge clk_core);
+        mac_sb = '0;
+
+        // the last sample is at the port in cycle 4 + 2047
+        repeat (4 + SAMPLES - 2 + offset) @(negedge clk_core);
+        irq_allowed = 1'b1;
+        mac_sb = sideband_word(operation, band, {segment, 3'($urandom())});
+        @(negedge clk_core);
+        mac_sb = '0;
+        wait_core_cycles(40);
+        apb_read(REG_DISCARD_COUNT, discards);
+        apb_read(REG_REFUSED_COUNT, refused);
+        if (discards == expected_discards + 1 && refused == expected_refused) begin
+          expected_discards++;
+          wait_irq(200, label);
+          clear_irq(32'h4, label);
+          if (operation == OP_SCAN_START) begin
+            send_sideband(OP_ABORT, band, '0);
+            expected_discards++;
+            wait_irq(200, {label, ", abort of the new capture"});
+            clear_irq(32'h4, {label, ", abort of the new capture"});
+          end
+          check_status_idle(label);
+        end else if (discards == expected_discards && refused == expected_refused + (operation == OP_SCAN_START)) begin
+          late_seen = 1'b1;
+          $display("%s comes too late", label);
+          if (operation == OP_SCAN_START) begin
+            expected_refused++;
+            wait_scan_done(32'h3, label);
+          end else begin
+            wait_scan_done(32'h1, label);
+          end
+        end else begin
+          fail($sformatf("%s: DISCARD_COUNT %0d and REFUSED_COUNT %0d, expected %0d and %0d or a late command", label,
+                         discards, refused, expected_discards + 1, expected_refused));
+          expected_discards = discards;
+          expected_refused = refused;
+          wait_core_cycles(SCAN_WAIT_LIMIT);
+          break;
+        end
+      end
+    endtask
+
     task automatic test_collisions();
       logic [31:0] status;
+      logic [31:0] data;
+      bit spur_seen;
+      bit late_seen;
       logic [63:0] word;
       bit refused;
       bit fold_seen;
@@ -1595,9 +2078,8 @@ module interference_scanner_tb;
       start_scan(band, segment);
       stream_samples(300, 1'b0);
       irq_allowed = 1'b1;
-      start_scan(band, segment);
       expected_discards++;
-      stream_samples(SAMPLES, 1'b0);
+      start_scan_timed(band, segment, 5);
       clear_irq(32'h4, "scan start during capture");
 
       // refused past capture, and aborts ignored in every later phase
@@ -1642,6 +2124,39 @@ module interference_scanner_tb;
           wait_core_cycles($urandom_range(0, 12));
         end
       join
+
+      // a select at each cycle of an indirect map write and read, the written word in another channel
+      for (int delay = 0; delay < 24; delay++) begin
+        int macro;
+        int row;
+        logic [63:0] value;
+        macro = delay % 4;
+        row = 4 * (8 * segment + 3) + (delay / 4) % 4;
+        value = pattern(MACRO_MAP + macro, row) ^ 64'(delay);
+        fork
+          memory_write(MACRO_MAP + macro, row, value);
+          begin
+            wait (apb_psel && apb_penable && apb_paddr == REG_MEM_COMMAND);
+            wait_core_cycles(delay);
+            select_channel(selects[delay % 2][7:6], selects[delay % 2][5:0], commands[delay % 2],
+                           $sformatf("select %0d cycles into an indirect map write", delay));
+          end
+        join
+        fork
+          begin
+            memory_read(MACRO_MAP + macro, row, word);
+            if (word !== value) fail($sformatf("map word %0d of macro %0d written beside a select reads %h, expected %h",
+                                               row, macro, word, value));
+          end
+          begin
+            wait (apb_psel && apb_penable && apb_paddr == REG_MEM_COMMAND);
+            wait_core_cycles(delay);
+            select_channel(selects[delay % 2][7:6], selects[delay % 2][5:0], commands[delay % 2],
+                           $sformatf("select %0d cycles into an indirect map read", delay));
+          end
+        join
+        memory_write(MACRO_MAP + macro, row, expected_maps[256 * macro + row]);
+      end
 
       // a select while a command waits is served after it
       ready_percent = 0;
@@ -1723,10 +2238,42 @@ module interference_scanner_tb;
       if (!fold_seen) fail("STATUS never showed the power and fold phase");
       send_sideband(OP_SCAN_START, scan_band(1), 6'($urandom()));
       expected_refused++;
-      for (int index = 0; index < 2 * previous_count; index++)
-        select_channel(previous_selects[index % previous_count][7:6], previous_selects[index % previous_count][5:0],
-                       previous_commands[index % previous_count], "select during the fold");
+
+      // selects at random points of the fold and the spur update, and a scan start once the update is seen
+      irq_allowed = 1'b1;
+      spur_seen = 1'b0;
+      fork
+        while (apb_irq !== 1'b1) begin
+          logic [5:0] channel;
+          channel = {segment, 3'($urandom())};
+          select_channel(band, channel, planned_command(band, channel, case_config[1], case_config[3]),
+                         "select during the fold and the spur update");
+          wait_core_cycles($urandom_range(0, 3));
+        end
+        for (int poll = 0; poll < 400 && !spur_seen && apb_irq !== 1'b1; poll++) begin
+          apb_read(REG_STATUS, status);
+          spur_seen = status[2:0] == 3'd4;
+          if (spur_seen) send_sideband(OP_SCAN_START, scan_band(1), 6'($urandom()));
+        end
+      join
       wait_scan_done(32'h3, "workload scan 1 with selects during the fold");
+
+      // the start was refused in the update, or came after the scan and is aborted in capture
+      if (spur_seen) begin
+        apb_read(REG_REFUSED_COUNT, data);
+        if (data == expected_refused + 1) begin
+          expected_refused++;
+        end else begin
+          $display("the scan start sent in the spur update came after the scan");
+          check_register(REG_STATUS, 32'h0000_0029 | (map_band << 6), "STATUS after a late scan start");
+          send_sideband(OP_ABORT, band, '0);
+          expected_discards++;
+          wait_irq(200, "abort after a late scan start");
+          clear_irq(32'h4, "abort after a late scan start");
+        end
+      end else begin
+        $display("no STATUS read saw the spur update");
+      end
       check_scan_results(1, "workload scan 1 with selects during the fold");
       run_case_selects(1, "workload scan 1");
 
@@ -1744,9 +2291,25 @@ module interference_scanner_tb;
       check_status_idle("band change");
       check_map_cleared(32 * scan_segment(1), 32, "band change");
       for (int i = 0; i < 64; i++) expected_spurs[i] = '0;
-      check_spur_table("band change");
+      check_spur_table(63, "band change");
       select_channel(old_band[1:0], {scan_segment(1), 3'd2}, no_data_command(old_band[1:0], {scan_segment(1), 3'd2}),
                      "select of the old band after the change");
+
+      // the end of capture, on the cleared maps of the new band
+      load_scan(0);
+      capture_end_sweep(OP_SCAN_START, band + 2'd1, scan_segment(0), late_seen);
+      if (late_seen) check_scan_results(0, "scan completed after a late scan start");
+      capture_end_sweep(OP_ABORT, band + 2'd1, scan_segment(0), late_seen);
+
+      // the same samples again leave the map as it is, and add a hit to every entry of the segment
+      if (late_seen) begin
+        for (int i = 0; i < 8; i++) begin
+          int entry;
+          entry = 8 * scan_segment(0) + i;
+          if (expected_spurs[entry][27] && expected_spurs[entry][6:3] != 4'd15) expected_spurs[entry][6:3]++;
+        end
+        check_scan_results(0, "scan completed after a late abort");
+      end
       check_counters("collisions end");
     endtask
 
@@ -1803,7 +2366,11 @@ module interference_scanner_tb;
       "collisions": bench.test_collisions();
       "memories": bench.test_memories();
       "backpressure": bench.test_backpressure();
-      "levels", "halves", "fullscale", "band_change", "average", "spur_ageing": bench.test_case(test_name);
+      "levels", "halves", "band_change", "average", "spur_ageing": bench.test_case(test_name);
+      "fullscale": begin
+        bench.test_case("fullscale");
+        bench.test_case("saturation");
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (received.size() != 0) fail($sformatf("%0d commands were not expected", received.size()));
@@ -1817,6 +2384,7 @@ module interference_scanner_tb;
     case (test_name)
       "workload": limit_us = 400.0;
       "resets": limit_us = 400.0;
+      "collisions": limit_us = 300.0;
       default: limit_us = 200.0;
     endcase
     #(limit_us * 1000.0);
