@@ -24,7 +24,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - ``agc_ready`` alone is not registered and drives the hold logic of the
        command register at the ``agc_*`` pins (491 ps budget).
      - ``+test=backpressure``, gate-level bench runs of sign-off
-     - fix in plan; test pending
+     - bench run passes; gate-level runs not yet made
    * - R2
      - Twiddle writes are refused during a scan, but in idle all root gates
        were closed, so a table write reached the macro with no clock edge and
@@ -33,7 +33,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - high
      - A pending indirect access holds the root enable of its macro on.
      - ``+test=memories``
-     - fix in plan; test pending
+     - bench run passes
    * - R3
      - A root enable that powered up at 0 gave its flops no edge during the
        synchronous reset, and about one start in four left ``agc_valid`` at 1
@@ -44,7 +44,7 @@ shown with a failing case and fixed in the plan without easing a requirement
        length covers synchronizer depth, gate latency and two gated edges.
      - ``+test=resets``, four-state reset simulation, gate-level runs from
        random states in sign-off
-     - fix in plan; test pending
+     - bench run and four-state simulation pass; gate-level runs from random starts not yet made
    * - R4
      - A linear 16-bit map cannot hold a floor near 5 and an interferer near
        10^9 in re² + im². Either the floor reads 0 or interferers above about
@@ -52,7 +52,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - high
      - The fold converts power to a 16-bit log2 code (6.10) before averaging.
      - ``+test=levels``
-     - fix in plan; test pending
+     - model test and bench run pass
    * - R5
      - A parity bank map is free of conflicts only for an even read-to-write
        distance L. With L = 7 and the map w[1:0], word 512 is written in cycle
@@ -62,7 +62,7 @@ shown with a failing case and fixed in the plan without easing a requirement
        it.
      - ``tests/bank_map_check`` (seen to fail on an odd L), macro assertion in
        each bench run
-     - fix in plan; test pending
+     - bank-map check passes at L = 12 and fails at 9 and 11
    * - R6
      - With 8 butterfly units a chain needs two reads and two writes a cycle,
        and no parity map serves that at any depth from 1 to 32. With 3, 5, 6
@@ -73,7 +73,7 @@ shown with a failing case and fixed in the plan without easing a requirement
        checked exhaustively before its RTL.
      - sizing record of the first synthesis, ``tests/bank_map_check`` on an
        8-unit schedule
-     - fix in plan; test pending
+     - only 4 units built; sizing recorded in runs/
    * - R7
      - +1.0 has no Q1.15 code. A rounding loader wrote 0x8000 for cos at k = 0
        and 1, which made W^512 equal +j and turned half of stage 9 the wrong
@@ -82,7 +82,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The table holds 0x7FFF there, k = 0, 256 and 512 need no table word, and
        the window is formed unsigned in 17 bits and clamped.
      - ``+test=fullscale``, ``model/test_model.py``
-     - fix in plan; test pending
+     - model test and bench run pass
    * - R8
      - A toggle handshake reset at one end falls out of phase. After an odd
        number of transfers, a core reset alone repeated the last APB access,
@@ -92,7 +92,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The reset of each domain also clears the far end of each handshake, and
        core-domain accesses during a core reset end with ``apb_pslverr``.
      - ``+test=resets``
-     - fix in plan; test pending
+     - bench run passes
    * - R9
      - The update map + ((p − map) >> w) truncates downwards. After a clear,
        with w = 4 and a constant p of 5, the map stays at 0, so the local floor
@@ -100,7 +100,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - medium
      - The update rounds, map + round((p − map) / 2^w).
      - ``model/test_model.py``, ``+test=average``
-     - fix in plan; test pending
+     - model test and bench run pass
    * - R10
      - The window spreads the DC offset of each receiver into FFT bins 2,047, 0
        and 1. Bin 2,047 fell into bin 63 of the channel below, so a spur was
@@ -109,7 +109,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - FFT bins 2,047, 0 and 1 are left out of the fold, and the two map bins
        that lose them are scaled up.
      - ``+test=dc_offset``
-     - fix in plan; test pending
+     - model test and bench run pass
    * - R11
      - The bit-reversed wiring puts bins c and c + 1024 in one word. A fold that
        took them for neighbours added 0 Hz and −80 MHz into one map bin.
@@ -117,7 +117,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The word layout is specified, and the fold runs one accumulator for each
        half of the spectrum.
      - ``+test=halves``
-     - fix in plan; test pending
+     - model test and bench run pass
    * - R12
      - Squaring 16 products a cycle in the fold plus the top-four selection
        need about 1,500 to 1,900 µm², but a 20 by 84 µm map channel offers
@@ -126,7 +126,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The butterfly units send power, and the map channel is sized from the
        placed area (about 40 µm).
      - placement run with the density and congestion of the map tile recorded
-     - fix in plan; test pending
+     - placement run recorded in runs/
    * - R13
      - An outline sized from the synthesized area misses the scan swap (about
        550 µm²) and the taps (about 250 µm²), so the starting utilization
@@ -135,7 +135,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The outline is sized from the area after the scan swap and taps on a
        trial floorplan.
      - floorplan check of utilization on the placed design in CI
-     - fix in plan; test pending
+     - floorplan check reports 53.9% on the placed design
    * - R14
      - Feeding the block grid at ideal M7 crossings measures only the block
        share of the drop. At about 1.6 W/mm² the chip M8 and M9 from 50 µm
@@ -144,7 +144,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The block draws the M8 and M9 straps of the chip over its area and is
        fed at an assumed bump array, so the 3% covers the whole path.
      - IR-drop check of ``make signoff`` with sources at the bump array
-     - fix in plan; test pending
+     - open: IR drop not yet analysed
    * - S1
      - After a clear the log-domain average starts from 0. With the reset
        weight of 3, an interferer at code 30,000 reads 3,750 after one scan,
@@ -154,7 +154,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The first fold of a channel after a clear stores the code directly, and
        each channel carries a measured mark.
      - ``+test=average``, ``model/test_model.py``
-     - fix in plan; test pending
+     - model test and bench run pass
    * - S2
      - The maps hold band 1 and the MAC selects channel 5 of band 2 before any
        band-2 scan. The planner answers with the notches and backoff measured
@@ -163,7 +163,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The select band is compared with the map band, and a mismatch returns a
        command with no data.
      - ``+test=band_change``
-     - fix in plan; test pending
+     - model test and bench run pass
    * - S3
      - A core reset held for only three APB cycles ends before its reset state
        has reached the APB end and come back (17.8 ns). The cleared core end
@@ -174,7 +174,7 @@ shown with a failing case and fixed in the plan without easing a requirement
        domain has returned, and the minimum reset length (20 ns) covers that
        round trip.
      - ``+test=resets`` at 20 ns in each cycle of a crossing transfer
-     - fix in plan; test pending
+     - bench run passes
    * - S4
      - A core reset alone returns the core copy of the thresholds and weight to
        reset values while the APB registers still read what software wrote, so
@@ -184,7 +184,7 @@ shown with a failing case and fixed in the plan without easing a requirement
        whole configuration is sent again before a scan start or select uses
        it.
      - ``+test=resets``
-     - fix in plan; test pending
+     - bench run passes
    * - S5
      - A select that meets the first fold after a clear reads a channel in
        which some words are folded and the rest still hold 0, so the mean,
@@ -193,4 +193,27 @@ shown with a failing case and fixed in the plan without easing a requirement
      - A channel is marked measured only when its fold completes, and an
        unmeasured channel returns a command with no data.
      - ``+test=collisions``
-     - fix in plan; test pending
+     - bench run passes
+   * - L1
+     - The addition half floor((a + b + 1) / 2) of every stage adds a quarter
+       of a code on average and piles up in the low bins. With noise at
+       -60 dBFS the low half of the spectrum reads about 0.67 per bin against
+       0.20 for exact arithmetic, and channel 8s + 4, bin 0 stands about 2,000
+       codes (6 dB) above its channel mean. This is under the default 10 dB
+       thresholds but takes part of their margin.
+     - low
+     - None yet. Rounding half to even would remove the bias, but the
+       interface document fixes the present rounding and the model, cases
+       and RTL follow it.
+     - ``model/test_model.py`` (figures from the model)
+     - open, listed in the README
+   * - L2
+     - After a reset of one domain, the event, wait-state and lost-event
+       windows of the crossing were first stated too tightly in the interface
+       document, and the testbench failed on four of them.
+     - low
+     - The windows are stated as measured: up to 14 APB cycles for the first
+       core-domain access after an APB reset, and events within 16 core
+       cycles of the fall of ``rst_apb_n`` may be lost.
+     - ``+test=resets``
+     - bench run passes

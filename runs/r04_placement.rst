@@ -1,0 +1,78 @@
+Runs 3 and 4: placement of the full-size netlist
+================================================
+
+Run 3 placed the first netlist (96,769 cells) on the scripted floorplan: a
+core of 249.3 by 210.1 µm at 53.9% starting utilization, with 8 threads.
+Global routing of the placed design showed no overflow, but the slow corner
+(SS, 0.63 V, 100 C, 5% derate, 30 ps uncertainty, ideal clocks) missed by
+77.8 ps on the first netlist and by 187.7 ps on the next, which had the
+spur and planner changes:
+
+::
+
+    slow corner: WNS -187.7 ps, TNS -14209.7 ps          (run 3, 181 endpoints)
+    g_chain[1].u_butterfly_unit/partial_low[3][25]_reg/D  -177.61 (VIOLATED)
+    u_capture_window/partial_high[0][39]_reg/D            -125.54 (VIOLATED)
+
+Two causes showed in the paths. The window cosine ran from the twiddle
+register at the centre of the chain group to the capture multipliers at the
+west edge, about 95 µm of wire (145 ps) ahead of the multiply. The butterfly's
+first multiplier stage was about 25 gate levels deep (the QN of the scanned
+launch flop alone takes 117 ps at fanout 6), with no room for wires. Both
+were fixed in the RTL: the capture window registers the cosine before its
+multipliers, and the butterfly multiply gained a stage, with the pad
+register that kept the read-to-write distance even removed, so the distance
+stays 12 and the bank map stands. The transform still takes 11,279 cycles.
+
+Run 4 placed the new netlist (103,368 cells, 13,344 flops, 13,326 µm²) on a
+core of 252.9 by 213.0 µm, again at 53.9%:
+
+::
+
+    Design area 29573 um^2 55% utilization.
+    slow corner: WNS -7.3 ps, TNS -7.3 ps
+    fast corner: worst hold slack -15.6 ps
+    u_capture_window/partial_low[0][39]_reg/D   -7.27 (VIOLATED)
+    Total          6657568       1103730           16.58%   0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 3
+     - run 4
+   * - cells
+     - 96,769
+     - 103,368
+   * - core (µm)
+     - 249.3 x 210.1
+     - 252.9 x 213.0
+   * - setup WNS at SS (ps)
+     - -187.7
+     - -7.3
+   * - setup TNS at SS (ps)
+     - -14,209.7
+     - -7.3
+   * - failing endpoints
+     - 181
+     - 1
+   * - hold WNS at FF, ideal clocks (ps)
+     - -16.4
+     - -15.6
+   * - global-route overflow
+     - 0
+     - 0
+   * - placement time
+     - 23 min
+     - 24 min
+
+The one failing endpoint is the fan-out of the registered cosine: one flop
+drives the partial products of all eight window multipliers through three
+buffers (300 ps). It is within the 5% bar (47 ps) that the placement stage
+is judged by, and the repair after the clock tree is expected to take it;
+otherwise the register is copied once a chain. Hold at the fast corner is
+left to the repair after the clock tree, where it can be judged with real
+clock arrivals. One slew violation of 1.4 ps remains on a sample-bank pin.
+
+Not checked in these runs: clock tree, routing, IR drop and the own checks,
+which need the later stages.

@@ -1,0 +1,61 @@
+Runs
+====
+
+One row a run that decided something. Times are wall clock with 8 threads.
+Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
+corner (FF) for hold, with 5% derate and the specification's uncertainty;
+before the clock tree the clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit of the inputs
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (µm²)
+     - record
+   * - 1
+     - first RTL
+     - synthesis
+     - +70.8
+     -
+     -
+     -
+     -
+     - 12,509
+     - ``r01_first_synthesis.rst``
+   * - 2
+     - 6ba602a
+     - synthesis
+     - +74.7
+     -
+     -
+     -
+     -
+     - 12,580
+     - ``r01_first_synthesis.rst``
+   * - 3
+     - 6ba602a
+     - placement
+     - -187.7
+     - -14,209.7
+     - -16.4
+     - 0
+     - not routed
+     - 29,042 placed
+     - ``r04_placement.rst``
+   * - 4
+     - 40d77f3 with an earlier edit of butterfly_unit.sv
+     - placement
+     - -7.3
+     - -7.3
+     - -15.6
+     - 0
+     - not routed
+     - 29,573 placed
+     - ``r04_placement.rst``
