@@ -101,7 +101,7 @@ floorplan-check: $(PLACE_ODB)
 -include flow/backend.mk
 
 # the project's own checks
--include flow/own_checks.mk
+include flow/own_checks.mk
 
 .PHONY: FORCE
 FORCE:

@@ -100,7 +100,11 @@ Ports
    * - ``scan_out[7:0]``
      - out
      -
-     - scan chain outputs; 0 in the RTL, where no chain is stitched yet
+     - scan chain outputs, 0 while ``scan_en`` is 0. In shift, ``scan_out[k]``
+       carries the last flop of chain k, inverted when the chain has an odd
+       length. Chain 0 is on ``clk_apb`` and chains 1 to 7 on ``clk_core``;
+       the layout's chain lengths are in its stitch report. In the RTL, where
+       no chain is stitched, the outputs are 0
 
 The AGC port follows the valid/ready rule. A command is taken in a cycle in
 which ``agc_valid`` and ``agc_ready`` are both 1. While ``agc_valid`` is 1 and

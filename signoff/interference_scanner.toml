@@ -89,3 +89,9 @@ reason = "scan flops and chains are added by the flow after synthesis"
 
 [power]
 workload = "test=workload"
+
+[[fault]]
+name = "lost_reset"
+patch = "tests/reset_xcheck/lost_reset.patch"
+command = "make check-reset-xcheck"
+says = "reset_xcheck: FAIL"
