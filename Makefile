@@ -122,7 +122,7 @@ bank-map-check:
 ci-model: model-test
 ci-bank-map: bank-map-check
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j 8
 ci-place: place
 ci-floorplan-check: floorplan-check
 ci-early: place

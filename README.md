@@ -67,7 +67,7 @@ will be listed in `signoff/pending` once that run exists. Known weaknesses:
     make ci             # the test command: what CI runs
 
 The test command is `make ci`. It runs the model tests, the bank-map check,
-`signoff run --only lock,design,bench,mutants`, the flow through placement
+`signoff run --only lock,design,bench,coverage,mutants`, the flow through placement
 (which stops on an unmatched constraint, an unconstrained endpoint, an
 illegal macro or an unconnected supply), `signoff run --early` on the placed
 database and the floorplan check, and ends with a line `N passed, N failed`.
