@@ -1,5 +1,5 @@
-Runs 3 and 4: placement of the full-size netlist
-================================================
+Runs 3 to 5: placement of the full-size netlist
+===============================================
 
 Run 3 placed the first netlist (96,769 cells) on the scripted floorplan: a
 core of 249.3 by 210.1 µm at 53.9% starting utilization, with 8 threads.
@@ -41,30 +41,39 @@ core of 252.9 by 213.0 µm, again at 53.9%:
    * - figure
      - run 3
      - run 4
+     - run 5
    * - cells
      - 96,769
      - 103,368
+     - 102,805
    * - core (µm)
      - 249.3 x 210.1
      - 252.9 x 213.0
+     - 252.7 x 212.8
    * - setup WNS at SS (ps)
      - -187.7
      - -7.3
+     - -28.2
    * - setup TNS at SS (ps)
      - -14,209.7
      - -7.3
+     - -125.4
    * - failing endpoints
      - 181
      - 1
+     - 11
    * - hold WNS at FF, ideal clocks (ps)
      - -16.4
      - -15.6
+     - -15.6
    * - global-route overflow
+     - 0
      - 0
      - 0
    * - placement time
      - 23 min
      - 24 min
+     - 25 min
 
 The one failing endpoint is the fan-out of the registered cosine: one flop
 drives the partial products of all eight window multipliers through three
@@ -73,6 +82,33 @@ is judged by, and the repair after the clock tree is expected to take it;
 otherwise the register is copied once a chain. Hold at the fast corner is
 left to the repair after the clock tree, where it can be judged with real
 clock arrivals. One slew violation of 1.4 ps remains on a sample-bank pin.
+
+Run 4's synthesis had started before the last edit of the butterfly unit,
+so run 5 repeats synthesis and placement from a clean clone of commit
+2ce25b3 through ``.ci/run`` (the CI test command). It is the reference run
+for the README:
+
+::
+
+    total                          102805   13344    108    18026      22    13277.3
+    threshold voltage: LVT 27322, RVT 61314, SLVT 14169 (13.8% of cells)
+    core 252.720 x 212.760 um, die 257.040 x 217.080 um
+    Design area 29501 um^2 55% utilization.
+    slow corner: WNS -28.2 ps, TNS -125.4 ps
+    fast corner: worst hold slack -15.6 ps
+    g_chain[1].u_butterfly_unit/product[1][30]_reg/D  -28.20 (VIOLATED)
+    Total          6618136       1097838           16.59%   0 /  0 /  0
+
+Eleven endpoints fail, all in the second multiplier stage of chain 1's
+butterfly unit (partial products to the 34-bit product). The other three
+chains keep at least 25 ps. Chain 1's butterfly cells spread over about
+143 µm in x, because the 20 µm channel of its tile (about 1,680 µm²) cannot
+hold a unit of about 1,560 µm² with its pins and repair buffers; about
+35 µm would. A trial outside the repository that moved the 17 by 4 slice
+products into a module of their own gave +60 ps after placement, since ABC
+maps a smaller module better. Widening the chain channels and that split are
+the next timing steps. The whole CI run took 37 minutes and ended
+``6 passed, 0 failed``.
 
 Not checked in these runs: clock tree, routing, IR drop and the own checks,
 which need the later stages.

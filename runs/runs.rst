@@ -59,3 +59,13 @@ before the clock tree the clocks are ideal.
      - not routed
      - 29,573 placed
      - ``r04_placement.rst``
+   * - 5
+     - 2ce25b3
+     - placement
+     - -28.2
+     - -125.4
+     - -15.6
+     - 0
+     - not routed
+     - 29,501 placed
+     - ``r04_placement.rst``
