@@ -339,10 +339,20 @@ aspect ratio of 1.19). The scan swap (0.073 µm² a flop, about 550 µm²) and t
 at RTL freeze is therefore sized from the area after the scan swap and taps on a
 trial floorplan, about 40,300 µm² with these figures (for example 219 by 184 µm).
 
+The synthesized design is about twice the estimate: 102,805 cells and 13,277 µm²
+(the runs record gives the count by unit). With 973 µm² of scan-swap growth and
+255 µm² of taps, 54% starting utilization needs a core of 252.7 by 212.8 µm
+(53,770 µm², aspect ratio 1.19), which the floorplan script computes from the
+synthesized area.
+
 Macros keep R0 or MY orientation, so that their pins face a channel. The 16 sample
 macros form four chain tiles in a 2 by 2 group east of centre. In each tile, two
-columns of two macros face each other across a channel of at least 20 µm that holds
-the butterfly unit of the chain, which makes a tile 53.4 by 84 µm. The twiddle macro
+columns of two macros face each other across a channel that holds the butterfly
+unit of the chain. A butterfly unit with its bank multiplexers places to about
+1,800 µm², so the channel is 34 µm wide (2,860 µm² beside the 84 µm column pair),
+which makes a tile 67.4 by 84 µm. At the plan's first 20 µm the unit spread over
+143 µm and missed timing. The four tiles abut in y and stand against the south and
+east core edges, with a street for the twiddle macro between the tile columns. The twiddle macro
 sits at the centre of the group, within about 60 µm of each unit. The four map
 macros form a tile of the same kind in the north-west, with the fold and the planner
 in a channel of about 40 µm sized from their placed area, and the spur table beside

@@ -1,4 +1,4 @@
-Runs 3 to 5: placement of the full-size netlist
+Runs 3 to 6: placement of the full-size netlist
 ===============================================
 
 Run 3 placed the first netlist (96,769 cells) on the scripted floorplan: a
@@ -109,6 +109,50 @@ products into a module of their own gave +60 ps after placement, since ABC
 maps a smaller module better. Widening the chain channels and that split are
 the next timing steps. The whole CI run took 37 minutes and ended
 ``6 passed, 0 failed``.
+
+Run 6 widens the chain channels from 20 to 34 µm, sized from the unit's
+placed area, and changes nothing else; the core stays 252.7 by 212.8 µm and
+the chain group moves 28 µm west, still 18 µm clear of the map tile. The
+floorplan check first failed on it, because it told chain channels from the
+map channel by a width under 30 µm; the limit is now 36 µm.
+
+::
+
+    Design area 29487 um^2 55% utilization.
+    slow corner: WNS -14.9 ps, TNS -23.1 ps
+    fast corner: worst hold slack -16.4 ps
+    u_capture_window/partial_high[0][39]_reg/D  -14.92 (VIOLATED)
+    u_capture_window/partial_high[0][38]_reg/D   -8.18 (VIOLATED)
+    Total          6604270       1096522           16.60%   0 /  0 /  0
+
+Chain 1's butterfly now meets timing; two endpoints fail, both behind the
+registered window cosine, which drives all eight window multipliers through
+three buffers. Copying that register once a chain is the next change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 5 (20 µm)
+     - run 6 (34 µm)
+   * - setup WNS at SS (ps)
+     - -28.2
+     - -14.9
+   * - setup TNS at SS (ps)
+     - -125.4
+     - -23.1
+   * - failing endpoints
+     - 11
+     - 2
+   * - hold WNS at FF, ideal clocks (ps)
+     - -15.6
+     - -16.4
+   * - overflow
+     - 0
+     - 0
+   * - placement time
+     - 25 min
+     - 25 min
 
 Not checked in these runs: clock tree, routing, IR drop and the own checks,
 which need the later stages.

@@ -69,3 +69,13 @@ before the clock tree the clocks are ideal.
      - not routed
      - 29,501 placed
      - ``r04_placement.rst``
+   * - 6
+     - 2ce25b3 with 34 µm chain channels
+     - placement
+     - -14.9
+     - -23.1
+     - -16.4
+     - 0
+     - not routed
+     - 29,487 placed
+     - ``r04_placement.rst``

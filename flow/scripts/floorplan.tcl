@@ -123,8 +123,11 @@ set spur_height [microns [$spur_master getHeight]]
 # The tiles abut in y, so the four chains form one group of 168 um that stands on the
 # south edge of the core and against its east edge. Between the two tile columns runs a
 # street that holds the twiddle macro and its pins' side clearance.
+# A chain's butterfly unit and bank multiplexers place to about 1,800 um2, so its
+# channel is 34 um wide (2,860 um2 beside the 84 um column pair). At the plan's 20 um
+# the unit spread over 143 um and its multiplier stages missed timing (run 5).
 set halo 2.16
-set chain_channel [expr {ceil(20.0 / $site_width) * $site_width}]
+set chain_channel [expr {ceil(34.0 / $site_width) * $site_width}]
 set tile_width [expr {2 * $sram_width + $chain_channel}]
 set twiddle_clearance 5.4
 set street [snap [expr {$twiddle_width + $twiddle_clearance + 2 * $halo}] $site_width]

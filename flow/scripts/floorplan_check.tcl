@@ -102,7 +102,7 @@ foreach west $macros {
     [microns [[$partner getBBox] xMin]] [microns [$west_box yMax]]]
 }
 set chain_channels [lmap channel $channels {
-  if {[lindex $channel 2] - [lindex $channel 0] < 30.0} {set channel} else continue
+  if {[lindex $channel 2] - [lindex $channel 0] < 36.0} {set channel} else continue
 }]
 set map_channels [lmap channel $channels {
   if {[lindex $channel 2] - [lindex $channel 0] >= 36.0} {set channel} else continue

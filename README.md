@@ -16,16 +16,16 @@ first full sign-off run are the next work.
 
 ## Targets
 
-Figures from commit 2ce25b3 (run 5 in `runs/`, a clean clone through `.ci/run`), whose RTL and flow scripts are those of this commit.
+Figures from run 6 in `runs/`: the RTL of commit 2ce25b3, which a clean clone took through `.ci/run` (run 5), placed with the floorplan of the commit that added run 6.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
 | transform time a chain | 11,500 cycles | 11,279 | `+test=workload`, `FIGURE fft_cycles` | met |
 | select to command | 24 cycles | 16 | `+test=workload`, `FIGURE cmd_latency_cycles` | met |
-| setup at SS, 0.63 V, 100 C, after placement | 0 ps (-47 ps at placement) | -28.2 ps, 11 endpoints | `make place`, run 5 | open; within the placement bar |
-| SLVT share | 25% of cells | 13.8% | `make cell-count`, run 5 | met at synthesis |
-| starting utilization | 54% | 53.9% | `make floorplan`, run 5 | met |
-| aspect ratio | 2:1 | 1.19 (core 252.7 x 212.8 um) | `make floorplan`, run 5 | met |
+| setup at SS, 0.63 V, 100 C, after placement | 0 ps (-47 ps at placement) | -14.9 ps, 2 endpoints | `make place`, run 6 | open; within the placement bar |
+| SLVT share | 25% of cells | 13.8% | `make cell-count`, run 5 (same RTL) | met at synthesis |
+| starting utilization | 54% | 53.9% | `make floorplan`, run 6 | met |
+| aspect ratio | 2:1 | 1.19 (core 252.7 x 212.8 um) | `make floorplan`, run 6 | met |
 | clock skew | 80 ps | not measured | needs the clock tree | open |
 | insertion delay | 350 ps | not measured | needs the clock tree | open |
 | hold buffers | 10% of cell area | not measured | needs hold repair | open |
