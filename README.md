@@ -16,7 +16,7 @@ first full sign-off run are the next work.
 
 ## Targets
 
-Figures from run 6 in `runs/`: the RTL of commit 2ce25b3, which a clean clone took through `.ci/run` (run 5), placed with the floorplan of the commit that added run 6.
+Figures from run 6 in `runs/`: the RTL of commit 2ce25b3, which a clean clone took through `.ci/run` (run 5), placed with the floorplan of commit d633b2a.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
