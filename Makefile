@@ -106,6 +106,31 @@ include flow/own_checks.mk
 .PHONY: FORCE
 FORCE:
 
+# full sign-off
+# Builds every result to the GDS and the views, runs the command with every check on
+# both modes, and then each of the project's own checks. An own check that misses is
+# open while signoff/pending has a row under its target's name, and a failure
+# otherwise. The last line says which.
+OWN_CHECKS := check-reset-xcheck check-slvt check-hold-buffers check-layout check-clock \
+  check-scan-shift check-idle-power
+SIGNOFF_DIR := $(BUILD)/signoff
+
+.PHONY: signoff signoff-command
+signoff-command: $(FINAL_GDS) $(FINAL_ODB) $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j 8
+
+signoff: views
+	@status=0; failed=""; open=""; \
+	$(MAKE) --no-print-directory signoff-command || { status=1; failed="signoff"; }; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then :; \
+	  elif grep -q "^$$check " signoff/pending 2>/dev/null; then open="$$open $$check"; \
+	  else status=1; failed="$$failed $$check"; fi; \
+	done; \
+	echo "own checks open:$${open:- none}; failed:$${failed:- none}"; \
+	exit $$status
+
 # continuous integration
 # Each step runs even when an earlier one fails, and the last line counts them.
 SIGNOFF_CONFIG := signoff/interference_scanner.toml

@@ -52,8 +52,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set taps [expr {$core_height / $row_height * $core_width / 20.0}]
   set core_area [expr {($cell_area + $scan_growth + $taps * $tap_area + $macro_area) / $target_utilization}]
 }
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set sized_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set sized_height [expr {ceil($core_area / $sized_width / $row_height) * $row_height}]
+utl::report [format "outline sized from this netlist: core %.3f x %.3f um" $sized_width $sized_height]
+# The outline is fixed at RTL freeze. It was sized as above from the frozen netlist
+# (run 6) and is kept whatever a later netlist would size to; the starting utilization
+# reported below shows what a later change did to it.
+set core_width 252.72
+set core_height 212.76
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -127,12 +133,17 @@ set spur_height [microns [$spur_master getHeight]]
 # channel is 34 um wide (2,860 um2 beside the 84 um column pair). At the plan's 20 um
 # the unit spread over 143 um and its multiplier stages missed timing (run 5).
 set halo 2.16
+# Macros stacked in a column stand one row apart. Abutted, each macro's lowest read-data
+# pin on M4 lay within the M4 spacing of the obstruction of the macro below it, and the
+# router left one spacing violation at each of the 15 abutments (run 7, a trial route of
+# the 20 um floorplan, route_drc.rpt).
+set stack_gap [expr {2 * $row_height}]
 set chain_channel [expr {ceil(34.0 / $site_width) * $site_width}]
 set tile_width [expr {2 * $sram_width + $chain_channel}]
 set twiddle_clearance 5.4
 set street [snap [expr {$twiddle_width + $twiddle_clearance + 2 * $halo}] $site_width]
 set group_width [expr {2 * $tile_width + $street}]
-set group_height [expr {4 * $sram_height}]
+set group_height [expr {4 * $sram_height + 3 * $stack_gap}]
 set group_left [expr {floor(($core_right - $group_width) / $site_width) * $site_width}]
 
 if {$group_height > $core_height - 10.0} {
@@ -141,7 +152,7 @@ if {$group_height > $core_height - 10.0} {
 
 dict for {chain macros} $sample_macros {
   set tile_left [expr {$group_left + ($chain % 2) * ($tile_width + $street)}]
-  set tile_bottom [expr {$core_bottom + ($chain / 2) * 2 * $sram_height}]
+  set tile_bottom [expr {$core_bottom + ($chain / 2) * 2 * ($sram_height + $stack_gap)}]
   dict for {macro name} $macros {
     if {$macro < 2} {
       set x $tile_left
@@ -150,7 +161,7 @@ dict for {chain macros} $sample_macros {
       set x [expr {$tile_left + $sram_width + $chain_channel}]
       set orientation R0
     }
-    set y [expr {$tile_bottom + ($macro % 2) * $sram_height}]
+    set y [expr {$tile_bottom + ($macro % 2) * ($sram_height + $stack_gap)}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   }
 }
@@ -167,7 +178,7 @@ set map_channel [expr {ceil(40.0 / $site_width) * $site_width}]
 set west_band [expr {150 * $site_width}]
 set map_left [expr {$core_left + $west_band}]
 set map_right [expr {$map_left + 2 * $sram_width + $map_channel}]
-set map_bottom [expr {$core_bottom + $group_height - 2 * $sram_height}]
+set map_bottom [expr {$core_bottom + $group_height - 2 * $sram_height - $stack_gap}]
 
 if {$group_left - $map_right < 8.0} {
   utl::error FLW 5 "the map tile ends [format %.1f [expr {$group_left - $map_right}]] um from the chain group"
@@ -181,13 +192,13 @@ dict for {macro name} $map_macros {
     set x [expr {$map_left + $sram_width + $map_channel}]
     set orientation R0
   }
-  set y [expr {$map_bottom + ($macro % 2) * $sram_height}]
+  set y [expr {$map_bottom + ($macro % 2) * ($sram_height + $stack_gap)}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
 # spur table under the map tile's east column, pins facing west
 set spur_x [expr {$map_left + $sram_width + $map_channel}]
-set spur_y [expr {$map_bottom - $spur_height}]
+set spur_y [expr {$map_bottom - $spur_height - $stack_gap}]
 place_macro -macro_name $spur_macro -location [list $spur_x $spur_y] -orientation R0
 
 # rows, keep-outs and taps
@@ -221,7 +232,7 @@ proc span {low high} {
   return [format "%.3f-%.3f" $low $high]
 }
 
-set map_top [expr {$map_bottom + 2 * $sram_height}]
+set map_top [expr {$map_bottom + 2 * $sram_height + $stack_gap}]
 set middle [expr {$die_width / 2}]
 
 set_io_pin_constraint -region left:[span $core_bottom [expr {$map_bottom - 10.0}]] \

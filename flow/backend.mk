@@ -1,0 +1,129 @@
+# clock tree, routing, final database and hand-off views
+# Every stage reads INPUT_DB and writes OUTPUT_DB, with the slow and fast libraries of
+# the placement stage.
+.PHONY: cts route final views eco
+
+BACKEND_CONSTRAINTS = $(sort $(wildcard constraints/*))
+
+# clock tree
+# The scan chains are stitched after global placement, so the tree starts from them.
+CTS_INPUT ?= $(BUILD)/stitch/interference_scanner.odb
+CTS_ODB := $(BUILD)/cts/interference_scanner.odb
+
+$(BUILD)/cts/inputs.sha256: FORCE
+	$(call stamp,flow/scripts/cts.tcl $(BACKEND_CONSTRAINTS))
+
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(CTS_INPUT) $(BUILD)/cts/inputs.sha256
+	INPUT_DB=$(CTS_INPUT) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
+	  $(call openroad,flow/scripts/cts.tcl,$(@D)/cts.log)
+	grep -E "^([0-9]+ root clock|built tree|macros joined|repaired|Design area|slow corner|fast corner)" $(@D)/cts.log
+
+# routing
+ROUTE_ODB := $(BUILD)/route/interference_scanner.odb
+
+$(BUILD)/route/inputs.sha256: FORCE
+	$(call stamp,flow/scripts/route.tcl $(BACKEND_CONSTRAINTS))
+
+route: $(ROUTE_ODB)
+
+$(ROUTE_ODB): $(CTS_ODB) $(BUILD)/route/inputs.sha256
+	INPUT_DB=$(CTS_ODB) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
+	  $(call openroad,flow/scripts/route.tcl,$(@D)/route.log)
+	grep -E "^(scan enable tree|global route|repaired at|Design area|detailed route|no antenna)|GRT-0096|^Total +[0-9]" $(@D)/route.log
+
+# scripted ECO on the routed database
+# The round extracts the routed database and mends what misses at the slow or fast
+# corner. ECO_HOLD_PINS can name endpoints for a delay cell each. With no miss and no
+# pin, the database passes through unchanged. The final stage reads its output.
+ECO_DIR := $(BUILD)/eco
+ECO_ODB := $(ECO_DIR)/interference_scanner.odb
+
+$(ECO_DIR)/inputs.sha256: FORCE
+	$(call stamp,flow/scripts/eco.tcl $(BACKEND_CONSTRAINTS))
+
+eco: $(ECO_ODB)
+
+$(ECO_ODB): $(ROUTE_ODB) $(ECO_DIR)/inputs.sha256
+	INPUT_DB=$(ROUTE_ODB) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
+	  $(call openroad,flow/scripts/eco.tcl,$(@D)/eco.log)
+	grep -E "^(routed database|repaired|no violation|detailed route|[0-9]+ nets to route)" $(@D)/eco.log
+
+# final database, DEF, netlist, SPEF and GDS
+# The GDS keeps every cell as an instance of the kit's layout. KLayout finds the LEFs of
+# its technology file relative to the DEF, so the file is made beside the DEF.
+FINAL_INPUT ?= $(ECO_ODB)
+FINAL_DIR := $(BUILD)/final
+FINAL_ODB := $(FINAL_DIR)/interference_scanner.odb
+FINAL_DEF := $(FINAL_DIR)/interference_scanner.def
+FINAL_NETLIST := $(FINAL_DIR)/interference_scanner.v
+FINAL_SPEF := $(FINAL_DIR)/interference_scanner.spef
+FINAL_GDS := $(FINAL_DIR)/interference_scanner.gds
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+RAM_LEFS := $(foreach ram,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(ram).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_DIR)/inputs.sha256: FORCE
+	$(call stamp,flow/scripts/final.tcl $(BACKEND_CONSTRAINTS))
+
+final: $(FINAL_GDS)
+
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(FINAL_INPUT) $(FINAL_DIR)/inputs.sha256
+	INPUT_DB=$(FINAL_INPUT) OUTPUT_DB=$(FINAL_ODB) OUTPUT_DEF=$(FINAL_DEF) \
+	  OUTPUT_NETLIST=$(FINAL_NETLIST) OUTPUT_SPEF=$(FINAL_SPEF) SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(FINAL_DIR) \
+	  $(call openroad,flow/scripts/final.tcl,$(FINAL_DIR)/final.log)
+	grep -E "^(routing check|Design area|slow corner|fast corner)|PSM-00(6[4-9]|7[0-9])|Worstcase voltage|drop" \
+	  $(FINAL_DIR)/final.log
+
+# Streams the DEF $(1) to the GDS $(2) beside it. The fakeram macros have no layout in
+# the kit, so their cells stay empty.
+define stream_gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(dir $(2))klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS) \
+	  --reference-dir $(dir $(2))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=interference_scanner -rd in_def=$(1) \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(2) -rd tech_file=$(dir $(2))klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(dir $(2))gds.log 2>&1 \
+	  || { tail -n 20 $(dir $(2))gds.log; rm -f $(2); exit 1; }
+	@! grep -E "^\[ERROR\]|[Ww]arning.*(via|VIA)" $(dir $(2))gds.log || { rm -f $(2); exit 1; }
+endef
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(call stream_gds,$(FINAL_DEF),$@)
+
+# hand-off views
+# One session a corner, so that neither model takes the other corner's delays.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow fast
+VIEW_SDC := constraints/func.sdc
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/interference_scanner_$(corner).lib \
+  $(VIEWS_DIR)/interference_scanner_$(corner).spef)
+
+$(VIEWS_DIR)/inputs.sha256: FORCE
+	$(call stamp,flow/scripts/views.tcl $(BACKEND_CONSTRAINTS))
+
+views: $(VIEW_FILES) $(VIEWS_DIR)/interference_scanner.gds
+
+$(VIEW_FILES) $(VIEWS_DIR)/interference_scanner.lef $(VIEWS_DIR)/interference_scanner.v &: \
+    $(FINAL_ODB) $(VIEWS_DIR)/inputs.sha256
+	@mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner INPUT_DB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEW_SDC) \
+	    $(OPENROAD) -no_splash flow/scripts/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	  grep -E "^(slow|fast) corner" $(VIEWS_DIR)/views_$$corner.log; \
+	done
+	cp constraints/func.sdc constraints/shift.sdc constraints/scan_ports.tcl $(VIEWS_DIR)/
+
+$(VIEWS_DIR)/interference_scanner.gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+BACKEND_TARGETS := $(CTS_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) \
+  $(FINAL_SPEF) $(VIEW_FILES) $(VIEWS_DIR)/interference_scanner.lef $(VIEWS_DIR)/interference_scanner.v
+$(BACKEND_TARGETS): export PLATFORM_DIR := $(PLATFORM_DIR)
+$(BACKEND_TARGETS): export SLOW_LIB_FILES := $(call corner_libs,SS) $(RAM_LIBS)
+$(BACKEND_TARGETS): export FAST_LIB_FILES := $(call corner_libs,FF) $(RAM_LIBS)
+$(BACKEND_TARGETS): export QT_QPA_PLATFORM := offscreen
