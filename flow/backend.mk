@@ -74,7 +74,7 @@ $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(FINAL_INPUT) $(FIN
 	INPUT_DB=$(FINAL_INPUT) OUTPUT_DB=$(FINAL_ODB) OUTPUT_DEF=$(FINAL_DEF) \
 	  OUTPUT_NETLIST=$(FINAL_NETLIST) OUTPUT_SPEF=$(FINAL_SPEF) SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(FINAL_DIR) \
 	  $(call openroad,flow/scripts/final.tcl,$(FINAL_DIR)/final.log)
-	grep -E "^(routing check|Design area|slow corner|fast corner)|PSM-00(6[4-9]|7[0-9])|Worstcase voltage|drop" \
+	grep -E "^(Design area|slow corner|fast corner)|PSM-00(6[4-9]|7[0-9])|Worstcase voltage|drop" \
 	  $(FINAL_DIR)/final.log
 
 # Streams the DEF $(1) to the GDS $(2) beside it. The fakeram macros have no layout in

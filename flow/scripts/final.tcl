@@ -21,16 +21,8 @@ global_connect
 # final checks
 check_placement -verbose
 check_antennas -report_file $reports/antennas.rpt
-# The checker also marks the edges of its own tiles, so its count runs above the
-# router's, which stands in route_drc.rpt.
-drt::check_drc -output_file $reports/drc.rpt
-set markers 0
-if {[file exists $reports/drc.rpt]} {
-  set channel [open $reports/drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-utl::report "routing check: $markers markers, tile edges included"
+# The router's own count of violations stands in the routing stage's route_drc.rpt.
+# drt::check_drc is not run here: on this design it took 41 GB with four threads.
 check_power_grid -net VDD
 check_power_grid -net VSS
 report_design_area

@@ -119,7 +119,10 @@ if {$antenna_layers > 0} {
 }
 
 # detailed route
+# In run 7 the router was down to its last 15 violations after four iterations and spent
+# another hour of stubborn-tile passes on them, so it stops after 30.
 detailed_route \
+  -droute_end_iter 30 \
   -output_drc $reports/route_drc.rpt \
   -output_maze $reports/maze.log \
   -verbose 1
