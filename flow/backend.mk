@@ -18,7 +18,7 @@ cts: $(CTS_ODB)
 $(CTS_ODB): $(CTS_INPUT) $(BUILD)/cts/inputs.sha256
 	INPUT_DB=$(CTS_INPUT) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
 	  $(call openroad,flow/scripts/cts.tcl,$(@D)/cts.log)
-	grep -E "^([0-9]+ root clock|built tree|macros joined|repaired|Design area|slow corner|fast corner)" $(@D)/cts.log
+	grep -E "^([0-9]+ root clock|built tree|clock balance on|balanced tree|[0-9]+ buffers lengthen|macros joined|repaired|Design area|slow corner|fast corner)" $(@D)/cts.log
 
 # routing
 ROUTE_ODB := $(BUILD)/route/interference_scanner.odb

@@ -157,6 +157,11 @@ foreach clock {clk_core clk_apb} {
   report_arrivals "built tree" $clock
 }
 
+# gated branches within the skew window
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance::run clk_core
+report_arrivals "balanced tree" clk_core
+
 # macro clock pins on the register tree
 # A macro clock pin loads 25 fF, as much as a leaf net of flops, so each macro gets a
 # buffer of its own beside the pin. The buffer's input joins the inner net of the macro's
@@ -313,21 +318,58 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   if {$moved == 0} break
 }
 
-# A macro that still arrives over 15 ps ahead of its target gets one more buffer ahead
-# of its own, which adds about 30 ps.
-estimate_parasitics -placement
+# A macro that still arrives over 15 ps ahead of its target gets buffers ahead of its
+# own, up to three, each adding about 20 to 30 ps. In run 8 one macro stayed 67 ps
+# early after a single one. A buffer that takes its macro further from the target is
+# removed again, and the macro takes no more.
 set padded 0
+set index 0
 foreach entry $macro_buffers {
   lassign $entry buffer iterm branch
-  if {[arrival [sta_pin $iterm]] < $target - 15.0} {
-    lassign [centre [$buffer getBBox]] x y
-    insert_buffer -load_pins [sta_pin [$buffer findITerm A]] -buffer_cell $macro_buffer_master \
+  for {set step 0} {$step < 3} {incr step} {
+    estimate_parasitics -placement
+    set before [arrival [sta_pin $iterm]]
+    if {$before >= $target - 15.0} break
+    set first $buffer
+    # the pad goes ahead of the first buffer of the macro's own path
+    while {1} {
+      set input_net [[$first findITerm A] getNet]
+      set driver_inst ""
+      foreach it [$input_net getITerms] {
+        if {[$it isOutputSignal]} {
+          set driver_inst [$it getInst]
+        }
+      }
+      if {$driver_inst ne "" && [string match clkbuf_macro_delay_* [$driver_inst getName]]} {
+        set first $driver_inst
+      } else {
+        break
+      }
+    }
+    lassign [centre [$first getBBox]] x y
+    set name clkbuf_macro_delay_$index
+    insert_buffer -load_pins [sta_pin [$first findITerm A]] -buffer_cell $macro_buffer_master \
       -location [list [expr {double($x) / $units}] [expr {double($y + $row_height) / $units}]] \
-      -buffer_name clkbuf_macro_delay -net_name clknet_macro_delay
+      -buffer_name $name -net_name clknet_macro_delay_$index
+    incr index
+    estimate_parasitics -placement
+    set after [arrival [sta_pin $iterm]]
+    set pad_driver ""
+    foreach it [[[$first findITerm A] getNet] getITerms] {
+      if {[$it isOutputSignal]} {
+        set pad_driver [[$it getInst] getName]
+      }
+    }
+    if {abs($after - $target) >= abs($before - $target) && $pad_driver ne ""} {
+      remove_buffers $pad_driver
+      utl::report [format "%s: delay buffer removed, %.1f ps with it against %.1f without" \
+        [[$iterm getInst] getName] $after $before]
+      break
+    }
     incr padded
   }
 }
-utl::report "$padded macro clock paths lengthened by one buffer"
+utl::report "$padded buffers lengthen macro clock paths"
 
 estimate_parasitics -placement
 foreach entry $macro_buffers {

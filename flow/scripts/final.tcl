@@ -16,7 +16,34 @@ set block [ord::get_db_block]
 # voltage. Decaps stay out, because their M1 can come too close to the routed wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# supplies of every cell
+# global_connect skips cells marked dont_touch, as the clock-tree stage marks its
+# buffers, and the trial database of run 7 had 3,164 supply pins on no net. The mark is
+# lifted for the connection and set again.
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  utl::error FLW 80 "$unconnected supply pins on no net after global_connect"
+}
+utl::report "supplies: [llength $untouched] dont_touch cells connected, no supply pin left open"
 
 # final checks
 check_placement -verbose
