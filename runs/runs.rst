@@ -79,3 +79,23 @@ before the clock tree the clocks are ideal.
      - not routed
      - 29,487 placed
      - ``r04_placement.rst``
+   * - 7
+     - 2ce25b3, 20 µm channels, back-end stages before 403cd65
+     - detailed route (trial)
+     - +6.3 extracted
+     - 0.0
+     - -11.3 extracted
+     - 0
+     - 15
+     - 30,535 routed
+     - ``r07_trial_route.rst``
+   * - 8
+     - 2ce25b3, floorplan and back end of 8469b9f
+     - detailed route
+     - see ``r09_first_signoff.rst``
+     -
+     -
+     - 0
+     -
+     - 29,495 placed, 30,391 after repair at global route
+     - ``r08_clock_tree.rst``, ``r09_first_signoff.rst``

@@ -58,26 +58,29 @@ module interference_scanner_tb;
 
   // ports
   logic clk_core = 1'b0;
-  logic rst_core_n = 1'b0;
+  // The sequences below write the inputs from class methods, which Verilator does not
+  // take as a change for the gates behind them. Marked public, they are re-evaluated, so a
+  // netlist with a gate between a pin and its register sees the input in the same cycle.
+  logic rst_core_n /* verilator public_flat_rw */ = 1'b0;
   logic clk_apb = 1'b0;
-  logic rst_apb_n = 1'b0;
-  logic fe_valid = 1'b0;
-  logic [95:0] fe_data = '0;
-  logic [15:0] mac_sb = '0;
+  logic rst_apb_n /* verilator public_flat_rw */ = 1'b0;
+  logic fe_valid /* verilator public_flat_rw */ = 1'b0;
+  logic [95:0] fe_data /* verilator public_flat_rw */ = '0;
+  logic [15:0] mac_sb /* verilator public_flat_rw */ = '0;
   logic agc_valid;
   logic [63:0] agc_data;
-  logic agc_ready = 1'b1;
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  logic apb_pwrite = 1'b0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
+  logic agc_ready /* verilator public_flat_rw */ = 1'b1;
+  logic apb_psel /* verilator public_flat_rw */ = 1'b0;
+  logic apb_penable /* verilator public_flat_rw */ = 1'b0;
+  logic apb_pwrite /* verilator public_flat_rw */ = 1'b0;
+  logic [11:0] apb_paddr /* verilator public_flat_rw */ = '0;
+  logic [31:0] apb_pwdata /* verilator public_flat_rw */ = '0;
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
   logic apb_irq;
-  logic scan_en = 1'b0;
-  logic [7:0] scan_in = '0;
+  logic scan_en /* verilator public_flat_rw */ = 1'b0;
+  logic [7:0] scan_in /* verilator public_flat_rw */ = '0;
   logic [7:0] scan_out;
 
   interference_scanner dut (

@@ -38,7 +38,24 @@ if {[info exists ::env(ECO_HOLD_PINS)]} {
 }
 set setup_misses [expr {[sta::worst_slack -max -corner slow] < 0}]
 set hold_misses [expr {[sta::worst_slack -min -corner fast] < 0}]
-if {[llength $hold_pins] == 0 && !$setup_misses && !$hold_misses} {
+
+# input ports that reach a cell other than a buffer
+# Placement buffers the inputs that have loads then, and the scan inputs get theirs only
+# at stitching, where the first flop of a chain can sit on the port net directly.
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  if {[string match clk_* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare_ports $bterm
+      break
+    }
+  }
+}
+utl::report "[llength $bare_ports] input ports without a buffer"
+
+if {[llength $hold_pins] == 0 && !$setup_misses && !$hold_misses && [llength $bare_ports] == 0} {
   utl::report "no violation and no listed endpoint, the database is written unchanged"
   write_db $::env(OUTPUT_DB)
   return
@@ -60,6 +77,10 @@ foreach inst [$block getInsts] {
 # Nets left alone keep their extracted parasitics, and the resizer estimates the ones
 # that it changes.
 global_route -start_incremental
+foreach bterm $bare_ports {
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name eco_port_buffer -net_name eco_port_net
+}
 set index 0
 foreach pin $hold_pins {
   insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin \
