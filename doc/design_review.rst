@@ -217,3 +217,16 @@ shown with a failing case and fixed in the plan without easing a requirement
        cycles of the fall of ``rst_apb_n`` may be lost.
      - ``+test=resets``
      - bench run passes
+   * - L3
+     - On the scan-swapped netlist every gate-level run of the testbench
+       failed, each APB access taking one cycle more. The testbench writes
+       the pins from class methods, and Verilator 5.046 does not re-evaluate
+       the gates behind a pin after such a write, so the AND of
+       ``apb_psel`` with the reset reached its register a clock late. The
+       synthesized netlist hid this, because Verilator folded the gate into
+       the register there.
+     - medium
+     - The testbench's input variables are marked public for Verilator,
+       which re-evaluates the logic behind them. The RTL is unchanged.
+     - gate-level runs of ``signoff run`` on the final netlist
+     - 24 of 24 gate-level runs pass on the scan-swapped netlist
