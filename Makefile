@@ -116,8 +116,11 @@ OWN_CHECKS := check-reset-xcheck check-slvt check-hold-buffers check-layout chec
 SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: signoff signoff-command
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff-command: $(FINAL_GDS) $(FINAL_ODB) $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j 8
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j 8 $(SIGNOFF_FLAGS)
 
 signoff: views
 	@status=0; failed=""; open=""; \

@@ -35,8 +35,11 @@ $(ROUTE_ODB): $(CTS_ODB) $(BUILD)/route/inputs.sha256
 
 # scripted ECO on the routed database
 # The round extracts the routed database and mends what misses at the slow or fast
-# corner. ECO_HOLD_PINS can name endpoints for a delay cell each. With no miss and no
-# pin, the database passes through unchanged. The final stage reads its output.
+# corner, and buffers bare input ports. ECO_HOLD_PINS can name endpoints for a delay
+# cell each. With no miss and no pin, the database passes through unchanged. In run 8
+# its detailed route of the whole design took 46 GB and stopped with a segmentation
+# fault, so the final stage reads the routed database unless FINAL_INPUT names the
+# ECO's output.
 ECO_DIR := $(BUILD)/eco
 ECO_ODB := $(ECO_DIR)/interference_scanner.odb
 
@@ -53,7 +56,7 @@ $(ECO_ODB): $(ROUTE_ODB) $(ECO_DIR)/inputs.sha256
 # final database, DEF, netlist, SPEF and GDS
 # The GDS keeps every cell as an instance of the kit's layout. KLayout finds the LEFs of
 # its technology file relative to the DEF, so the file is made beside the DEF.
-FINAL_INPUT ?= $(ECO_ODB)
+FINAL_INPUT ?= $(ROUTE_ODB)
 FINAL_DIR := $(BUILD)/final
 FINAL_ODB := $(FINAL_DIR)/interference_scanner.odb
 FINAL_DEF := $(FINAL_DIR)/interference_scanner.def

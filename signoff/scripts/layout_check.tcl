@@ -50,8 +50,28 @@ lassign [find_line $log {^(pass|FAIL)  pins on their edges ?(.*)$} "pin sides"] 
 set ports [lsort -unique [regexp -all -inline {\m(?:fe|agc|mac|apb|clk|rst|scan)_\w+(?:\[\d+\])?} $misplaced]]
 figure misplaced_pins [llength $ports] 0 $verdict
 
+lassign [find_line $log {^(pass|FAIL)  signal routing ends on (\w+) \(M7 at most\)$} "routing layers"] \
+  verdict top_layer
+figure top_routing_layer $top_layer M7 $verdict
+
+# utilization of the final layout, fill and taps left out
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+  set used [expr {$used + [$master getWidth] / $units * [$master getHeight] / $units}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] / $units * [$core dy] / $units}]
+if {$core_area <= 0} {
+  utl::error CHK 25 "the final database has no core area"
+}
+puts [format "FIGURE final_utilization_pct %.1f - INFO" [expr {100.0 * $used / $core_area}]]
+
 foreach line [regexp -all -inline -line {^FAIL  .*$} $log] {
-  if {![regexp {^FAIL  (outline|starting utilization|macro orientation|pins on their edges)} $line]} {
+  if {![regexp {^FAIL  (outline|starting utilization|macro orientation|pins on their edges|signal routing)} $line]} {
     utl::report "note: [string range $line 0 200]"
   }
 }
