@@ -1,7 +1,7 @@
 # clock tree, routing, final database and hand-off views
 # Every stage reads INPUT_DB and writes OUTPUT_DB, with the slow and fast libraries of
 # the placement stage.
-.PHONY: cts route final views eco
+.PHONY: cts route swap final views eco picture
 
 BACKEND_CONSTRAINTS = $(sort $(wildcard constraints/*))
 
@@ -38,8 +38,8 @@ $(ROUTE_ODB): $(CTS_ODB) $(BUILD)/route/inputs.sha256
 # corner, and buffers bare input ports. ECO_HOLD_PINS can name endpoints for a delay
 # cell each. With no miss and no pin, the database passes through unchanged. In run 8
 # its detailed route of the whole design took 46 GB and stopped with a segmentation
-# fault, so the final stage reads the routed database unless FINAL_INPUT names the
-# ECO's output.
+# fault, so the final stage reads the swap stage's database unless FINAL_INPUT names
+# the ECO's output.
 ECO_DIR := $(BUILD)/eco
 ECO_ODB := $(ECO_DIR)/interference_scanner.odb
 
@@ -53,10 +53,26 @@ $(ECO_ODB): $(ROUTE_ODB) $(ECO_DIR)/inputs.sha256
 	  $(call openroad,flow/scripts/eco.tcl,$(@D)/eco.log)
 	grep -E "^(routed database|repaired|no violation|detailed route|[0-9]+ nets to route)" $(@D)/eco.log
 
+# threshold-voltage swaps on the routed database
+# The last hold misses are mended by swapping registers between flavours of one
+# footprint, which needs no new wires.
+SWAP_DIR := $(BUILD)/swap
+SWAP_ODB := $(SWAP_DIR)/interference_scanner.odb
+
+$(SWAP_DIR)/inputs.sha256: FORCE
+	$(call stamp,flow/scripts/eco_swap.tcl $(BACKEND_CONSTRAINTS))
+
+swap: $(SWAP_ODB)
+
+$(SWAP_ODB): $(ROUTE_ODB) $(SWAP_DIR)/inputs.sha256
+	INPUT_DB=$(ROUTE_ODB) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
+	  $(call openroad,flow/scripts/eco_swap.tcl,$(@D)/swap.log)
+	grep -E "^(routed database|swap pass|after the swaps|[0-9]+ registers swapped)|_reg: " $(@D)/swap.log
+
 # final database, DEF, netlist, SPEF and GDS
 # The GDS keeps every cell as an instance of the kit's layout. KLayout finds the LEFs of
 # its technology file relative to the DEF, so the file is made beside the DEF.
-FINAL_INPUT ?= $(ROUTE_ODB)
+FINAL_INPUT ?= $(SWAP_ODB)
 FINAL_DIR := $(BUILD)/final
 FINAL_ODB := $(FINAL_DIR)/interference_scanner.odb
 FINAL_DEF := $(FINAL_DIR)/interference_scanner.def
@@ -124,9 +140,16 @@ $(VIEWS_DIR)/interference_scanner.gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-BACKEND_TARGETS := $(CTS_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) \
+BACKEND_TARGETS := $(CTS_ODB) $(ROUTE_ODB) $(SWAP_ODB) $(ECO_ODB) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) \
   $(FINAL_SPEF) $(VIEW_FILES) $(VIEWS_DIR)/interference_scanner.lef $(VIEWS_DIR)/interference_scanner.v
 $(BACKEND_TARGETS): export PLATFORM_DIR := $(PLATFORM_DIR)
 $(BACKEND_TARGETS): export SLOW_LIB_FILES := $(call corner_libs,SS) $(RAM_LIBS)
 $(BACKEND_TARGETS): export FAST_LIB_FILES := $(call corner_libs,FF) $(RAM_LIBS)
 $(BACKEND_TARGETS): export QT_QPA_PLATFORM := offscreen
+
+# picture of the final layout, for runs/final.png
+picture: $(FINAL_DIR)/final.png
+
+$(FINAL_DIR)/final.png: $(FINAL_ODB)
+	INPUT_DB=$(FINAL_ODB) OUTPUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(call openroad,flow/scripts/picture.tcl,$(FINAL_DIR)/picture.log)
