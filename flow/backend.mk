@@ -60,14 +60,17 @@ SWAP_DIR := $(BUILD)/swap
 SWAP_ODB := $(SWAP_DIR)/interference_scanner.odb
 
 $(SWAP_DIR)/inputs.sha256: FORCE
-	$(call stamp,flow/scripts/eco_swap.tcl $(BACKEND_CONSTRAINTS))
+	$(call stamp,flow/scripts/eco_swap.tcl flow/scripts/apply_swaps.tcl $(BACKEND_CONSTRAINTS))
 
 swap: $(SWAP_ODB)
 
 $(SWAP_ODB): $(ROUTE_ODB) $(SWAP_DIR)/inputs.sha256
-	INPUT_DB=$(ROUTE_ODB) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
+	INPUT_DB=$(ROUTE_ODB) SWAP_LIST=$(@D)/swaps.txt SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
 	  $(call openroad,flow/scripts/eco_swap.tcl,$(@D)/swap.log)
 	grep -E "^(routed database|swap pass|after the swaps|[0-9]+ registers swapped)|_reg: " $(@D)/swap.log
+	INPUT_DB=$(ROUTE_ODB) SWAP_LIST=$(@D)/swaps.txt OUTPUT_DB=$@ \
+	  $(call openroad,flow/scripts/apply_swaps.tcl,$(@D)/apply.log)
+	grep -E "swaps applied" $(@D)/apply.log
 
 # final database, DEF, netlist, SPEF and GDS
 # The GDS keeps every cell as an instance of the kit's layout. KLayout finds the LEFs of

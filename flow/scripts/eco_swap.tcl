@@ -14,6 +14,11 @@ set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+set ::original {}
+foreach inst [$block getInsts] {
+  dict set ::original [$inst getName] [[$inst getMaster] getName]
+}
+
 # parasitics of the routed database, read by each corner on its own
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -101,4 +106,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 utl::report "$swapped registers swapped to another flavour"
 
 report_slack "after the swaps"
-write_db $::env(OUTPUT_DB)
+
+# The extraction dropped the router's patches from this database, so the swaps are
+# written as a list and applied to the routed database in a session of their own.
+set channel [open $::env(SWAP_LIST) w]
+foreach inst [$block getInsts] {
+  if {[dict exists $::original [$inst getName]]
+      && [dict get $::original [$inst getName]] ne [[$inst getMaster] getName]} {
+    puts $channel [list [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+close $channel
