@@ -135,7 +135,8 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The outline is sized from the area after the scan swap and taps on a
        trial floorplan.
      - floorplan check of utilization on the placed design in CI
-     - floorplan check reports 53.9% on the placed design
+     - 53.92% on the final layout of run 8, with the outline fixed at RTL
+       freeze
    * - R14
      - Feeding the block grid at ideal M7 crossings measures only the block
        share of the drop. At about 1.6 W/mm² the chip M8 and M9 from 50 µm
@@ -144,7 +145,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The block draws the M8 and M9 straps of the chip over its area and is
        fed at an assumed bump array, so the 3% covers the whole path.
      - IR-drop check of ``make signoff`` with sources at the bump array
-     - open: IR drop not yet analysed
+     - 2.25% with VDD and VSS each fed at 20 bump points 50 µm apart (run 8)
    * - S1
      - After a clear the log-domain average starts from 0. With the reset
        weight of 3, an interferer at code 30,000 reads 3,750 after one scan,

@@ -90,12 +90,12 @@ before the clock tree the clocks are ideal.
      - 30,535 routed
      - ``r07_trial_route.rst``
    * - 8
-     - 2ce25b3, floorplan and back end of 8469b9f
-     - detailed route
-     - see ``r09_first_signoff.rst``
-     -
-     -
+     - 2ce25b3 (RTL freeze), flow of 7ead289
+     - GDS, full sign-off
+     - +17.8 signed off
+     - 0.0
+     - +0.08 signed off
      - 0
-     -
-     - 29,495 placed, 30,391 after repair at global route
+     - 0
+     - 15,651 standard cells, 30,391 with macros
      - ``r08_clock_tree.rst``, ``r09_first_signoff.rst``
