@@ -61,9 +61,23 @@ chain 1's, at the south-east corner about 200 µm from the clock pin, at
 tracker spread by over 100 ps, since their nested enable gates sit at
 different depths. Smaller sink clusters made both worse.
 
-The committed stage is B: it keeps the skew within 80 ps, and its latest
-arrival is 59 ps over the limit, against 96 ps with LVT cells. The
-insertion delay stays open. Meeting both needs the tree balanced without
-delay buffers on the longest branch, for example by moving the root gate of
-each chain towards its chain and building each gated branch to a common
-target; that was not tried in this session.
+The committed stage is B with two additions. Branch balancing
+(``clock_balance.tcl``) puts a buffer after each tree node whose whole
+fan-out arrives over 74 ps ahead of the latest flop; on run 8's placement it
+took the flops' spread from 87.9 to 73.6 ps with 14 buffers. Each macro
+clock pin hangs on the register tree through a buffer of its own, with up to
+three more where it arrives early; one sample macro still arrives about
+40 ps ahead of the flops:
+
+::
+
+    built tree clk_core: 13028 flops 325.5 to 413.4 ps, mean 372.1, 0 macros unconnected, skew 87.9 ps
+    balanced tree clk_core: 13028 flops 339.8 to 413.4 ps, mean 372.2, 0 macros unconnected, skew 73.6 ps
+    macros joined clk_core: 13028 flops 339.8 to 413.5 ps, mean 374.1, 22 macros 308.9 to 359.0 ps, skew 104.6 ps
+
+The insertion delay stays open at 413 ps with placement parasitics (393.1 ps
+extracted after routing), and so does the skew over flops and macro clock
+pins. Meeting both needs the tree balanced without delay buffers on the
+longest branch, for example by moving the root gate of each chain towards
+its chain and building each gated branch to a common target, which has not
+been tried yet.

@@ -20,7 +20,7 @@ is frozen (tag `rtl-freeze`).
 
 Figures from run 8 in `runs/`: the frozen RTL (commit 2ce25b3) through the
 flow of commit 7ead289, signed off by `signoff run` with every check
-(`runs/r09_first_signoff.rst`). Slow is SS, 0.63 V, 100 C; fast is FF.
+(the record of run 8's sign-off in `runs/`). Slow is SS, 0.63 V, 100 C; fast is FF.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
@@ -68,7 +68,7 @@ Open, each with its row in `signoff/pending`:
   routing; the ECO stage that does so rerouted the whole design and crashed.
 - Clock insertion delay (393.1 ps against 350) and skew over flops and
   macro clock pins (99.9 ps against 80). Run 8's clock-tree trials
-  (`runs/r08_clock_tree.rst`) show the limits: the root gates stand at the
+  (in `runs/`) show the limits: the root gates stand at the
   north clock pin about 200 µm from the south chains, the tree builder
   balances with delay buffers on the longest branch, and one sample macro is
   clocked about 40 ps ahead of the flops.
@@ -86,7 +86,7 @@ Known weaknesses:
 - The rounding of the addition half of every butterfly adds a quarter code a
   stage on average, which lifts the lowest bins (review table, L1).
 - The cell count is about twice the specification's estimate of 50,000;
-  `runs/r01_first_synthesis.rst` gives the count by unit and why
+  the record of the first synthesis in `runs/` gives the count by unit and why
   `BUTTERFLY_UNITS` stays at 4.
 - The ECO stage with hold buffers (`make eco`) is not in the default flow:
   its detailed route of the whole design took 46 GB and crashed in run 8.
@@ -135,7 +135,7 @@ while `signoff/pending` has a row under its name, and fails otherwise.
 ## Own checks
 
 Each fails when its input is missing or cannot be read, and each was seen to
-fail on a bad input (`runs/r05_own_checks.rst`).
+fail on a bad input (the own-check record in `runs/`).
 
 | target | script | judges |
 |---|---|---|
