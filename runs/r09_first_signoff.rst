@@ -144,7 +144,9 @@ them, and the synthesized enable gates behind them at 230 to 265 ps.
 
 Of the idle 3.13 mW of the standard cells, the clock network takes 1.94 mW
 and the flops 1.00 mW, nearly all internal power; leakage is about 0.38 mW
-(the check's power report). A trial that swapped 41,457 cells with setup
+(the check's power report). The ungated part of the ``clk_core`` tree
+toggles at the full clock rate in idle: 76 SLVT buffers, many of them delay
+buffers ahead of the root gates, and 663 flops outside the root gates. A trial that swapped 41,457 cells with setup
 margin to slower flavours would have cut only that leakage, cost 12 ps of
 setup slack and broke hold by 5.8 ps, and was dropped. The own checks that
 miss (clock, idle power) have rows in ``signoff/pending``.

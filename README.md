@@ -74,9 +74,11 @@ Open, each with its row in `signoff/pending`:
   clocked about 40 ps ahead of the flops.
 - Idle standard-cell power is 18.2% of the workload's against 15%. Of the
   idle 3.13 mW the clock network takes 1.94 mW and the flops 1.00 mW, nearly
-  all internal power, and leakage only about 0.38 mW, so part of the tree and
-  of the registers stays clocked in the idle interval. Which gates stay open
-  is not yet broken down.
+  all internal power, and leakage only about 0.38 mW. The ungated part of
+  the `clk_core` tree keeps running in idle: 76 SLVT buffers, many of them
+  delay buffers that the tree builder put ahead of the root gates, and 663
+  flops outside the root gates. The tree needs its balancing delay below the
+  root gates.
 
 Known weaknesses:
 
