@@ -66,3 +66,8 @@ max = 11500
 [[goal]]
 figure = "bench_cmd_latency_cycles"
 max = 24
+
+# outline fixed at RTL freeze: 257.04 x 217.08 um die from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 55800
