@@ -198,15 +198,21 @@ shown with a failing case and fixed in the plan without easing a requirement
    * - L1
      - The addition half floor((a + b + 1) / 2) of every stage adds a quarter
        of a code on average and piles up in the low bins. With noise at
-       -60 dBFS the low half of the spectrum reads about 0.67 per bin against
-       0.20 for exact arithmetic, and channel 8s + 4, bin 0 stands about 2,000
-       codes (6 dB) above its channel mean. This is under the default 10 dB
-       thresholds but takes part of their margin.
+       -60 dBFS, FFT bins 1,024 to 2,047 read 0.67 per bin and bins 0 to 1,023
+       read 1.54, against 0.20 for exact arithmetic, and channel 8s + 4, bin 0
+       stands about 2,000 codes (6 dB) above its channel mean. This is under
+       the default 10 dB thresholds but takes part of their margin.
      - low
      - None yet. Rounding half to even would remove the bias, but the
        interface document fixes the present rounding and the model, cases
        and RTL follow it.
-     - ``model/test_model.py`` (figures from the model)
+     - Map checks of the bench runs, which read the maps back from the RTL
+       and match the model's bit for bit. In ``+test=halves`` channel 36,
+       bin 0 reads 7,328 against a channel mean of 5,328. Over the 16 scans
+       of the cases with only the noise floor at that bin the excess is
+       1,576 to 2,455 codes. The per-bin figures compare the model with a
+       floating-point FFT over 40 noise captures, a computation that is not
+       a committed test.
      - open, listed in the README
    * - L2
      - After a reset of one domain, the event, wait-state and lost-event
@@ -231,3 +237,46 @@ shown with a failing case and fixed in the plan without easing a requirement
        which re-evaluates the logic behind them. The RTL is unchanged.
      - gate-level runs of ``signoff run`` on the final netlist
      - 24 of 24 gate-level runs pass on the scan-swapped netlist
+   * - L4
+     - With bit 1 of its linger count inverted (mutant 7 of the sign-off
+       draw), the root gate of the twiddle unit closed one cycle after the
+       last work instead of three. No port shows this, because the unit
+       clears its valid flags within that cycle, so every bench run passed.
+     - low
+     - The specification states the linger and the five clock edges that a
+       macro receives after an indirect access from idle. The macro models
+       count those edges, and the testbench checks them after every such
+       access to a sample, map or twiddle macro.
+     - every bench run (twiddle table load), ``+test=memories`` (read-back of
+       every macro kind); the check failed on the mutant in every run and on
+       an expected count of 6
+     - caught by ``signoff run --only bench,mutants``, 29 of 30 and 19 of 20
+   * - L5
+     - Inverting bit 9 of the held upper result while the lower word is
+       averaged (mutant 22) survives. The write of the upper word is granted
+       no later than the cycle in which the read of the lower word is carried
+       out, at least four cycles before the lower result and the inverted bit
+       are registered, even when the planner holds the map port. The bit
+       reaches only the write-data pins of a map macro during the reads that
+       follow.
+     - low
+     - None. No port, stored word or stated behaviour changes, and a check of
+       the data pins during a read would test the RTL, not the
+       specification.
+     - Traces of every map and spur-table access in four bench runs, with
+       and without the mutant, differ only in the write data of reads (732
+       of 8,108 accesses in ``+test=collisions``). The macro writes of all
+       twelve runs match.
+     - survives, within the bar of 26 of 30
+   * - L6
+     - Raising the candidate flag at every quarter instead of the last
+       (mutant 95) could start a spur-table update with the offset of the
+       previous channel. The entry of the next channel with that parity needs
+       four map reads, which start only after the last read of the channel in
+       between is carried out, so the offset has moved on first (by at least
+       three cycles in the twelve runs) and no update changes.
+     - low
+     - None. No port or macro pin changes.
+     - Traces of every map and spur-table access in four bench runs, with and
+       without the mutant, match, as do the macro writes of all twelve runs.
+     - survives, within the bar of 14 of 20

@@ -299,6 +299,10 @@ twiddle macro. The sequencer, the sideband decoder and the synchronizers are not
 gated. Each root enable is held on by the synchronized reset, so gated flops see
 their synchronous reset, and by a pending indirect access to a macro behind the
 gate, so APB can load the twiddle table and read any macro while the block is idle.
+A root enable also stays on for three cycles after the last cycle in which its units
+have work, so that they clear their last valid flags before the clock stops. An
+indirect access from idle ends two cycles after its macro access, so the macro then
+receives exactly five more clock edges.
 
 Synthesis adds enable gates, so a leaf can sit behind two gates in series. With LVT
 cells such a path is estimated at about 380 ps, so the cells and wire layers of the
@@ -411,7 +415,9 @@ for bit, and ``model/test_model.py`` checks it. The self-checking top-level
 testbench (``+test=NAME``) compares commands, maps, spur entries and counters with
 the model. In each run it asserts that no macro sees two accesses in a cycle, that
 the valid/ready rule holds, and that no output offers a transfer during a reset or
-in the first cycle after it.
+in the first cycle after it. No port shows when a root gate closes, so the macro
+models count the clock edges that follow each access, and the testbench checks the
+five edges after every indirect access from idle to a sample, map or twiddle macro.
 
 ================  ==============================================================
 run               checks

@@ -12,6 +12,7 @@ module interference_scanner_tb;
   localparam int SCAN_WAIT_LIMIT = 60000;
   localparam int PACE_STEP = 320;
   localparam int PACE_PERIOD = 2125;
+  localparam int EDGES_AFTER_ACCESS = 5;
 
   localparam logic [2:0] OP_SCAN_START = 3'd1;
   localparam logic [2:0] OP_ABORT = 3'd2;
@@ -417,6 +418,18 @@ module interference_scanner_tb;
     return 28;
   endfunction
 
+  // An indirect access from idle ends two cycles after its macro access, and the root gate stays open
+  // for three cycles more. The answer crosses two APB synchronizer stages, so the gate has closed by the
+  // time it is seen. The spur table is left out, since sign-off also reads its model alone.
+  function automatic void check_clock_stop(input int macro, input int word, input int accesses_before);
+    if (macro_clock::accesses != accesses_before + 1)
+      fail($sformatf("indirect access of macro %0d word %0d made %0d macro accesses", macro, word,
+                     macro_clock::accesses - accesses_before));
+    else if (macro_clock::edges_after_access != EDGES_AFTER_ACCESS)
+      fail($sformatf("the clock of macro %0d stopped %0d edges after an indirect access from idle, expected %0d", macro,
+                     macro_clock::edges_after_access, EDGES_AFTER_ACCESS));
+  endfunction
+
   // sideband
   longint last_sideband_cycle = 0;
   bit sideband_taken = 1'b0;
@@ -638,17 +651,20 @@ module interference_scanner_tb;
     endtask
 
     task automatic memory_command(input bit write, input int macro, input int word, input logic [63:0] wdata,
-                                  output logic [63:0] rdata, output bit refused);
+                                  output logic [63:0] rdata, output bit refused, input bit from_idle = 1'b0);
       logic [31:0] low;
       logic [31:0] high;
       bit aborted;
+      int accesses;
       rdata = '0;
       apb_write(REG_MEM_ADDRESS, {19'd0, macro[4:0], word[7:0]});
       if (write) begin
         apb_write(REG_MEM_WDATA_LOW, wdata[31:0]);
         if (macro_width(macro) == 64) apb_write(REG_MEM_WDATA_HIGH, wdata[63:32]);
       end
+      accesses = macro_clock::accesses;
       apb_transfer(1'b1, REG_MEM_COMMAND, write ? 32'd2 : 32'd1, low, refused, aborted);
+      if (from_idle && !refused && !aborted && macro <= MACRO_TWIDDLE) check_clock_stop(macro, word, accesses);
       if (!write && !refused && !aborted) begin
         apb_read(REG_MEM_RDATA_LOW, low);
         high = '0;
@@ -657,16 +673,16 @@ module interference_scanner_tb;
       end
     endtask
 
-    task automatic memory_write(input int macro, input int word, input logic [63:0] data);
+    task automatic memory_write(input int macro, input int word, input logic [63:0] data, input bit from_idle = 1'b0);
       logic [63:0] unused;
       bit refused;
-      memory_command(1'b1, macro, word, data, unused, refused);
+      memory_command(1'b1, macro, word, data, unused, refused, from_idle);
       if (refused) fail($sformatf("indirect write of macro %0d word %0d was refused", macro, word));
     endtask
 
-    task automatic memory_read(input int macro, input int word, output logic [63:0] data);
+    task automatic memory_read(input int macro, input int word, output logic [63:0] data, input bit from_idle = 1'b0);
       bit refused;
-      memory_command(1'b0, macro, word, '0, data, refused);
+      memory_command(1'b0, macro, word, '0, data, refused, from_idle);
       if (refused) fail($sformatf("indirect read of macro %0d word %0d was refused", macro, word));
     endtask
 
@@ -820,7 +836,7 @@ module interference_scanner_tb;
     endtask
 
     task automatic load_twiddles();
-      for (int k = 0; k < 256; k++) memory_write(MACRO_TWIDDLE, k, {32'd0, twiddle_words[k]});
+      for (int k = 0; k < 256; k++) memory_write(MACRO_TWIDDLE, k, {32'd0, twiddle_words[k]}, 1'b1);
     endtask
 
     task automatic setup_block(input string name, input logic [31:0] irq_enable);
@@ -1328,7 +1344,7 @@ module interference_scanner_tb;
       load_twiddles();
       mismatches = 0;
       for (int k = 0; k < 256; k++) begin
-        memory_read(MACRO_TWIDDLE, k, word);
+        memory_read(MACRO_TWIDDLE, k, word, 1'b1);
         if (word !== {32'd0, twiddle_words[k]}) begin
           mismatches++;
           if (mismatches <= 4) $display("  twiddle word %0d reads %h, expected %h", k, word, twiddle_words[k]);
@@ -1374,10 +1390,10 @@ module interference_scanner_tb;
       rows[2] = 93;
       rows[3] = 170;
       for (int index = 0; index < 4 * MACRO_TWIDDLE; index++)
-        memory_write(index / 4, rows[index % 4], pattern(index / 4, rows[index % 4]));
+        memory_write(index / 4, rows[index % 4], pattern(index / 4, rows[index % 4]), 1'b1);
       mismatches = 0;
       for (int index = 0; index < 4 * MACRO_TWIDDLE; index++) begin
-        memory_read(index / 4, rows[index % 4], word);
+        memory_read(index / 4, rows[index % 4], word, 1'b1);
         if (word !== pattern(index / 4, rows[index % 4])) begin
           mismatches++;
           if (mismatches <= 4) $display("  macro %0d row %0d reads %h, expected %h", index / 4, rows[index % 4],

@@ -7,6 +7,8 @@ module fakeram7_256x32 (
   input  logic        ce_in
 );
 
+  import macro_clock::*;
+
   logic [31:0] mem [256];
 
   always_ff @(posedge clk) begin
@@ -25,6 +27,19 @@ module fakeram7_256x32 (
       end
     end else begin
       rd_out <= 'x;
+    end
+  end
+
+  // clock edges after the latest access of any macro, counted by the macro that had it
+  int access_number = 0;
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      accesses++;
+      access_number = accesses;
+      edges_after_access = 0;
+    end else if (access_number == accesses) begin
+      edges_after_access++;
     end
   end
 

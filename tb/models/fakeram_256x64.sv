@@ -1,3 +1,9 @@
+// clock edges after a macro access, for the testbench's root-gate check
+package macro_clock;
+  int accesses = 0;
+  int edges_after_access = 0;
+endpackage
+
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -6,6 +12,8 @@ module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in
 );
+
+  import macro_clock::*;
 
   logic [63:0] mem [256];
 
@@ -25,6 +33,19 @@ module fakeram_256x64 (
       end
     end else begin
       rd_out <= 'x;
+    end
+  end
+
+  // clock edges after the latest access of any macro, counted by the macro that had it
+  int access_number = 0;
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      accesses++;
+      access_number = accesses;
+      edges_after_access = 0;
+    end else if (access_number == accesses) begin
+      edges_after_access++;
     end
   end
 
