@@ -7,7 +7,16 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # floorplan and the cell count.
 set synth_args [concat $::env(SYNTH_ARGS) -hieropt \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -run :fine
+synth -run :coarse
+yosys proc
+opt_clean
+
+# arrays
+# Small unpacked arrays become flops word by word before the memory passes can
+# merge their words, so each flop keeps the name of its RTL element.
+memory_collect
+memory_map
+synth -run coarse:fine
 keep_hierarchy
 synth -flatten -run coarse:fine {*}$synth_args
 
