@@ -60,9 +60,16 @@ shown with a failing case and fixed in the plan without easing a requirement
      - medium
      - L is fixed, even and padded with registers, and the map is chosen for
        it.
-     - ``tests/bank_map_check`` (seen to fail on an odd L), macro assertion in
-       each bench run
-     - bank-map check passes at L = 12 and fails at 9 and 11
+     - ``tests/bank_map_check`` (seen to fail on an odd L), the macro models'
+       check of one access a cycle, and the map and spur checks of every bench
+       run
+     - bank-map check passes at L = 12 and fails at 9 and 11. The macro check
+       passes in the twelve runs of ``signoff run --only bench`` and failed on
+       an extra clock edge within a cycle at each kind of macro. A read and a
+       write that meet at one sample macro reach its pins as a single write,
+       so only the data checks see them. With the map w[1:0] in a copy of the
+       RTL they met in all four chains, and ``+test=levels`` and
+       ``+test=workload`` failed on the spur entries.
    * - R6
      - With 8 butterfly units a chain needs two reads and two writes a cycle,
        and no parity map serves that at any depth from 1 to 32. With 3, 5, 6

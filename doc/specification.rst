@@ -413,9 +413,12 @@ Verification
 The reference model in ``model/`` computes each result of the interface document bit
 for bit, and ``model/test_model.py`` checks it. The self-checking top-level
 testbench (``+test=NAME``) compares commands, maps, spur entries and counters with
-the model. In each run it asserts that no macro sees two accesses in a cycle, that
-the valid/ready rule holds, and that no output offers a transfer during a reset or
-in the first cycle after it. No port shows when a root gate closes, so the macro
+the model. In each run it asserts that the valid/ready rule holds and that no output
+offers a transfer during a reset or in the first cycle after it, and the macro models
+fail the run if a macro sees two accesses within one core period at its pins. Two
+requests that the RTL merges ahead of a macro never reach its pins as two accesses,
+so such a collision is found by the data checks of each run and by the bank-map
+check. No port shows when a root gate closes, so the macro
 models count the clock edges that follow each access, and the testbench checks the
 five edges after every indirect access from idle to a sample, map or twiddle macro.
 

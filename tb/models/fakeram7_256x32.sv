@@ -43,4 +43,26 @@ module fakeram7_256x32 (
     end
   end
 
+  // one access a cycle
+  // Accesses less than one core period apart fall in one cycle. The bench's clock
+  // rounds its half periods to 1 ps, so 5 ps are allowed off the +period_ns value.
+  realtime core_period = 0.94118 * 1ns;
+  realtime previous_access = 0.0;
+  bit accessed = 1'b0;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns * 1ns;
+  end
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (accessed && $realtime - previous_access < core_period - 5ps)
+        $error("%m: second access in one core cycle, at %0.3f ns after %0.3f ns",
+               $realtime / 1ns, previous_access / 1ns);
+      accessed = 1'b1;
+      previous_access = $realtime;
+    end
+  end
+
 endmodule
