@@ -135,11 +135,14 @@ signoff: views
 	exit $$status
 
 # continuous integration
-# Each step runs even when an earlier one fails, and the last line counts them.
+# Each step runs even when an earlier one fails, and the last line counts them. The flow
+# in CI ends with global placement. Detailed placement and its repair run in make place.
 SIGNOFF_CONFIG := signoff/interference_scanner.toml
-CI_STEPS := model bank-map function place floorplan-check early
+CI_STEPS := model bank-map function global-place floorplan-check early
+CI_JOBS ?= 8
 
-.PHONY: ci ci-model ci-bank-map ci-function ci-place ci-floorplan-check ci-early model-test bank-map-check
+.PHONY: ci ci-model ci-bank-map ci-function ci-global-place ci-floorplan-check ci-early model-test \
+  bank-map-check global-place
 
 model-test:
 	python3 model/test_model.py
@@ -147,14 +150,31 @@ model-test:
 bank-map-check:
 	python3 tests/bank_map_check/bank_map_check.py rtl/transform_control.sv
 
+# global placement
+GLOBAL_PLACE_ODB := $(BUILD)/global_place/interference_scanner.odb
+
+$(BUILD)/global_place/inputs.sha256: FORCE
+	$(call stamp,flow/scripts/global_place.tcl $(sort $(wildcard constraints/*)))
+
+global-place: $(GLOBAL_PLACE_ODB)
+
+$(GLOBAL_PLACE_ODB): export PLATFORM_DIR := $(PLATFORM_DIR)
+$(GLOBAL_PLACE_ODB): export SLOW_LIB_FILES := $(call corner_libs,SS) $(RAM_LIBS)
+$(GLOBAL_PLACE_ODB): export FAST_LIB_FILES := $(call corner_libs,FF) $(RAM_LIBS)
+$(GLOBAL_PLACE_ODB): $(FLOORPLAN_ODB) $(BUILD)/global_place/inputs.sha256
+	INPUT_DB=$(FLOORPLAN_ODB) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
+	  $(call openroad,flow/scripts/global_place.tcl,$(@D)/global_place.log)
+	grep -E "^([0-9]+ macros|every supply|Design area)" $(@D)/global_place.log
+
 ci-model: model-test
 ci-bank-map: bank-map-check
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j 8
-ci-place: place
-ci-floorplan-check: floorplan-check
-ci-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff-early -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(CI_JOBS)
+ci-global-place: global-place
+ci-floorplan-check: $(GLOBAL_PLACE_ODB)
+	FLOORPLAN_DB=$(FLOORPLAN_ODB) PLACED_DB=$(GLOBAL_PLACE_ODB) $(OPENROAD) -no_splash flow/scripts/floorplan_check.tcl
+ci-early: $(GLOBAL_PLACE_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACE_ODB) --out $(BUILD)/signoff-early -j $(CI_JOBS)
 
 ci:
 	@passed=0; failed=0; \

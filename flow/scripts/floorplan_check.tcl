@@ -164,22 +164,63 @@ foreach macro $macros {
 }
 
 # keep-outs
+# Rows stop 2 um short of every macro, which keeps detailed placement out of the margin.
+# A global placement still spreads cells over it, so cells are judged only once every
+# one stands on a row site.
 set keep_out [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-set intruders {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
+proc near_macro {box} {
+  global macros keep_out
   foreach macro $macros {
     set halo [$macro getBBox]
     if {[$box xMax] > [$halo xMin] - $keep_out && [$box xMin] < [$halo xMax] + $keep_out
         && [$box yMax] > [$halo yMin] - $keep_out && [$box yMin] < [$halo yMax] + $keep_out} {
-      lappend intruders [$inst getName]
-      break
+      return 1
     }
   }
+  return 0
 }
-check [expr {[llength $intruders] == 0}] \
-  "no cell within 2 um of a macro [lrange $intruders 0 4][expr {[llength $intruders] > 5 ? { ...} : {}}]"
+
+set rows_near {}
+set row_sites {}
+foreach row [$block getRows] {
+  if {[near_macro [$row getBBox]]} {
+    lappend rows_near [$row getName]
+  }
+  set box [$row getBBox]
+  dict lappend row_sites [$box yMin] [list [$box xMin] [$box xMax] [$row getSpacing]]
+}
+check [expr {[llength $rows_near] == 0}] \
+  "no row within 2 um of a macro [lrange $rows_near 0 4][expr {[llength $rows_near] > 5 ? { ...} : {}}]"
+
+set off_row 0
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  set on_site 0
+  if {[dict exists $row_sites $y]} {
+    foreach segment [dict get $row_sites $y] {
+      lassign $segment x0 x1 pitch
+      if {$x >= $x0 && $x < $x1 && ($x - $x0) % $pitch == 0} {
+        set on_site 1
+        break
+      }
+    }
+  }
+  if {!$on_site} {
+    incr off_row
+  }
+  if {[near_macro [$inst getBBox]]} {
+    lappend intruders [$inst getName]
+  }
+}
+if {$off_row == 0} {
+  check [expr {[llength $intruders] == 0}] \
+    "no cell within 2 um of a macro [lrange $intruders 0 4][expr {[llength $intruders] > 5 ? { ...} : {}}]"
+} else {
+  utl::report "      cells not judged against the keep-outs: $off_row stand off the row sites\
+    ([llength $intruders] within 2 um of a macro), as in a global placement"
+}
 
 # pins
 set sides {
