@@ -1,0 +1,486 @@
+Integration notes
+=================
+
+``interference_scanner`` is a flat ASAP7 block of 257.04 by 217.08 µm with 22
+SRAM macros, placed once for each radio of the chip. It runs on ``clk_core`` at
+1.0625 GHz and on ``clk_apb`` at 200 MHz, which are asynchronous to each other,
+and has one supply (``VDD``, ``VSS``). Its west edge faces the receive front end
+and the AGC, and its north edge faces the MAC and the APB bus. The function,
+ports and registers are given in the specification and the interface document.
+These notes give what the chip needs to place, feed, clock and time the block.
+
+Every figure here is from run 8: the frozen RTL of commit 2ce25b3 taken through
+the flow of commit 7ead289, its sign-off with ``signoff run`` and the project's
+own checks on the same final database. The block is not signed off. The open
+items that concern the chip are listed at the end. The views and these figures
+will be renewed from the closing run.
+
+Outline and pins
+----------------
+
+The die is 257.04 by 217.08 µm (55,798 µm²) with its origin at the lower left
+corner. The core is inset by 2.16 µm on every side. Signals route inside on M1
+to M7, and M8 and M9 carry only the supply straps of `Power grid`_. The abstract
+obstructs M1 to M9 over the block, so the chip routes no signal across it.
+
+Pins are 0.024 by 0.084 µm, at a pitch of 0.192 µm (four M4 or M5 tracks)
+within a group. Positions are pin centres along the edge, counted from the
+origin. Each bus runs in bit order with bit 0 at the lowest coordinate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 8 22 28
+
+   * - pins, in order
+     - edge
+     - layer
+     - position (µm)
+     - faces
+   * - ``fe_valid``, ``fe_data[0]`` to ``fe_data[95]``
+     - west
+     - M4
+     - y = 58.716 to 77.148
+     - the receive front end
+   * - ``agc_valid``, ``agc_ready``, ``agc_data[0]`` to ``agc_data[63]``
+     - west
+     - M4
+     - y = 95.388 to 107.868
+     - the AGC and notch filters
+   * - ``mac_sb[0]`` to ``mac_sb[15]``
+     - north
+     - M5
+     - x = 23.964 to 26.844
+     - the MAC
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``,
+       ``apb_pslverr``, ``apb_irq``, then the buses ``apb_paddr``,
+       ``apb_pwdata`` and ``apb_prdata``
+     - north
+     - M5
+     - x = 108.828 to 124.380
+     - the APB bus
+   * - ``clk_apb``, ``rst_apb_n``, ``clk_core``, ``rst_core_n``
+     - north
+     - M5
+     - x = 128.028 to 128.604
+     - the chip's clock and reset sources
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - south
+     - M5
+     - x = 0.732 to 2.076
+     - the test controller
+   * - ``scan_out[5]``, ``[3]``, ``[2]``, ``[1]``, ``[6]``, ``[4]``,
+       ``[0]``, ``[7]``, then ``scan_en``
+     - south
+     - M5
+     - x = 127.836 to 129.372
+     - the test controller
+
+The west edge holds 163 pins, the north edge 103 and the south edge 17. The
+scan outputs are not in bit order, because the pin placer ordered them freely
+within their region.
+
+Power grid
+----------
+
+The block grid has M1 and M2 rails, M5 straps that also cross the M4 supply pins
+of the macros, and M6 and M7 straps. Above them the block draws the M8 and M9
+straps of the chip grid over its own area at the chip's 10 µm pitch, so that one
+analysis covers the path from the bumps down to the cells. The M9 straps are the
+supply pins of the abstract. The chip grid must continue these straps at the
+same pitch and offsets and join them at the block's M9 pins.
+
+=====  ==========  ==========  ==============================  ==============================
+layer  direction   width (µm)  VDD at                          VSS at
+=====  ==========  ==========  ==============================  ==============================
+M8     horizontal  1.6         y = 9.16 + 10k µm, 21 straps    y = 4.16 + 10k µm, 22 straps
+M9     vertical    1.6         x = 9.16 + 10k µm, 25 straps    x = 4.16 + 10k µm, 26 straps
+=====  ==========  ==========  ==============================  ==============================
+
+The positions are from the block's origin, with k from 0 up.
+
+The static drop was analysed with the grid fed at an assumed bump array of the
+chip. Each rail has 20 bumps 50 µm apart, and the VDD and VSS bumps form a
+checkerboard 25 µm apart, each bump on the M9 strap under it:
+
+- VDD at x = 29.16, 79.16, 129.16, 179.16 and 229.16 µm and y = 25, 75, 125 and
+  175 µm.
+- VSS at x = 4.16, 54.16, 104.16, 154.16 and 204.16 µm and y = 50, 100, 150 and
+  200 µm.
+
+The drop therefore includes the chip's M8 and M9 over the block, and the
+specification's 3% per rail covers the whole path from these bumps to the cells.
+A sparser bump array, or one placed off these straps, does not keep the figures
+below, and the analysis must be repeated. Because the drops of the levels add,
+the chip's own drop above the bumps must fit in what the block leaves of its
+budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 26 28
+
+   * - rail
+     - static drop (estimate)
+     - share of 3%
+     - worst point
+     - source
+   * - VDD
+     - 11.6 mV, 1.66%
+     - leaves 1.34%
+     - a clock buffer of chain 1 at (184.5, 44.6) µm
+     - ``signoff`` ir, run 8
+   * - VSS
+     - 15.7 mV, 2.25%
+     - leaves 0.75%
+     - sample macro 2 of chain 1 at (246.5, 22.9) µm
+     - ``signoff`` ir, run 8
+
+The percentages are of the typical supply of 0.7 V, at which the power was
+analysed. Against 3% of the slow corner's 0.63 V (18.9 mV) the worst rail keeps
+3.2 mV. The figures are estimates, because the macro currents come from the
+macros' typical-only Liberty.
+
+Power
+-----
+
+Power is taken at the typical corner (TT, 0.7 V, 25 C) with the activity of the
+testbench's workload run, back-to-back scans with tones and noise, and of its
+idle run, in which scans are stopped and APB is quiet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 14 22
+
+   * - case
+     - standard cells (mW)
+     - macros (mW, estimate)
+     - total (mW)
+     - source
+   * - workload
+     - 19.48
+     - 31.14
+     - 50.61 (estimate)
+     - ``signoff`` power, run 8
+   * - workload
+     - 17.20
+     - 31.10
+     - 48.30 (estimate)
+     - ``make check-idle-power``, run 8
+   * - idle
+     - 3.13
+     - 2.84
+     - 5.97 (estimate)
+     - ``make check-idle-power``, run 8
+
+The two workload rows are separate measurements with their own activity traces.
+In the sign-off row the clock network takes 7.71 mW and leakage 3.17 mW. In idle
+the clock network takes 1.94 mW, the flops 1.00 mW and leakage about 0.38 mW.
+The idle standard-cell power is 18.2% of the workload's against the
+specification's 15%, which is open, because the ungated part of the ``clk_core``
+tree and the 663 flops outside the root gates keep toggling in idle.
+
+Corners and margins
+-------------------
+
+=======  =========================  ======================================
+corner   library conditions         used for
+=======  =========================  ======================================
+slow     SS, 0.63 V, 100 C          setup, insertion delay, the latencies
+typical  TT, 0.7 V, 25 C            power, static drop, clock-pin slew
+fast     FF, 0.77 V, 0 C            hold, the latencies
+=======  =========================  ======================================
+
+Both modes (``func`` and ``shift``) are timed at every corner. ASAP7 has one
+set of extraction rules, so every corner uses the same parasitics. Timing uses
+5% OCV as derates of 0.95 early and 1.05 late on cells and nets. The macros have
+typical-only views, so their arcs are derated by 0.90 and 1.10. Setup
+uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both modes.
+
+======================  ==========  ==========  ==========  ======================
+figure (ps)             slow        typical     fast        source
+======================  ==========  ==========  ==========  ======================
+setup slack, ``func``   +17.8       +223.8      +268.9      ``signoff`` slack
+setup slack, ``shift``  +400.4      +535.4      +609.7      ``signoff`` slack
+hold slack, both modes  +14.4       +8.0        +0.08       ``signoff`` slack
+clock-pin slew          not judged  40.9        not judged  ``signoff`` clocks
+======================  ==========  ==========  ==========  ======================
+
+All figures are of run 8. The worst setup and hold endpoints are flops, not
+macro pins, but paths to and from the macros rest on their typical-only views.
+The fast-corner hold margin of 0.08 ps is small enough that the chip's own
+extraction of the boundary nets can bring a hold miss back.
+
+Port budgets
+------------
+
+Each port is timed against the mean register latency of its clock (see `Clock
+entry`_), which stands for the clock edge at the block's registers. An outside
+delay is the share of the period that the chip takes outside the block, counted
+from that edge. For an input it is the latest arrival at the pin. For an output
+it is the chip's path from the pin to its capturing register, setup included.
+The minimum of 0 ps means that a chip input may change right at that edge and
+the block holds it, and that for an output the chip's path to its register must
+be at least as long as that register's hold time. Every input was timed as
+driven by a ``BUFx2_ASAP7_75t_R`` and every pin with a load of 4 fF. A weaker
+driver or a larger load must be timed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 14 12 16
+
+   * - ports
+     - direction
+     - clock
+     - outside, max (ps)
+     - inside (ps)
+     - mode
+   * - ``fe_valid``, ``fe_data``
+     - in
+     - ``clk_core``
+     - 380
+     - 531
+     - both
+   * - ``agc_ready``
+     - in
+     - ``clk_core``
+     - 420
+     - 491
+     - both
+   * - ``agc_valid``, ``agc_data``
+     - out
+     - ``clk_core``
+     - 420
+     - 491
+     - both
+   * - ``mac_sb``
+     - in
+     - ``clk_core``
+     - 510
+     - 401
+     - both
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - in
+     - ``clk_apb``
+     - 2,500
+     - 2,470
+     - both
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - out
+     - ``clk_apb``
+     - 2,500
+     - 2,470
+     - both
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - the chain's
+     - 2,500
+     - 7,470
+     - ``shift``
+
+The inside budget is the period less the outside delay and the setup
+uncertainty. Every input but ``agc_ready`` is registered at its pin and every
+output comes from a register. ``agc_ready`` is not registered at its pin and
+drives the hold enables of the 65 flops of the command register within the
+same 491 ps. In run 8 the registers on port paths sit within 30.5 ps of the
+mean latency of ``clk_core`` at the slow corner (``signoff`` clocks).
+
+The resets and ``scan_en`` have no outside budget. Both resets are asynchronous
+and bounded inside to 941 ps from the pin to their synchronizers, without a hold
+check. ``scan_en`` is a constant in each sign-off mode (0 in ``func``, 1 in
+``shift``), so no path from it is signed off. The flow bounds it to 941 ps, and
+the test controller must change it only between shift and capture.
+
+Resets
+------
+
+``rst_core_n`` resets the ``clk_core`` domain and ``rst_apb_n`` the ``clk_apb``
+domain. Both are active low and asserted asynchronously. Each is released
+through a two-flop synchronizer in its own domain, so the chip needs no order
+between them and may assert either alone or both together. Each must be held
+low for at least 20 ns (four APB cycles) with both clocks running, because the
+length covers the synchronizers, the root clock gates and the round trip of the
+reset state through the crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_core_n`` alone
+     - The core returns to its reset state. After release the maps and the
+       spur table are cleared (256 cycles), and the APB domain sends the
+       whole configuration again. APB registers keep their values. Core-domain
+       accesses during the reset end with ``apb_pslverr``, and ``agc_valid``
+       is 0.
+   * - ``rst_apb_n`` alone
+     - The APB registers return to their reset values, ``apb_pready``,
+       ``apb_pslverr`` and ``apb_irq`` are 0, and the reset configuration is
+       sent to the core after release. A running scan completes, but the next
+       scan start is refused until software sets ``CONTROL.TABLE_LOADED``
+       again.
+   * - both
+     - Both of the above.
+
+No port accepts a transfer while its domain is in reset: ``fe_valid`` and
+``mac_sb`` are ignored, ``agc_valid`` is 0 and ``apb_pready`` stays 0. The times
+at which each domain and the crossings are free after release are given in the
+interface document, Resets.
+
+Scan chains
+-----------
+
+The block has full scan with eight chains, stitched by placement within one
+clock domain each. Shifting is timed as the ``shift`` mode, with ``scan_en`` at
+1 and every clock gate open through its test enable. Both clock ports then run
+at 100 MHz (10 ns) and are driven separately, so the two domains stay
+asynchronous. The scan ports have 2,500 ps outside delays against the clock of
+their chain. While
+``scan_en`` is 0 every ``scan_out`` is 0. Capture with ``scan_en`` at 0 is
+timed as the functional mode.
+
+=====  ==============  ===============  ============  =====  ======================
+chain  input           output           clock         flops  ``scan_out`` polarity
+=====  ==============  ===============  ============  =====  ======================
+0      ``scan_in[0]``  ``scan_out[0]``  ``clk_apb``   316    as shifted in
+1      ``scan_in[1]``  ``scan_out[1]``  ``clk_core``  1,861  inverted
+2      ``scan_in[2]``  ``scan_out[2]``  ``clk_core``  1,861  inverted
+3      ``scan_in[3]``  ``scan_out[3]``  ``clk_core``  1,861  inverted
+4      ``scan_in[4]``  ``scan_out[4]``  ``clk_core``  1,861  inverted
+5      ``scan_in[5]``  ``scan_out[5]``  ``clk_core``  1,861  inverted
+6      ``scan_in[6]``  ``scan_out[6]``  ``clk_core``  1,861  inverted
+7      ``scan_in[7]``  ``scan_out[7]``  ``clk_core``  1,862  as shifted in
+=====  ==============  ===============  ============  =====  ======================
+
+A chain's output is inverted when its length is odd, because each scan flop
+passes its QN output on. The lengths are run 8's stitching, and a new layout can
+change them. The scan-shift check (``make check-scan-shift``) shifted 256 bits
+through each chain of run 8's final netlist, and none was broken.
+
+Clock entry
+-----------
+
+Both clocks enter at the middle of the north edge on M5. ``clk_core`` drives a
+single ``BUFx16f_ASAP7_75t_SL`` beside its pin, and the eight root clock gates
+stand in one row under it. ``clk_apb`` drives the root buffer of its tree about
+48 µm from the pin, so its port sees more wire. The block sets no source
+latency, and the constraints time both clocks from their ports.
+
+The chip's clock tree should balance the block against its mean register
+latency: the chip's clock must reach the block's port that much ahead of the
+registers at the far end of each port path. The figures per corner and mode are
+in the clock report (Clock report of interference_scanner), which ``make
+check-clock`` writes from the final database, with the arrival of every root
+gate and macro clock pin. The shift mode gives the same arrivals as the
+functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - figure, run 8
+     - ``clk_core``, slow
+     - ``clk_core``, fast
+     - ``clk_apb``, slow
+     - ``clk_apb``, fast
+   * - mean register latency (ps)
+     - 329.1
+     - 220.9
+     - 122.5
+     - 72.5
+   * - earliest early arrival (ps)
+     - 255.5 (estimate)
+     - 170.6 (estimate)
+     - 106.8
+     - 62.1
+   * - latest late arrival, the insertion delay (ps)
+     - 393.1
+     - 278.7
+     - 139.0
+     - 83.8
+   * - skew over flops and SRAM clock pins (ps)
+     - 99.9 (estimate)
+     - 83.6 (estimate)
+     - 14.7
+     - 11.7
+   * - capacitance at the port (fF)
+     - 2.72
+     - 3.21
+     - 6.95
+     - 7.44
+
+At the typical corner the mean register latency is 257.2 ps for ``clk_core`` and
+89.4 ps for ``clk_apb`` (``signoff`` clocks, run 8). The capacitance is that of
+the block alone, pin and wire, with the Liberty's maximum pin capacitance. The
+earliest arrivals and the skews of ``clk_core`` are set by a sample macro's
+clock pin, whose load comes from the typical-only view. The insertion delay of
+393.1 ps and the skew of 99.9 ps at the slow corner miss the specification's
+350 ps and 80 ps, which is open.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - contents
+   * - LEF abstract
+     - outline, signal pins, the M9 supply straps as pins, and obstructions
+       on M1 to M9 over the block
+   * - Liberty
+     - a timing model (``write_timing_model``) for each corner (slow, typical
+       and fast) and each mode, with the block's clock latency inside its
+       arcs and the source latency left to the chip
+   * - netlist
+     - the final Verilog netlist without taps and fill
+   * - SPEF
+     - the extracted parasitics, one file for each corner
+   * - SDC
+     - the constraints of each mode, ``func`` and ``shift``, with the script
+       that gives each scan port the clock of its chain
+   * - GDS
+     - the routed layout with fill
+
+What the views do not cover:
+
+- The macros have no layout in the kit, so the GDS holds empty cells for the 22
+  SRAM macros and the chip must merge their layout. Their timing comes from
+  typical-only views, derated by 10%.
+- The kit has no device LVS deck. Sign-off traced pins and nets of the layout
+  against the netlist.
+- The SPEF of every corner holds the same parasitics, since ASAP7 has one set
+  of extraction rules.
+- The Liberty models hold no power data. Power stands in `Power`_.
+- The netlist has no supply connections, and the design has no power-intent
+  file, since the block has one supply.
+- In run 8's views each Liberty pin capacitance includes the 4 fF load that the
+  constraints place on every port (``clk_core`` 6.72 fF at the slow corner
+  against 2.72 fF of its own), and only the functional mode at the slow and
+  fast corners has a model. The slow model gives ``clk_core`` clock tree paths
+  of 237.9 to 340.9 ps (rising), against the clock report's 255.5 ps earliest
+  and 393.1 ps latest arrival. The two have not been reconciled, so the chip
+  should balance against the clock report.
+- In run 8's abstract the obstructions end at x = 254.96 µm, 2.08 µm short of
+  the east edge.
+- The SDC sources the sign-off command's own script for the mean register
+  latency, so it reads only where that command is installed.
+- The static drop is the only power-grid analysis. No dynamic drop or
+  electromigration analysis was run.
+
+Open items
+----------
+
+These items of run 8 concern the chip and stand open in sign-off:
+
+- The ``clk_core`` insertion delay and skew, as given in `Clock entry`_.
+- The idle power ratio, as given in `Power`_.
+- ``scan_in[5]`` and ``scan_in[6]`` reach the first flop of their chain with no
+  buffer, so the chip's driver sees that flop's scan input directly.
+- The comparison of the RTL with the netlist's registers is open. The final
+  netlist is proved equal to the synthesized one and passes every gate-level
+  run of the testbench.
+- The hold margin of 0.08 ps at the fast corner.
