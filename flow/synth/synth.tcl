@@ -16,6 +16,20 @@ opt_clean
 # merge their words, so each flop keeps the name of its RTL element.
 memory_collect
 memory_map
+
+# flops kept apart
+# Flops with equal inputs stay apart until they are named. Otherwise
+# opt_merge keeps one of them and the other RTL register has no partner in the
+# rtl check. State registers keep their RTL encoding for the same reason.
+setattr -set keep 1 t:\$dff t:\$adff t:\$dffsr t:\$aldff
+setattr -set fsm_encoding {"none"} w:*
+
+# A register without reset that is only loaded with a 1 would be folded to that
+# constant, because its power-up value is a don't-care. Flops start from 0
+# during synthesis so that it stays a flop. The start value is dropped before
+# mapping.
+setundef -init -zero t:\$dff t:\$adff t:\$dffsr t:\$aldff
+
 synth -run coarse:fine
 keep_hierarchy
 synth -flatten -run coarse:fine {*}$synth_args
@@ -35,6 +49,9 @@ clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
 # register names
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
+setattr -unset keep t:\$_*DFF*
+setattr -unset init w:*
+opt_clean
 
 # flops
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
