@@ -112,7 +112,7 @@ FORCE:
 # open while signoff/pending has a row under its target's name, and a failure
 # otherwise. The last line says which.
 OWN_CHECKS := check-reset-xcheck check-slvt check-hold-buffers check-layout check-clock \
-  check-scan-shift check-idle-power
+  check-scan-shift check-idle-power check-views
 SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: signoff signoff-command

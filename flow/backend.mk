@@ -11,7 +11,7 @@ CTS_INPUT ?= $(BUILD)/stitch/interference_scanner.odb
 CTS_ODB := $(BUILD)/cts/interference_scanner.odb
 
 $(BUILD)/cts/inputs.sha256: FORCE
-	$(call stamp,flow/scripts/cts.tcl $(BACKEND_CONSTRAINTS))
+	$(call stamp,flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(BACKEND_CONSTRAINTS))
 
 cts: $(CTS_ODB)
 
@@ -116,28 +116,49 @@ $(FINAL_GDS): $(FINAL_DEF)
 	$(call stream_gds,$(FINAL_DEF),$@)
 
 # hand-off views
-# One session a corner, so that neither model takes the other corner's delays.
+# Every view is written in a session of its own, and every timing model with one mode
+# and one corner loaded, so that no model takes another corner's delays.
 VIEWS_DIR := $(BUILD)/views
-VIEW_CORNERS := slow fast
-VIEW_SDC := constraints/func.sdc
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/interference_scanner_$(corner).lib \
-  $(VIEWS_DIR)/interference_scanner_$(corner).spef)
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/interference_scanner_$(corner).spef)
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(VIEWS_DIR)/interference_scanner_$(mode)_$(corner).lib))
+VIEW_FILES := $(VIEWS_DIR)/interference_scanner.lef $(VIEWS_DIR)/interference_scanner.v $(VIEW_SPEFS) \
+  $(VIEW_MODELS) $(VIEW_MODELS:.lib=_early.lib) $(VIEW_MODELS:.lib=.sdc)
+
+# Runs views.tcl for the view $(1) into the log $(2), with the settings $(3).
+define view_session
+	@mkdir -p $(VIEWS_DIR)
+	$(3) VIEW=$(1) INPUT_DB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC_DIR=constraints \
+	  openroad -threads 4 -exit -no_splash flow/scripts/views.tcl > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+	grep -E "^(abstract|netlist|parasitics|model|[a-z]+ (slow|typical|fast):|clk_[a-z]+ reaches)" $(2)
+endef
 
 $(VIEWS_DIR)/inputs.sha256: FORCE
 	$(call stamp,flow/scripts/views.tcl $(BACKEND_CONSTRAINTS))
 
 views: $(VIEW_FILES) $(VIEWS_DIR)/interference_scanner.gds
 
-$(VIEW_FILES) $(VIEWS_DIR)/interference_scanner.lef $(VIEWS_DIR)/interference_scanner.v &: \
-    $(FINAL_ODB) $(VIEWS_DIR)/inputs.sha256
-	@mkdir -p $(VIEWS_DIR)
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner INPUT_DB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEW_SDC) \
-	    $(OPENROAD) -no_splash flow/scripts/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -n 30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	  grep -E "^(slow|fast) corner" $(VIEWS_DIR)/views_$$corner.log; \
-	done
+$(VIEWS_DIR)/interference_scanner.lef: $(FINAL_ODB) $(VIEWS_DIR)/inputs.sha256
+	$(call view_session,abstract,$(VIEWS_DIR)/views_abstract.log)
+
+# The flat netlist goes with the SPEFs and the mode constraints as they are.
+$(VIEWS_DIR)/interference_scanner.v: $(FINAL_ODB) $(VIEWS_DIR)/inputs.sha256
+	$(call view_session,netlist,$(VIEWS_DIR)/views_netlist.log)
 	cp constraints/func.sdc constraints/shift.sdc constraints/scan_ports.tcl $(VIEWS_DIR)/
+
+$(VIEWS_DIR)/interference_scanner_%.spef: $(FINAL_ODB) $(VIEWS_DIR)/inputs.sha256
+	$(call view_session,parasitics,$(VIEWS_DIR)/views_parasitics_$*.log,VIEW_CORNER=$*)
+
+# Each model comes with its early twin and the constraints that time the block as that model.
+$(VIEWS_DIR)/interference_scanner_%.lib $(VIEWS_DIR)/interference_scanner_%_early.lib \
+    $(VIEWS_DIR)/interference_scanner_%.sdc: \
+    $(FINAL_ODB) $(VIEWS_DIR)/inputs.sha256 $(VIEW_SPEFS)
+	$(call view_session,model,$(VIEWS_DIR)/views_model_$*.log, \
+	  VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)))
+
+$(VIEW_FILES): export TYPICAL_LIB_FILES := $(call corner_libs,TT) $(RAM_LIBS)
 
 $(VIEWS_DIR)/interference_scanner.gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)

@@ -14,7 +14,7 @@ check_corner_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(CHECK_LIBS)/asap7sc7
   $(CHECK_RAM_LIBS)
 
 .PHONY: scan-stitch check-clock check-hold-buffers check-idle-power check-slvt check-layout \
-  check-scan-shift check-reset-xcheck own-checks
+  check-scan-shift check-reset-xcheck check-views own-checks
 
 # scan stitching
 # Runs on the placed database and writes the stitched one, with its chain
@@ -157,5 +157,32 @@ check-reset-xcheck:
 	vvp -n $(RESET_XCHECK_DIR)/reset_xcheck.vvp > $(RESET_XCHECK_DIR)/run.log 2>&1; \
 	  status=$$?; grep -E "^(unknown|FIGURE|reset_xcheck)" $(RESET_XCHECK_DIR)/run.log; exit $$status
 
+# hand-off views against the flat timing
+# Each mode and corner is timed flat, on the final database with its SPEF, and then as
+# the abstract and timing model of the views in a wrapper, with the views' constraints.
+# The second session compares every port's setup and hold slack with the first's.
+VIEW_CHECK_DIR = $(CHECK_DIR)/views
+CHECK_VIEWS ?= $(BUILD)/views
+
+check-views: export PLATFORM_DIR = $(CHECK_PLATFORM)
+check-views: export SLOW_LIB_FILES = $(call check_corner_libs,SS)
+check-views: export TYPICAL_LIB_FILES = $(call check_corner_libs,TT)
+check-views: export FAST_LIB_FILES = $(call check_corner_libs,FF)
+check-views:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@rm -f $(VIEW_CHECK_DIR)/*.tsv
+	@status=0; \
+	for mode in func shift; do for corner in slow typical fast; do \
+	  for side in flat views; do \
+	    CHECK_SIDE=$$side CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_WORK=$(VIEW_CHECK_DIR) \
+	      CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC_DIR=constraints VIEWS_DIR=$(CHECK_VIEWS) \
+	      $(CHECK_OPENROAD) signoff/scripts/view_timing.tcl > $(VIEW_CHECK_DIR)/$${side}_$${mode}_$$corner.log 2>&1 \
+	      || status=1; \
+	  done; \
+	  grep -h -E "^(views|FIGURE)|ERROR|Error" $(VIEW_CHECK_DIR)/flat_$${mode}_$$corner.log \
+	    $(VIEW_CHECK_DIR)/views_$${mode}_$$corner.log; \
+	done; done; \
+	exit $$status
+
 own-checks: check-reset-xcheck check-slvt check-hold-buffers check-layout check-clock check-scan-shift \
-  check-idle-power
+  check-idle-power check-views

@@ -152,3 +152,12 @@ name = "lost_reset"
 patch = "tests/reset_xcheck/lost_reset.patch"
 command = "make check-reset-xcheck"
 says = "reset_xcheck: FAIL"
+
+# hand-off views, committed for chip integration and written again by make views
+[[rebuilt]]
+committed = "views/interference_scanner.lef"
+built = "build/views/interference_scanner.lef"
+
+[[rebuilt]]
+committed = "views/interference_scanner_*.lib"
+built = "build/views/interference_scanner_*.lib"
