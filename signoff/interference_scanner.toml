@@ -144,8 +144,59 @@ reason = "scan flops and chains are added by the flow after synthesis"
 # the analysis would leave out the chip grid's share of the drop (review row R14).
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 29.16, 25.0], ["M9", 79.16, 25.0], ["M9", 129.16, 25.0], ["M9", 179.16, 25.0], ["M9", 229.16, 25.0], ["M9", 29.16, 75.0], ["M9", 79.16, 75.0], ["M9", 129.16, 75.0], ["M9", 179.16, 75.0], ["M9", 229.16, 75.0], ["M9", 29.16, 125.0], ["M9", 79.16, 125.0], ["M9", 129.16, 125.0], ["M9", 179.16, 125.0], ["M9", 229.16, 125.0], ["M9", 29.16, 175.0], ["M9", 79.16, 175.0], ["M9", 129.16, 175.0], ["M9", 179.16, 175.0], ["M9", 229.16, 175.0]]
-sources.VSS = [["M9", 4.16, 50.0], ["M9", 54.16, 50.0], ["M9", 104.16, 50.0], ["M9", 154.16, 50.0], ["M9", 204.16, 50.0], ["M9", 4.16, 100.0], ["M9", 54.16, 100.0], ["M9", 104.16, 100.0], ["M9", 154.16, 100.0], ["M9", 204.16, 100.0], ["M9", 4.16, 150.0], ["M9", 54.16, 150.0], ["M9", 104.16, 150.0], ["M9", 154.16, 150.0], ["M9", 204.16, 150.0], ["M9", 4.16, 200.0], ["M9", 54.16, 200.0], ["M9", 104.16, 200.0], ["M9", 154.16, 200.0], ["M9", 204.16, 200.0]]
+# Every SRAM instance carries at least the specification's full-load power. The figure
+# is added to Liberty's at the workload: 2.70 mW lifts the least-loaded 256x64
+# instances (the map macros, 0.31 mW) to 3 mW and the sample macros to 4.4 mW, and
+# 0.20 mW lifts the 64x28 one to 0.5 mW. The 256x32 draws 1.77 mW already. The macros
+# are charged 85 mW in all, against the specification's 62 mW.
+macro_mw.fakeram_256x64 = 2.70
+macro_mw.fakeram7_64x28 = 0.20
+# Assumed bump array, one rail each on a 50 um checkerboard. A bump lands on a 16 um
+# pad, which is taken as nine points 2 um apart along the M9 strap under its middle.
+sources.VDD = [
+  ["M9", 29.96, 17.0], ["M9", 29.96, 19.0], ["M9", 29.96, 21.0], ["M9", 29.96, 23.0], ["M9", 29.96, 25.0], ["M9", 29.96, 27.0], ["M9", 29.96, 29.0], ["M9", 29.96, 31.0], ["M9", 29.96, 33.0],
+  ["M9", 79.96, 17.0], ["M9", 79.96, 19.0], ["M9", 79.96, 21.0], ["M9", 79.96, 23.0], ["M9", 79.96, 25.0], ["M9", 79.96, 27.0], ["M9", 79.96, 29.0], ["M9", 79.96, 31.0], ["M9", 79.96, 33.0],
+  ["M9", 129.96, 17.0], ["M9", 129.96, 19.0], ["M9", 129.96, 21.0], ["M9", 129.96, 23.0], ["M9", 129.96, 25.0], ["M9", 129.96, 27.0], ["M9", 129.96, 29.0], ["M9", 129.96, 31.0], ["M9", 129.96, 33.0],
+  ["M9", 179.96, 17.0], ["M9", 179.96, 19.0], ["M9", 179.96, 21.0], ["M9", 179.96, 23.0], ["M9", 179.96, 25.0], ["M9", 179.96, 27.0], ["M9", 179.96, 29.0], ["M9", 179.96, 31.0], ["M9", 179.96, 33.0],
+  ["M9", 229.96, 17.0], ["M9", 229.96, 19.0], ["M9", 229.96, 21.0], ["M9", 229.96, 23.0], ["M9", 229.96, 25.0], ["M9", 229.96, 27.0], ["M9", 229.96, 29.0], ["M9", 229.96, 31.0], ["M9", 229.96, 33.0],
+  ["M9", 29.96, 67.0], ["M9", 29.96, 69.0], ["M9", 29.96, 71.0], ["M9", 29.96, 73.0], ["M9", 29.96, 75.0], ["M9", 29.96, 77.0], ["M9", 29.96, 79.0], ["M9", 29.96, 81.0], ["M9", 29.96, 83.0],
+  ["M9", 79.96, 67.0], ["M9", 79.96, 69.0], ["M9", 79.96, 71.0], ["M9", 79.96, 73.0], ["M9", 79.96, 75.0], ["M9", 79.96, 77.0], ["M9", 79.96, 79.0], ["M9", 79.96, 81.0], ["M9", 79.96, 83.0],
+  ["M9", 129.96, 67.0], ["M9", 129.96, 69.0], ["M9", 129.96, 71.0], ["M9", 129.96, 73.0], ["M9", 129.96, 75.0], ["M9", 129.96, 77.0], ["M9", 129.96, 79.0], ["M9", 129.96, 81.0], ["M9", 129.96, 83.0],
+  ["M9", 179.96, 67.0], ["M9", 179.96, 69.0], ["M9", 179.96, 71.0], ["M9", 179.96, 73.0], ["M9", 179.96, 75.0], ["M9", 179.96, 77.0], ["M9", 179.96, 79.0], ["M9", 179.96, 81.0], ["M9", 179.96, 83.0],
+  ["M9", 229.96, 67.0], ["M9", 229.96, 69.0], ["M9", 229.96, 71.0], ["M9", 229.96, 73.0], ["M9", 229.96, 75.0], ["M9", 229.96, 77.0], ["M9", 229.96, 79.0], ["M9", 229.96, 81.0], ["M9", 229.96, 83.0],
+  ["M9", 29.96, 117.0], ["M9", 29.96, 119.0], ["M9", 29.96, 121.0], ["M9", 29.96, 123.0], ["M9", 29.96, 125.0], ["M9", 29.96, 127.0], ["M9", 29.96, 129.0], ["M9", 29.96, 131.0], ["M9", 29.96, 133.0],
+  ["M9", 79.96, 117.0], ["M9", 79.96, 119.0], ["M9", 79.96, 121.0], ["M9", 79.96, 123.0], ["M9", 79.96, 125.0], ["M9", 79.96, 127.0], ["M9", 79.96, 129.0], ["M9", 79.96, 131.0], ["M9", 79.96, 133.0],
+  ["M9", 129.96, 117.0], ["M9", 129.96, 119.0], ["M9", 129.96, 121.0], ["M9", 129.96, 123.0], ["M9", 129.96, 125.0], ["M9", 129.96, 127.0], ["M9", 129.96, 129.0], ["M9", 129.96, 131.0], ["M9", 129.96, 133.0],
+  ["M9", 179.96, 117.0], ["M9", 179.96, 119.0], ["M9", 179.96, 121.0], ["M9", 179.96, 123.0], ["M9", 179.96, 125.0], ["M9", 179.96, 127.0], ["M9", 179.96, 129.0], ["M9", 179.96, 131.0], ["M9", 179.96, 133.0],
+  ["M9", 229.96, 117.0], ["M9", 229.96, 119.0], ["M9", 229.96, 121.0], ["M9", 229.96, 123.0], ["M9", 229.96, 125.0], ["M9", 229.96, 127.0], ["M9", 229.96, 129.0], ["M9", 229.96, 131.0], ["M9", 229.96, 133.0],
+  ["M9", 29.96, 167.0], ["M9", 29.96, 169.0], ["M9", 29.96, 171.0], ["M9", 29.96, 173.0], ["M9", 29.96, 175.0], ["M9", 29.96, 177.0], ["M9", 29.96, 179.0], ["M9", 29.96, 181.0], ["M9", 29.96, 183.0],
+  ["M9", 79.96, 167.0], ["M9", 79.96, 169.0], ["M9", 79.96, 171.0], ["M9", 79.96, 173.0], ["M9", 79.96, 175.0], ["M9", 79.96, 177.0], ["M9", 79.96, 179.0], ["M9", 79.96, 181.0], ["M9", 79.96, 183.0],
+  ["M9", 129.96, 167.0], ["M9", 129.96, 169.0], ["M9", 129.96, 171.0], ["M9", 129.96, 173.0], ["M9", 129.96, 175.0], ["M9", 129.96, 177.0], ["M9", 129.96, 179.0], ["M9", 129.96, 181.0], ["M9", 129.96, 183.0],
+  ["M9", 179.96, 167.0], ["M9", 179.96, 169.0], ["M9", 179.96, 171.0], ["M9", 179.96, 173.0], ["M9", 179.96, 175.0], ["M9", 179.96, 177.0], ["M9", 179.96, 179.0], ["M9", 179.96, 181.0], ["M9", 179.96, 183.0],
+  ["M9", 229.96, 167.0], ["M9", 229.96, 169.0], ["M9", 229.96, 171.0], ["M9", 229.96, 173.0], ["M9", 229.96, 175.0], ["M9", 229.96, 177.0], ["M9", 229.96, 179.0], ["M9", 229.96, 181.0], ["M9", 229.96, 183.0],
+]
+sources.VSS = [
+  ["M9", 4.96, 42.0], ["M9", 4.96, 44.0], ["M9", 4.96, 46.0], ["M9", 4.96, 48.0], ["M9", 4.96, 50.0], ["M9", 4.96, 52.0], ["M9", 4.96, 54.0], ["M9", 4.96, 56.0], ["M9", 4.96, 58.0],
+  ["M9", 54.96, 42.0], ["M9", 54.96, 44.0], ["M9", 54.96, 46.0], ["M9", 54.96, 48.0], ["M9", 54.96, 50.0], ["M9", 54.96, 52.0], ["M9", 54.96, 54.0], ["M9", 54.96, 56.0], ["M9", 54.96, 58.0],
+  ["M9", 104.96, 42.0], ["M9", 104.96, 44.0], ["M9", 104.96, 46.0], ["M9", 104.96, 48.0], ["M9", 104.96, 50.0], ["M9", 104.96, 52.0], ["M9", 104.96, 54.0], ["M9", 104.96, 56.0], ["M9", 104.96, 58.0],
+  ["M9", 154.96, 42.0], ["M9", 154.96, 44.0], ["M9", 154.96, 46.0], ["M9", 154.96, 48.0], ["M9", 154.96, 50.0], ["M9", 154.96, 52.0], ["M9", 154.96, 54.0], ["M9", 154.96, 56.0], ["M9", 154.96, 58.0],
+  ["M9", 204.96, 42.0], ["M9", 204.96, 44.0], ["M9", 204.96, 46.0], ["M9", 204.96, 48.0], ["M9", 204.96, 50.0], ["M9", 204.96, 52.0], ["M9", 204.96, 54.0], ["M9", 204.96, 56.0], ["M9", 204.96, 58.0],
+  ["M9", 4.96, 92.0], ["M9", 4.96, 94.0], ["M9", 4.96, 96.0], ["M9", 4.96, 98.0], ["M9", 4.96, 100.0], ["M9", 4.96, 102.0], ["M9", 4.96, 104.0], ["M9", 4.96, 106.0], ["M9", 4.96, 108.0],
+  ["M9", 54.96, 92.0], ["M9", 54.96, 94.0], ["M9", 54.96, 96.0], ["M9", 54.96, 98.0], ["M9", 54.96, 100.0], ["M9", 54.96, 102.0], ["M9", 54.96, 104.0], ["M9", 54.96, 106.0], ["M9", 54.96, 108.0],
+  ["M9", 104.96, 92.0], ["M9", 104.96, 94.0], ["M9", 104.96, 96.0], ["M9", 104.96, 98.0], ["M9", 104.96, 100.0], ["M9", 104.96, 102.0], ["M9", 104.96, 104.0], ["M9", 104.96, 106.0], ["M9", 104.96, 108.0],
+  ["M9", 154.96, 92.0], ["M9", 154.96, 94.0], ["M9", 154.96, 96.0], ["M9", 154.96, 98.0], ["M9", 154.96, 100.0], ["M9", 154.96, 102.0], ["M9", 154.96, 104.0], ["M9", 154.96, 106.0], ["M9", 154.96, 108.0],
+  ["M9", 204.96, 92.0], ["M9", 204.96, 94.0], ["M9", 204.96, 96.0], ["M9", 204.96, 98.0], ["M9", 204.96, 100.0], ["M9", 204.96, 102.0], ["M9", 204.96, 104.0], ["M9", 204.96, 106.0], ["M9", 204.96, 108.0],
+  ["M9", 4.96, 142.0], ["M9", 4.96, 144.0], ["M9", 4.96, 146.0], ["M9", 4.96, 148.0], ["M9", 4.96, 150.0], ["M9", 4.96, 152.0], ["M9", 4.96, 154.0], ["M9", 4.96, 156.0], ["M9", 4.96, 158.0],
+  ["M9", 54.96, 142.0], ["M9", 54.96, 144.0], ["M9", 54.96, 146.0], ["M9", 54.96, 148.0], ["M9", 54.96, 150.0], ["M9", 54.96, 152.0], ["M9", 54.96, 154.0], ["M9", 54.96, 156.0], ["M9", 54.96, 158.0],
+  ["M9", 104.96, 142.0], ["M9", 104.96, 144.0], ["M9", 104.96, 146.0], ["M9", 104.96, 148.0], ["M9", 104.96, 150.0], ["M9", 104.96, 152.0], ["M9", 104.96, 154.0], ["M9", 104.96, 156.0], ["M9", 104.96, 158.0],
+  ["M9", 154.96, 142.0], ["M9", 154.96, 144.0], ["M9", 154.96, 146.0], ["M9", 154.96, 148.0], ["M9", 154.96, 150.0], ["M9", 154.96, 152.0], ["M9", 154.96, 154.0], ["M9", 154.96, 156.0], ["M9", 154.96, 158.0],
+  ["M9", 204.96, 142.0], ["M9", 204.96, 144.0], ["M9", 204.96, 146.0], ["M9", 204.96, 148.0], ["M9", 204.96, 150.0], ["M9", 204.96, 152.0], ["M9", 204.96, 154.0], ["M9", 204.96, 156.0], ["M9", 204.96, 158.0],
+  ["M9", 4.96, 192.0], ["M9", 4.96, 194.0], ["M9", 4.96, 196.0], ["M9", 4.96, 198.0], ["M9", 4.96, 200.0], ["M9", 4.96, 202.0], ["M9", 4.96, 204.0], ["M9", 4.96, 206.0], ["M9", 4.96, 208.0],
+  ["M9", 54.96, 192.0], ["M9", 54.96, 194.0], ["M9", 54.96, 196.0], ["M9", 54.96, 198.0], ["M9", 54.96, 200.0], ["M9", 54.96, 202.0], ["M9", 54.96, 204.0], ["M9", 54.96, 206.0], ["M9", 54.96, 208.0],
+  ["M9", 104.96, 192.0], ["M9", 104.96, 194.0], ["M9", 104.96, 196.0], ["M9", 104.96, 198.0], ["M9", 104.96, 200.0], ["M9", 104.96, 202.0], ["M9", 104.96, 204.0], ["M9", 104.96, 206.0], ["M9", 104.96, 208.0],
+  ["M9", 154.96, 192.0], ["M9", 154.96, 194.0], ["M9", 154.96, 196.0], ["M9", 154.96, 198.0], ["M9", 154.96, 200.0], ["M9", 154.96, 202.0], ["M9", 154.96, 204.0], ["M9", 154.96, 206.0], ["M9", 154.96, 208.0],
+  ["M9", 204.96, 192.0], ["M9", 204.96, 194.0], ["M9", 204.96, 196.0], ["M9", 204.96, 198.0], ["M9", 204.96, 200.0], ["M9", 204.96, 202.0], ["M9", 204.96, 204.0], ["M9", 204.96, 206.0], ["M9", 204.96, 208.0],
+]
 
 [[fault]]
 name = "lost_reset"
