@@ -64,13 +64,15 @@ proc source_port {net} {
   return ""
 }
 
-# The net that a port's logic reads, behind the port buffer if there is one.
+# The net that a port's logic reads, behind the port buffer. A scan input that
+# nothing read until now gets a buffer of the same kind as buffer_ports gave the
+# functional inputs, at its pin.
 proc port_side_net {bterm} {
+  set block [ord::get_db_block]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+    set net [odb::dbNet_create $block [$bterm getName]]
     $bterm connect $net
-    return $net
   }
   set loads [lmap iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {set iterm} else continue
@@ -78,7 +80,18 @@ proc port_side_net {bterm} {
   if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     return [output_net [[lindex $loads 0] getInst]]
   }
-  return $net
+  if {[llength $loads] > 0} {
+    return $net
+  }
+  set name [regsub -all {\W} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] port_buffer_$name]
+  set inner [odb::dbNet_create $block port_net_$name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $inner
 }
 
 # scan flops by clock
