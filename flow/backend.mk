@@ -34,24 +34,35 @@ $(ROUTE_ODB): $(CTS_ODB) $(BUILD)/route/inputs.sha256
 	grep -E "^(scan enable tree|global route|repaired at|Design area|detailed route|no antenna)|GRT-0096|^Total +[0-9]" $(@D)/route.log
 
 # scripted ECO on the routed database
-# The round extracts the routed database and mends what misses at the slow or fast
-# corner, and buffers bare input ports. ECO_HOLD_PINS can name endpoints for a delay
-# cell each. With no miss and no pin, the database passes through unchanged. In run 8
-# its detailed route of the whole design took 46 GB and stopped with a segmentation
-# fault, so the final stage reads the swap stage's database unless FINAL_INPUT names
-# the ECO's output.
+# The round reads the swap stage's database and the SPEF that the swap stage extracted
+# from the same wires. One session a mode lists the hold endpoints under ECO_HOLD_MARGIN,
+# and the last session buffers them and the bare input ports, legalizes the new cells
+# alone, gives new wires only to the nets at them and routes. The margin covers the new
+# nets, which are timed before they have wires. The detailed route still takes the
+# memory of a full route, so the final stage reads the swap stage's database unless
+# FINAL_INPUT names the ECO's output.
 ECO_DIR := $(BUILD)/eco
 ECO_ODB := $(ECO_DIR)/interference_scanner.odb
+ECO_HOLD_MARGIN ?= 5
+ECO_MODES := func shift
 
 $(ECO_DIR)/inputs.sha256: FORCE
 	$(call stamp,flow/scripts/eco.tcl $(BACKEND_CONSTRAINTS))
 
 eco: $(ECO_ODB)
 
-$(ECO_ODB): $(ROUTE_ODB) $(ECO_DIR)/inputs.sha256
-	INPUT_DB=$(ROUTE_ODB) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
+$(ECO_ODB): $(SWAP_ODB) $(ECO_DIR)/inputs.sha256
+	for mode in $(ECO_MODES); do \
+	  INPUT_DB=$(SWAP_ODB) INPUT_SPEF=$(SWAP_DIR)/routed.spef SDC_FILE=constraints/$$mode.sdc \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_LIST=$(@D)/hold_$$mode.txt REPORTS_DIR=$(@D) \
+	    $(OPENROAD) -no_splash flow/scripts/eco.tcl > $(@D)/hold_$$mode.log 2>&1 \
+	    || { tail -n 30 $(@D)/hold_$$mode.log; exit 1; }; \
+	  grep -E "^(routed database|[0-9]+ hold endpoints)" $(@D)/hold_$$mode.log; \
+	done
+	INPUT_DB=$(SWAP_ODB) INPUT_SPEF=$(SWAP_DIR)/routed.spef HOLD_LISTS="$(ECO_MODES:%=$(@D)/hold_%.txt)" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
 	  $(call openroad,flow/scripts/eco.tcl,$(@D)/eco.log)
-	grep -E "^(routed database|repaired|no violation|detailed route|[0-9]+ nets to route)" $(@D)/eco.log
+	grep -E "^([0-9]+ (hold|input|nets)|hold (endpoint left|buffers )|buffers inserted|detailed route|extracted)" $(@D)/eco.log
 
 # threshold-voltage swaps on the routed database
 # The last hold misses are mended by swapping registers between flavours of one

@@ -11,95 +11,152 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+set margin $::env(ECO_HOLD_MARGIN)
 
-# parasitics of the routed database, read by each corner on its own
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $reports/routed.spef
-read_spef -corner slow $reports/routed.spef
-read_spef -corner fast $reports/routed.spef
+# parasitics of the routed wires
+# Extraction rewrites the wires of the database in memory and drops the router's
+# patches, so the stage reads a SPEF extracted in a session that wrote no database.
+read_spef -corner slow $::env(INPUT_SPEF)
+read_spef -corner fast $::env(INPUT_SPEF)
+
+proc report_slack {label} {
+  utl::report [format "%s: slow corner WNS %.1f ps, TNS %.1f ps, hold %.1f ps slow, %.1f ps fast" $label \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+}
+report_slack "routed database ([file tail $::env(SDC_FILE)])"
+
+proc hold_endpoints {margin} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000] {
+    dict set endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $endpoints
+}
+
+# hold endpoints of one mode
+# A session reads one mode's SDC, because the port delays against the mean clock arrival
+# can't be replaced by a second SDC. Without OUTPUT_DB the stage only lists the endpoints
+# under the margin, at either corner, with their slack.
+if {![info exists ::env(OUTPUT_DB)]} {
+  set endpoints [hold_endpoints $margin]
+  set channel [open $::env(HOLD_LIST) w]
+  dict for {name slack} $endpoints {
+    puts $channel [list $name [format %.2f $slack]]
+  }
+  close $channel
+  utl::report "[dict size $endpoints] hold endpoints under $margin ps in [file tail $::env(SDC_FILE)]"
+  exit
+}
+
+# In the shift SDC, OpenSTA passes no rising edge through a clock gate whose SE is held
+# at 1, so the gated flops are left untimed there. The flow SDC leaves scan_en free and
+# times their shift paths, so its own endpoints join the modes' lists.
+set endpoints [hold_endpoints $margin]
+utl::report "[dict size $endpoints] hold endpoints under $margin ps in [file tail $::env(SDC_FILE)]"
+foreach list $::env(HOLD_LISTS) {
+  set channel [open $list]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} {
+      dict set endpoints [lindex $line 0] 1
+    }
+  }
+  close $channel
+}
+utl::report "[dict size $endpoints] hold endpoints with the modes' lists"
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* ICG*}
 set_routing_layers -signal M2-M7 -clock M4-M7
-set block [ord::get_db_block]
-
-proc report_slack {label} {
-  utl::report [format "%s: slow corner WNS %.1f ps, TNS %.1f ps, fast corner hold %.1f ps" $label \
-    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
-    [sta::worst_slack -min -corner fast]]
-}
-report_slack "routed database"
-
-# What the round mends: the endpoints listed in ECO_HOLD_PINS get a delay cell each, and
-# any other miss goes to the resizer.
-set hold_pins {}
-if {[info exists ::env(ECO_HOLD_PINS)]} {
-  set hold_pins [get_pins $::env(ECO_HOLD_PINS)]
-}
-set setup_misses [expr {[sta::worst_slack -max -corner slow] < 0}]
-set hold_misses [expr {[sta::worst_slack -min -corner fast] < 0}]
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M6 0.2
+set_global_routing_layer_adjustment M7 0.15
+global_route -start_incremental
 
 # input ports that reach a cell other than a buffer
 # Placement buffers the inputs that have loads then, and the scan inputs get theirs only
 # at stitching, where the first flop of a chain can sit on the port net directly.
-set bare_ports {}
+set buffers {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-  if {[string match clk_* [$bterm getName]]} continue
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [string match clk_* [$bterm getName]]} continue
   foreach iterm [[$bterm getNet] getITerms] {
     if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend bare_ports $bterm
+      set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name input_eco -net_name net_input_eco]
+      lappend buffers [sta::sta_to_db_inst $buffer]
       break
     }
   }
 }
-utl::report "[llength $bare_ports] input ports without a buffer"
+utl::report "[llength $buffers] input ports buffered"
 
-if {[llength $hold_pins] == 0 && !$setup_misses && !$hold_misses && [llength $bare_ports] == 0} {
-  utl::report "no violation and no listed endpoint, the database is written unchanged"
-  write_db $::env(OUTPUT_DB)
-  return
+# A port buffer speeds up the paths behind it, and its new nets have no wire yet, so the
+# endpoints are timed again.
+dict for {name slack} [hold_endpoints $margin] {
+  dict set endpoints $name $slack
 }
+utl::report "[dict size $endpoints] hold endpoints with those behind the port buffers"
 
-# cells before the edits
-set before {}
-foreach inst [$block getInsts] {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-      lappend nets [[$iterm getNet] getName]
-    }
+# hold buffers
+# Each endpoint under the margin gets buffers beside its pin, one at a time, up to four,
+# until its slack at either corner in the flow's SDC reaches the margin. An endpoint with
+# less than 40 ps of setup slack, about two buffers at the slow corner, gets none.
+# insert_buffer appends a number to the names that it is given, so the buffers are named
+# hold<N> as the resizer's own. Like the resizer's, a buffer at a pin inside a module
+# takes the module's path as a prefix.
+set port_buffers [llength $buffers]
+set setup_guard 40.0
+set short {}
+set mended 0
+set units [$block getDbUnitsPerMicron]
+foreach name [dict keys $endpoints] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    lappend short "$name (port)"
+    continue
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  set location [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]]
+  set count 0
+  while {[get_property $pin slack_min] < $margin} {
+    if {$count == 4 || [get_property $pin slack_max] < $setup_guard} {
+      lappend short [format "%s (%.1f ps)" $name [get_property $pin slack_min]]
+      break
+    }
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+      -buffer_name hold -net_name net_hold]
+    lappend buffers [sta::sta_to_db_inst $buffer]
+    incr count
+  }
+  if {$count > 0} {
+    incr mended
+  }
+}
+set hold_buffers [lrange $buffers $port_buffers end]
+utl::report "[llength $hold_buffers] hold buffers at $mended endpoints"
+if {[llength $hold_buffers] > 0} {
+  utl::report "hold buffers [[lindex $hold_buffers 0] getName] to [[lindex $hold_buffers end] getName]"
+}
+foreach entry $short {
+  utl::report "hold endpoint left under the margin: $entry"
+}
+report_slack "buffers inserted, new nets unrouted"
+
+if {[llength $buffers] == 0} {
+  utl::report "nothing to mend, the database is written as it was read"
+  write_db $::env(OUTPUT_DB)
+  exit
 }
 
-# edits
-# Nets left alone keep their extracted parasitics, and the resizer estimates the ones
-# that it changes.
-global_route -start_incremental
-foreach bterm $bare_ports {
-  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_R \
-    -buffer_name eco_port_buffer -net_name eco_port_net
+# Only the new cells are legalized, so that the routed cells keep their wires.
+set new {}
+foreach inst $buffers {
+  dict set new $inst 1
 }
-set index 0
-foreach pin $hold_pins {
-  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  incr index
-}
-if {$setup_misses} {
-  repair_timing -setup -repair_tns 100 -verbose
-}
-if {$hold_misses} {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
-}
-
-# legalization moves only new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -108,45 +165,45 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+global_connect
 
-# nets whose pins changed or moved lose their wires
+# The nets at the new cells lose their wires, and only they are routed again.
 set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
+foreach inst $buffers {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-      dict set touched [[$iterm getNet] getName] 1
+      dict set touched [$iterm getNet] 1
     }
   }
 }
-dict for {name entry} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    foreach net [lindex $entry 2] {
-      dict set touched $net 1
-    }
-  }
-}
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
+foreach net [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
 }
-utl::report "$rerouted nets to route again"
+utl::report "[dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# detailed route of the touched nets, fill
+# detailed route
+# The router still works through every gcell of the design, and its memory grows as in a
+# full route. On run 8's database it held 20 GB at a tenth of its first pass with four
+# threads, whether the other nets kept their guides or not.
 detailed_route \
+  -droute_end_iter 30 \
   -output_drc $reports/eco_route_drc.rpt \
   -verbose 1
 utl::report "detailed route: [drt::detailed_route_num_drvs] violations"
-global_connect
-check_placement -verbose
+
+report_design_area
 write_db $::env(OUTPUT_DB)
+
+# timing with extracted parasitics
+# The database is written first, since extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $reports/eco.spef
+read_spef -corner slow $reports/eco.spef
+read_spef -corner fast $reports/eco.spef
+report_slack "extracted after the round"
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end > $reports/eco_hold_endpoints.rpt

@@ -15,7 +15,8 @@ proc standard_cell {master} {
   return [expr {[$master getType] eq "CORE" && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
 }
 
-# The resizer names its hold buffers hold1, hold2 and so on, and uses buffers or
+# The resizer names its hold buffers hold1, hold2 and so on, with the path of the
+# module that holds their load ahead of the name where it has one, and uses buffers or
 # delay cells for them.
 set cell_area 0.0
 set hold_area 0.0
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]]} {
     incr tree_count
   }
-  if {[regexp {^hold\d+$} [$inst getName]]} {
+  if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
     if {[regexp {^(BUF|HB)} [$master getName]]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_count
