@@ -2,10 +2,10 @@
 #
 # Sourced by cts.tcl once the tree is built. The tree builder balances the branches
 # behind the clock gates coarsely, and leaves some flops over 80 ps ahead of the
-# latest one. Each node of the tree, a clock gate or a buffer, whose whole fan-out
-# arrives ahead of the window gets a buffer after its output, as long as its latest
-# flop stays inside the window. Nodes are taken deepest first, so that a buffer goes
-# as far down the tree as it can, and the passes repeat until no node takes another.
+# latest one. Each node of the tree below the trunk, a clock gate or a buffer, whose
+# whole fan-out arrives ahead of the window gets a buffer after its output, as long as
+# its latest flop stays inside the window. Nodes are taken from the top, so that one
+# buffer delays a whole early branch, and the passes repeat until no node takes another.
 #
 # Needs the proc arrival of cts.tcl, and the tree's clocks propagated.
 
@@ -121,18 +121,33 @@ proc clock_balance::run {port} {
     lassign [span $flops] low high
     set floor [expr {$high - $window}]
     set moved 0
-    foreach entry [lsort -integer -decreasing -index 1 $gates] {
+    set covered {}
+    foreach entry [lsort -integer -increasing -index 1 $gates] {
       lassign $entry gate depth
+      if {[string match clk_*_trunk_* [$gate getName]] || [dict exists $covered $gate]} continue
       set net [output_net $gate]
       lassign [span [fanout_flops $net]] branch_low branch_high
       if {$branch_low >= $floor || $branch_low > 1e8} continue
       # A buffer adds about 15 to 25 ps; the branch takes one only if its latest flop
       # stays 25 ps inside the window.
       if {$branch_high + 25.0 > $high} continue
+      set below {}
+      set ignored {}
+      walk $net 0 below ignored
+      foreach node $below {
+        dict set covered [lindex $node 0] 1
+      }
       set box [$gate getBBox]
       set x [expr {double([$box xMax]) / $units}]
       set y [expr {double([$box yMin]) / $units}]
-      insert_buffer -net [$net getName] -buffer_cell $buffer_master -location [list $x $y] \
+      # Given the loads, the buffer goes in even where the driver is dont_touch.
+      set load_pins {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend load_pins [sta_pin $iterm]
+        }
+      }
+      insert_buffer -load_pins $load_pins -buffer_cell $buffer_master -location [list $x $y] \
         -buffer_name clkbal_$added -net_name clkbal_net_$added
       incr added
       incr moved

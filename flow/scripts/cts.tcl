@@ -21,38 +21,69 @@ set units [$block getDbUnitsPerMicron]
 # on M4 to M7, which M5 represents.
 set_wire_rc -clock -layer M5
 
-# root clock gates at the clock pin
-# The gates sit in one row under clk_core, so the ungated trunk to each of them is a few
-# microns long. They are held there as FIRM, because the tree builder otherwise moves every
-# clock gate to the middle of its loads.
-set clock_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set pin_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
-set root_gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]
-      && [regexp {(^|\W)u_gate_\w+\W+u_icg$} [$inst getName]]} {
-    lappend root_gates $inst
+# clock sinks behind a net
+# Flops' and macros' clock pins reached from a net through buffers, inverters and
+# clock gates, with the clock gates passed on the way.
+proc clock_fanout {net} {
+  set sinks {}
+  set gates {}
+  set stack [list $net]
+  while {[llength $stack] > 0} {
+    set current [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(SDFH|DFF)} [$master getName]]} {
+        lappend sinks $iterm
+        continue
+      }
+      if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {![regexp {^(ICG|BUF|INV|CKINV)} [$master getName]]} continue
+      if {[string match ICG* [$master getName]]} {
+        lappend gates $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend stack [$output getNet]
+        }
+      }
+    }
   }
+  return [list $sinks $gates]
 }
-if {[llength $root_gates] == 0} {
-  utl::error FLW 60 "no root clock gate (u_gate_*/u_icg) found"
+
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $iterms]
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
 }
-set site [[lindex [$block getRows] 0] getSite]
-set row_height [$site getHeight]
-set gate_pitch [expr {[[[lindex $root_gates 0] getMaster] getWidth] + 2 * [$site getWidth]}]
-set gate_x [expr {$pin_x - [llength $root_gates] * $gate_pitch / 2}]
-set gate_y [expr {[[$block getCoreArea] yMax] - 2 * $row_height}]
-foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
-  $gate setLocation $gate_x $gate_y
-  $gate setPlacementStatus PLACED
-  set gate_x [expr {$gate_x + $gate_pitch}]
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
 }
 
 # Synthesis maps every clock gate, the RTL's root gates and its own enable gates, to the
 # smallest ICG, which takes about 95 ps to drive a gated branch at the slow corner. ICGx5
-# has the same clock pin load and takes about 35. The tree is built of SLVT cells: with
-# LVT ones its arrivals at the slow corner ran 378 to 446 ps, with SLVT 335 to 409
-# (the clock-tree trials of run 8 in the runs record).
+# has the same clock pin load and takes about 35.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set gate_count 0
 foreach inst [$block getInsts] {
@@ -61,11 +92,205 @@ foreach inst [$block getInsts] {
     incr gate_count
   }
 }
-detailed_placement
-foreach gate $root_gates {
-  $gate setPlacementStatus FIRM
+
+# root gates at their loads
+# Each root gate stands at the centroid of the flops and macros that it gates, so that
+# its branch is no longer than its unit. The trunk brings the clock to every gate at
+# nearly the same time, and all balancing goes below the gates.
+set clock_core [[$block findBTerm clk_core] getNet]
+set root_gates {}
+foreach iterm [$clock_core getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend root_gates $inst
+  }
 }
-utl::report "[llength $root_gates] root clock gates placed under clk_core, $gate_count gates sized to [$gate_master getName]"
+if {[llength $root_gates] == 0} {
+  utl::error FLW 60 "no root clock gate on clk_core"
+}
+
+# gates split by quarter
+# A gate whose loads spread over more than one quarter of the core is copied once for
+# each quarter that holds a real share of them, and each copy takes the loads of its
+# quarter. A nested gate's position is taken as the centroid of what it gates. The
+# copies share the enables, so the function is unchanged.
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# The position and weight of a gate's load: a nested gate counts as the sinks that
+# it gates, at their centroid.
+proc load_point {iterm} {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lassign [clock_fanout [output_of $inst]] sinks
+    if {[llength $sinks] > 0} {
+      return [concat [centroid $sinks] [llength $sinks]]
+    }
+  }
+  return [concat [centroid [list $iterm]] 1]
+}
+
+proc split_gate {gate} {
+  global middle_x middle_y
+  set block [ord::get_db_block]
+  set net [output_of $gate]
+  set groups {}
+  set weights {}
+  set total 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [load_point $iterm] x y weight
+    set quarter [expr {2 * ($x > $middle_x) + ($y > $middle_y)}]
+    dict lappend groups $quarter [list $iterm $x $y]
+    dict incr weights $quarter $weight
+    incr total $weight
+  }
+  set kept {}
+  dict for {quarter weight} $weights {
+    if {$weight >= max(8, $total / 10)} {
+      lappend kept $quarter
+    }
+  }
+  if {[llength $kept] < 2} {
+    return [list $gate]
+  }
+  set kept [lsort -command [list apply {{weights a b} {
+    expr {[dict get $weights $b] - [dict get $weights $a]}}} $weights] $kept]
+  set targets [dict create [lindex $kept 0] $net]
+  set gates [list $gate]
+  # each copy of a nested gate takes its clock from the copy of its parent in the
+  # same quarter, where the parent has one
+  set clock [[$gate findITerm CLK] getNet]
+  set parent {}
+  if {[info exists ::quarter_nets([$clock getName])]} {
+    set parent $::quarter_nets([$clock getName])
+  }
+  foreach quarter $kept {
+    if {$quarter ne [lindex $kept 0]} continue
+    if {[dict exists $parent $quarter]} {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect [dict get $parent $quarter]
+    }
+  }
+  foreach quarter [lrange $kept 1 end] {
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_q$quarter"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    if {[dict exists $parent $quarter]} {
+      [$copy findITerm CLK] disconnect
+      [$copy findITerm CLK] connect [dict get $parent $quarter]
+    }
+    set copy_net [clock_net "[$net getName]_q$quarter"]
+    [$copy findITerm GCLK] connect $copy_net
+    $copy setPlacementStatus PLACED
+    dict set targets $quarter $copy_net
+    lappend gates $copy
+  }
+  dict for {quarter loads} $groups {
+    if {[dict exists $targets $quarter]} {
+      set target [dict get $targets $quarter]
+    } else {
+      # a small group joins the kept quarter beside it, by its first load
+      lassign [lindex $loads 0] iterm x y
+      set best ""
+      foreach candidate $kept {
+        set cx [expr {($candidate & 2) ? 3 : 1}]
+        set cy [expr {($candidate & 1) ? 3 : 1}]
+        set distance [expr {abs((($x > $middle_x) ? 3 : 1) - $cx) + abs((($y > $middle_y) ? 3 : 1) - $cy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $candidate]
+        }
+      }
+      set target [dict get $targets [lindex $best 1]]
+    }
+    if {$target eq $net} continue
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $target
+    }
+  }
+  dict for {quarter target} $targets {
+    set ::quarter_nets([$target getName]) $targets
+  }
+  return $gates
+}
+
+set split_count 0
+set all_gates {}
+foreach gate $root_gates {
+  lassign [clock_fanout [output_of $gate]] sinks nested
+  lappend all_gates $gate {*}$nested
+}
+set root_copies {}
+foreach gate $all_gates {
+  set copies [split_gate $gate]
+  incr split_count [expr {[llength $copies] - 1}]
+  if {[lsearch -exact $root_gates $gate] >= 0} {
+    lappend root_copies {*}$copies
+  }
+}
+set root_gates $root_copies
+utl::report "$split_count gate copies for loads in other quarters"
+
+# nested gates at their loads
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $root_gates $inst] >= 0} continue
+  lassign [clock_fanout [output_of $inst]] sinks
+  if {[llength $sinks] == 0} continue
+  lassign [centroid $sinks] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+foreach gate $root_gates {
+  lassign [clock_fanout [output_of $gate]] sinks
+  lassign [centroid $sinks] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
+# free flops on taps of their own
+# The flops that clk_core reaches without a gate hang on one buffer in each quarter,
+# so that the trunk drives only gates and these taps.
+set free_groups {}
+set free_count 0
+foreach iterm [$clock_core getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    lassign [centroid [list $iterm]] x y
+    dict lappend free_groups [expr {2 * ($x > $middle_x) + ($y > $middle_y)}] $iterm
+    incr free_count
+  }
+}
+# a quarter with only a few free flops gives them to the largest group
+set largest [lindex [lsort -stride 2 -index 1 -command [list apply {{a b} {
+  expr {[llength $b] - [llength $a]}}}] $free_groups] 0]
+dict for {quarter pins} $free_groups {
+  if {$quarter ne $largest && [llength $pins] < 8} {
+    dict lappend free_groups $largest {*}$pins
+    dict unset free_groups $quarter
+  }
+}
+set trunk_loads [lmap gate $root_gates {$gate findITerm CLK}]
+set free_nets {}
+dict for {quarter pins} $free_groups {
+  lassign [centroid $pins] x y
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clk_core_free_tap$quarter]
+  set free_net [clock_net clk_core_free$quarter]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $free_net
+  }
+  [$tap findITerm A] connect $clock_core
+  [$tap findITerm Y] connect $free_net
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  lappend trunk_loads [$tap findITerm A]
+  lappend free_nets $free_net
+}
+utl::report "[llength $root_gates] root clock gates placed at their loads, $free_count free flops on [llength $free_nets] taps, $gate_count gates sized to [$gate_master getName]"
 
 # macro clock pins off the tree
 # The tree builder gives macros a tree of their own and clocks them far ahead of the
@@ -82,20 +307,199 @@ foreach inst [$block getInsts] {
 }
 utl::report "[llength $macro_clocks] macro clock pins taken off the tree"
 
-# tree
+# trunk
+# An H-tree of large inverters from the clock pin: one at the pin, one at the middle
+# of the core, one in each half and one in each quarter. Four inverters keep the
+# clock's sense, and each is about 8 ps faster than a buffer of the same drive. Each
+# trunk load joins the inverter of its quarter, so every path from the pin is about
+# as long as the Manhattan distance to the farthest quarter.
+set trunk_master [[ord::get_db] findMaster INVx13_ASAP7_75t_SL]
+set core [$block getCoreArea]
+set x0 [$core xMin]
+set y0 [$core yMin]
+set width [$core dx]
+set height [$core dy]
+set clock_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+
+proc trunk_buffer {name x y input_net} {
+  global trunk_master
+  set inst [odb::dbInst_create [ord::get_db_block] $trunk_master $name]
+  set net [clock_net ${name}_net]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+foreach iterm $trunk_loads {
+  $iterm disconnect
+}
+set pin_net [trunk_buffer clk_core_trunk_pin $pin_x [expr {[$core yMax] - 2 * $row_height}] $clock_core]
+set middle_net [trunk_buffer clk_core_trunk_middle [expr {$x0 + $width / 2}] [expr {$y0 + $height / 2}] $pin_net]
+set quarters {}
+foreach side {0 1} {
+  set half_x [expr {$x0 + $width * (1 + 2 * $side) / 4}]
+  set half_net [trunk_buffer clk_core_trunk_half$side $half_x [expr {$y0 + $height / 2}] $middle_net]
+  foreach level {0 1} {
+    set quarter_y [expr {$y0 + $height * (1 + 2 * $level) / 4}]
+    lappend quarters [list $half_x $quarter_y $half_net clk_core_trunk_quarter$side$level]
+  }
+}
+set quarter_loads {}
+foreach iterm $trunk_loads {
+  lassign [centroid [list $iterm]] x y
+  set best 0
+  set best_distance 1e18
+  foreach quarter $quarters index {0 1 2 3} {
+    lassign $quarter qx qy
+    set distance [expr {abs($x - $qx) + abs($y - $qy)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  dict lappend quarter_loads $best $iterm
+}
+set trunk_nets [list $clock_core $pin_net $middle_net]
+dict for {index loads} $quarter_loads {
+  lassign [lindex $quarters $index] qx qy half_net name
+  set net [trunk_buffer $name $qx $qy $half_net]
+  lappend trunk_nets $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  utl::report "$name: [llength $loads] trunk loads"
+}
+foreach inst [$block getInsts] {
+  if {[string match clk_core_trunk_* [$inst getName]] || [string match clk_core_free_tap* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+detailed_placement
+foreach gate $root_gates {
+  $gate setPlacementStatus FIRM
+}
+
+# wide trunk wires
+# The trunk nets are routed at twice the width and spacing, which roughly halves their
+# resistance and coupling.
+create_ndr -name clock_trunk -spacing *2 -width *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# small enable branches
+# The tree builder gives even a compact register of 64 flops three levels of buffers.
+# A register of at most 192 flops within 80 um is split in halves along its longer
+# side until each part has at most 48 flops, and each part gets one buffer at its
+# centroid, driven by the gate. A register of 12 flops or fewer within 15 um is
+# driven by its gate alone.
+proc span_of {iterms} {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm $iterms {
+    lassign [centroid [list $iterm]] x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  return [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+
+proc leaf_groups {iterms} {
+  if {[llength $iterms] <= 48} {
+    return [list $iterms]
+  }
+  lassign [span_of $iterms] width height
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex [centroid [list $iterm]] $axis] $iterm}]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 $half-1]] [leaf_groups [lrange $sorted $half end]]]
+}
+
+set small_nets {}
+set leaf_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $root_gates $inst] >= 0} continue
+  set net [output_of $inst]
+  set flops {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops $iterm
+    } else {
+      incr other
+    }
+  }
+  if {$other > 0 || [llength $flops] == 0 || [llength $flops] > 192} continue
+  lassign [span_of $flops] width height
+  set span [expr {max($width, $height) / double($units)}]
+  if {$span > 80.0} continue
+  dict set small_nets [$net getName] 1
+  if {[llength $flops] <= 12 && $span <= 15.0} continue
+  set index 0
+  foreach group [leaf_groups $flops] {
+    lassign [centroid $group] x y
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] "[$inst getName]_leaf$index"]
+    set leaf_net [clock_net "[$net getName]_leaf$index"]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    incr index
+    incr leaf_count
+  }
+}
+detailed_placement
+utl::report "[dict size $small_nets] small enable branches built with $leaf_count leaf buffers"
+
+# trees below the trunk
+# Only the gated nets, the free taps' nets and clk_apb's nets are built, so the trunk
+# stays as it is and the builder adds no delay ahead of the gates.
+set branch_nets {}
+foreach root [concat $free_nets [lmap gate $root_gates {output_of $gate}]] {
+  lappend branch_nets [$root getName]
+  lassign [clock_fanout $root] sinks gates
+  foreach gate $gates {
+    set name [[output_of $gate] getName]
+    if {![dict exists $small_nets $name]} {
+      lappend branch_nets $name
+    }
+  }
+}
+set clock_apb [[$block findBTerm clk_apb] getNet]
+lappend branch_nets [$clock_apb getName]
+lassign [clock_fanout $clock_apb] sinks gates
+foreach gate $gates {
+  set name [[output_of $gate] getName]
+  if {![dict exists $small_nets $name]} {
+    lappend branch_nets $name
+  }
+}
+utl::report "[llength $branch_nets] clock nets get a tree"
+
 repair_clock_inverters
 clock_tree_synthesis \
+  -clk_nets [join $branch_nets " "] \
   -library asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120 \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -repair_clock_nets \
   -dont_use_dummy_load
-
-# The port's driver would otherwise carry the wire to the root of the tree.
-insert_buffer -net clk_core -buffer_cell BUFx16f_ASAP7_75t_SL \
-  -location [list [expr {double($pin_x) / $units}] [expr {double($gate_y + $row_height) / $units}]] \
-  -buffer_name clk_core_pin_buffer -net_name clk_core_pin
 detailed_placement
 estimate_parasitics -placement
 
@@ -383,6 +787,12 @@ foreach clock {clk_core clk_apb} {
   report_arrivals "macros joined" $clock
 }
 report_cts -out_file $reports/cts.rpt
+
+# Trials of the tree stop here, before repair.
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  write_db $::env(OUTPUT_DB)
+  exit
+}
 
 # timing repair
 # Both corners are loaded, so repair sees setup at the slow corner and hold at the fast one
