@@ -291,34 +291,106 @@ in the RTL with their outputs tied low.
 Clock structure
 ---------------
 
-The core clock enters at the middle of the north edge, where the root gates are
-placed, so the ungated trunk is short. Eight root gates divide ``clk_core``: one for
-capture, one for each chain tile covering its butterfly unit and four macros, one
-for the fold, spur tracker and map store, one for the planner and one for the
-twiddle macro. The sequencer, the sideband decoder and the synchronizers are not
-gated. Each root enable is held on by the synchronized reset, so gated flops see
-their synchronous reset, and by a pending indirect access to a macro behind the
-gate, so APB can load the twiddle table and read any macro while the block is idle.
-A root enable also stays on for three cycles after the last cycle in which its units
-have work, so that they clear their last valid flags before the clock stops. An
-indirect access from idle ends two cycles after its macro access, so the macro then
-receives exactly five more clock edges.
+Eight root gates divide ``clk_core``: one for capture, one for each chain tile
+covering its butterfly unit and four macros, one for the fold, spur tracker and map
+store, one for the planner and one for the twiddle macro. The flops listed under
+Power are not gated. Each root enable is held on by the synchronized reset, so gated
+flops see their synchronous reset, and by a pending indirect access to a macro
+behind the gate, so APB can load the twiddle table and read any macro while the
+block is idle. A root enable also stays on for three cycles after the last cycle in
+which its units have work, so that they clear their last valid flags before the
+clock stops. An indirect access from idle ends two cycles after its macro access, so
+the macro then receives exactly five more clock edges. Synthesis adds enable gates,
+so a leaf can sit behind two gates in series.
 
-Synthesis adds enable gates, so a leaf can sit behind two gates in series. With LVT
-cells such a path is estimated at about 380 ps, so the cells and wire layers of the
-tree are chosen to keep insertion within 350 ps. Skew across flops and SRAM clock
-pins must stay within 80 ps. The SRAM clock pins are hung on the tree 20 to 40 ps
-ahead of the flops, which eases hold at the macro inputs (50 ps) and setup on the
-read data, and the flops are balanced within the rest of the 80 ps. Hold buffers
-must stay under 10% of the standard-cell area.
+The clock enters at the middle of the north edge. A trunk built by the clock-tree
+script carries it to the gates as an H-tree of ``INVx13`` SLVT inverters, one at the
+pin, one at the middle of the core, one in each half and one in each quarter. Four
+inverters keep the sense of the clock. The trunk nets are routed at twice the width
+and spacing. A gate whose loads fall in more than one quarter of the core is copied
+once for each quarter that holds at least a tenth of them, and an enable gate is
+copied in the same way under the copies of its parent. Every copy has the enable of
+its original and stands at the centroid of what it gates, and each root gate joins
+the trunk inverter of its quarter, so that all root gates see nearly the same
+arrival. The ungated flops hang in the same way on one buffer for each quarter that
+holds eight of them or more.
+
+Below the gates, the tree builder makes a tree for each gated net. A register of at
+most 192 flops within 80 µm is instead split in halves until each part has at most
+48 flops, and each part gets one buffer at its centroid. A register of at most 12
+flops within 15 µm is driven by its gate. Branches that arrive early are delayed by
+buffers placed below the gates or below the buffers of the ungated flops, never on
+the trunk. Each SRAM
+clock pin is driven by a buffer of its own, fed from the inner net of its gated
+branch that brings it nearest to its target, at the level of the flop leaves.
+
+Insertion delay must stay within 350 ps and skew across flops and SRAM clock pins
+within 80 ps, in both modes at both corners. The budget at the slow corner is given
+by segment below. The figures of the latest path of the closing run come from the
+clock-tree stage, with placement parasitics and clock wires at the resistance of M5,
+which reads higher than extraction after routing.
+
+================================  ======  ====================  ====================
+segment                           budget  chain 0, two gates    capture, one gate
+================================  ======  ====================  ====================
+port to the pin inverter              40  42.5                  42.5
+trunk to the root gate               130  131.4                 132.7
+root gate                             30  25.8                  52.3
+balancing below the root gate          0  49.7                  0
+tree to the enable gate               40  47.5                  none
+enable gate                           25  22.9                  none
+leaf buffers and wire                 60  78.6                  181.5
+margin                                25
+total                                350  398.4                 409.0
+================================  ======  ====================  ====================
+
+The budget is the plan. The two columns beside it are the latest flops of two
+branches in run 10, at the slow corner with placement parasitics and clock wires at
+the resistance of M5, which reads about 5% higher than extraction after routing (run
+8: 413.4 ps at the tree stage, 393.1 ps extracted). The capture gate sets the
+insertion delay. Of the 1,329 flops that it gates, 1,122 lie in the south-west
+quarter and 130 in the south-east one, just under a tenth, so it has no copy, and
+its tree reaches the 31 in the north-west quarter through five levels. Every other
+branch is balanced up to it, chain 0 by the three buffers after its root gate.
+Without them chain 0's latest flop would arrive at 348.7 ps, inside the budget. The
+budget is not met in run 10.
+
+The skew window is shared between the flops' spread and the lead of the SRAM clock
+pins. The balancing holds the flops within 74 ps of the latest one at the slow
+corner. The SRAM clock pins are aimed 25 ps ahead of the mean flop arrival, and one
+that lands more than 15 ps early gets up to three more buffers. The lead eases hold
+at the macro inputs, which need 50 ps. The aim does not bound the window itself: the
+sum stays within 80 ps only while the mean flop lies within about 40 ps of the
+latest one (design review T2). Shift mode uses the same tree, since the
+test enables only hold the gates open. Hold buffers must stay under 10% of the
+standard-cell area.
 
 Power
 -----
 
 With scans stopped and APB quiet, the standard-cell power must stay at or below 15%
 of full load. All root gates are then closed, and the clock reaches only the trunk,
-the root gates, the sequencer, the sideband decoder, the synchronizers and the APB
-domain. Most of the remaining power is leakage, so SLVT cells (at most 25% of cells)
+the root gates, the buffers of the ungated flops and the APB domain. These flops of
+``clk_core`` stay clocked:
+
+=============================  =====  ==========================================
+flops                          count  reason
+=============================  =====  ==========================================
+sequencer                      314    decodes the sideband in every cycle, so a
+                                      select in any cycle is seen, and holds the
+                                      root enables and their linger counts
+APB registers, core end        233    configuration copy, status counters and
+                                      the indirect-access engine, written by
+                                      handshakes that can arrive in any cycle
+pin registers                  108    sample and sideband inputs, registered at
+                                      the pins in every cycle
+synchronizers                  10     crossings and resets
+=============================  =====  ==========================================
+
+The trunk, the root gates' clock pins, the tree of these flops and the flops
+themselves run at the full clock rate in idle. Gating the sequencer and the APB core
+end behind an idle gate of their own would need an RTL change, which has not been
+made. Most of the remaining power is leakage, so SLVT cells (at most 25% of cells)
 are used only on paths that need them. The ratio is taken from the scan and idle
 intervals of the workload run.
 
