@@ -1,9 +1,27 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, and each finding below was
-shown with a failing case and fixed in the plan without easing a requirement
-(R1 to R14 from the first review, S1 to S5 from the second).
+The plan was reviewed twice before design work. Each finding of those reviews
+was shown with a failing case and fixed in the plan without easing a
+requirement (R1 to R14 from the first review, S1 to S5 from the second).
+
+The L rows were found later, during design and verification: by testbench runs
+that failed on the RTL or on a netlist, by mutants of the sign-off draw that
+survived or were caught late, and for L1 by comparing the model with exact
+arithmetic. L1, L5 and L6 are left as they are, for the reasons given. The T
+rows come from the review of the specification's Clock structure section, in
+which each case was worked through a trial of the clock-tree stage. T5 found no
+fault, and the other T rows are open.
+
+Each status names the run or check that gives it. The bench check is
+``signoff run --only bench,mutants`` on the frozen RTL with the testbench of
+commit 284e01c. All 12 runs pass in it, and the mutant draws catch 29 of 30 and
+19 of 20. The gate-level runs are the gatesim check of run 8's sign-off, which
+ran each of the 12 runs on the synthesized and on the final netlist from three
+random start states and from all ones, and passed 24 of 24. They used the
+testbench of commit e09d858, which is older than the macro models' count of
+clock edges and of accesses within a cycle. The model tests are
+``make model-test``, which passes 27 of 27.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +42,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - ``agc_ready`` alone is not registered and drives the hold logic of the
        command register at the ``agc_*`` pins (491 ps budget).
      - ``+test=backpressure``, gate-level bench runs of sign-off
-     - bench run passes; gate-level runs not yet made
+     - passes in the bench check and in run 8's gate-level runs
    * - R2
      - Twiddle writes are refused during a scan, but in idle all root gates
        were closed, so a table write reached the macro with no clock edge and
@@ -33,7 +51,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - high
      - A pending indirect access holds the root enable of its macro on.
      - ``+test=memories``
-     - bench run passes
+     - passes in the bench check and in run 8's gate-level runs
    * - R3
      - A root enable that powered up at 0 gave its flops no edge during the
        synchronous reset, and about one start in four left ``agc_valid`` at 1
@@ -44,7 +62,10 @@ shown with a failing case and fixed in the plan without easing a requirement
        length covers synchronizer depth, gate latency and two gated edges.
      - ``+test=resets``, four-state reset simulation, gate-level runs from
        random states in sign-off
-     - bench run and four-state simulation pass; gate-level runs from random starts not yet made
+     - ``+test=resets`` passes in the bench check and in run 8's gate-level
+       runs, which start from random states. The four-state simulation
+       (``make check-reset-xcheck``) passed in run 8's own checks and fails on
+       the lost-reset patch in the faults check of run 8's sign-off.
    * - R4
      - A linear 16-bit map cannot hold a floor near 5 and an interferer near
        10^9 in re² + im². Either the floor reads 0 or interferers above about
@@ -52,7 +73,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - high
      - The fold converts power to a 16-bit log2 code (6.10) before averaging.
      - ``+test=levels``
-     - model test and bench run pass
+     - model tests, bench check and run 8's gate-level runs pass
    * - R5
      - A parity bank map is free of conflicts only for an even read-to-write
        distance L. With L = 7 and the map w[1:0], word 512 is written in cycle
@@ -63,13 +84,14 @@ shown with a failing case and fixed in the plan without easing a requirement
      - ``tests/bank_map_check`` (seen to fail on an odd L), the macro models'
        check of one access a cycle, and the map and spur checks of every bench
        run
-     - bank-map check passes at L = 12 and fails at 9 and 11. The macro check
-       passes in the twelve runs of ``signoff run --only bench`` and failed on
-       an extra clock edge within a cycle at each kind of macro. A read and a
-       write that meet at one sample macro reach its pins as a single write,
-       so only the data checks see them. With the map w[1:0] in a copy of the
-       RTL they met in all four chains, and ``+test=levels`` and
-       ``+test=workload`` failed on the spur entries.
+     - The bank-map check (``make bank-map-check``) passes at L = 12 and fails
+       at 9 and 11. The macro check passes in the twelve runs of the bench
+       check and failed on an extra clock edge within a cycle at each kind of
+       macro. It is newer than run 8's gate-level runs. A read and a write that
+       meet at one sample macro reach its pins as a single write, so only the
+       data checks see them. With the map w[1:0] in a copy of the RTL they met
+       in all four chains, and ``+test=levels`` and ``+test=workload`` failed
+       on the spur entries.
    * - R6
      - With 8 butterfly units a chain needs two reads and two writes a cycle,
        and no parity map serves that at any depth from 1 to 32. With 3, 5, 6
@@ -78,9 +100,10 @@ shown with a failing case and fixed in the plan without easing a requirement
      - medium
      - Only 2, 4 and 8 are built, and an 8-unit schedule gets its own bank map,
        checked exhaustively before its RTL.
-     - sizing record of the first synthesis, ``tests/bank_map_check`` on an
-       8-unit schedule
-     - only 4 units built; sizing recorded in runs/
+     - sizing record of the first synthesis. ``tests/bank_map_check`` has no
+       8-unit schedule, since it checks only the 4-unit schedule of the RTL.
+     - only 4 units built, as the record of runs 1 and 2 gives. No 8-unit map
+       has been checked.
    * - R7
      - +1.0 has no Q1.15 code. A rounding loader wrote 0x8000 for cos at k = 0
        and 1, which made W^512 equal +j and turned half of stage 9 the wrong
@@ -89,7 +112,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The table holds 0x7FFF there, k = 0, 256 and 512 need no table word, and
        the window is formed unsigned in 17 bits and clamped.
      - ``+test=fullscale``, ``model/test_model.py``
-     - model test and bench run pass
+     - model tests, bench check and run 8's gate-level runs pass
    * - R8
      - A toggle handshake reset at one end falls out of phase. After an odd
        number of transfers, a core reset alone repeated the last APB access,
@@ -99,7 +122,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The reset of each domain also clears the far end of each handshake, and
        core-domain accesses during a core reset end with ``apb_pslverr``.
      - ``+test=resets``
-     - bench run passes
+     - passes in the bench check and in run 8's gate-level runs
    * - R9
      - The update map + ((p − map) >> w) truncates downwards. After a clear,
        with w = 4 and a constant p of 5, the map stays at 0, so the local floor
@@ -107,7 +130,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - medium
      - The update rounds, map + round((p − map) / 2^w).
      - ``model/test_model.py``, ``+test=average``
-     - model test and bench run pass
+     - model tests, bench check and run 8's gate-level runs pass
    * - R10
      - The window spreads the DC offset of each receiver into FFT bins 2,047, 0
        and 1. Bin 2,047 fell into bin 63 of the channel below, so a spur was
@@ -115,8 +138,10 @@ shown with a failing case and fixed in the plan without easing a requirement
      - medium
      - FFT bins 2,047, 0 and 1 are left out of the fold, and the two map bins
        that lose them are scaled up.
-     - ``+test=dc_offset``
-     - model test and bench run pass
+     - ``+test=memories``, which runs the ``dc_offset`` case and checks that no
+       spur or notch lands at DC, and ``test_r10_dc_offset`` of
+       ``model/test_model.py``. There is no ``+test=dc_offset`` run.
+     - model tests, bench check and run 8's gate-level runs pass
    * - R11
      - The bit-reversed wiring puts bins c and c + 1024 in one word. A fold that
        took them for neighbours added 0 Hz and −80 MHz into one map bin.
@@ -124,7 +149,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The word layout is specified, and the fold runs one accumulator for each
        half of the spectrum.
      - ``+test=halves``
-     - model test and bench run pass
+     - model tests, bench check and run 8's gate-level runs pass
    * - R12
      - Squaring 16 products a cycle in the fold plus the top-four selection
        need about 1,500 to 1,900 µm², but a 20 by 84 µm map channel offers
@@ -133,7 +158,10 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The butterfly units send power, and the map channel is sized from the
        placed area (about 40 µm).
      - placement run with the density and congestion of the map tile recorded
-     - placement run recorded in runs/
+     - not checked. No record in runs/ gives the density or congestion of the
+       map tile. The floorplan check prints each channel's share of cells but
+       is not recorded, and runs 3 to 8 give only the overflow of the whole
+       design (0).
    * - R13
      - An outline sized from the synthesized area misses the scan swap (about
        550 µm²) and the taps (about 250 µm²), so the starting utilization
@@ -142,8 +170,9 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The outline is sized from the area after the scan swap and taps on a
        trial floorplan.
      - floorplan check of utilization on the placed design in CI
-     - 53.92% on the final layout of run 8, with the outline fixed at RTL
-       freeze
+     - 53.92% on the final layout of run 8 (``make check-layout``), with the
+       outline fixed at RTL freeze. The floorplan check passed in the CI run
+       recorded with run 8 (commit 6b103e3).
    * - R14
      - Feeding the block grid at ideal M7 crossings measures only the block
        share of the drop. At about 1.6 W/mm² the chip M8 and M9 from 50 µm
@@ -152,7 +181,11 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The block draws the M8 and M9 straps of the chip over its area and is
        fed at an assumed bump array, so the 3% covers the whole path.
      - IR-drop check of ``make signoff`` with sources at the bump array
-     - 2.25% with VDD and VSS each fed at 20 bump points 50 µm apart (run 8)
+     - 2.25% on VSS and 1.66% on VDD in the ir check of run 8's sign-off, each
+       rail fed at 20 bump points 50 µm apart. With every SRAM charged its
+       specification power and each bump taken as its pad,
+       ``signoff run --only power,ir`` reads 2.66% and 1.21% on run 8's
+       database. That configuration has had no full sign-off.
    * - S1
      - After a clear the log-domain average starts from 0. With the reset
        weight of 3, an interferer at code 30,000 reads 3,750 after one scan,
@@ -162,7 +195,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The first fold of a channel after a clear stores the code directly, and
        each channel carries a measured mark.
      - ``+test=average``, ``model/test_model.py``
-     - model test and bench run pass
+     - model tests, bench check and run 8's gate-level runs pass
    * - S2
      - The maps hold band 1 and the MAC selects channel 5 of band 2 before any
        band-2 scan. The planner answers with the notches and backoff measured
@@ -171,7 +204,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The select band is compared with the map band, and a mismatch returns a
        command with no data.
      - ``+test=band_change``
-     - model test and bench run pass
+     - model tests, bench check and run 8's gate-level runs pass
    * - S3
      - A core reset held for only three APB cycles ends before its reset state
        has reached the APB end and come back (17.8 ns). The cleared core end
@@ -182,7 +215,7 @@ shown with a failing case and fixed in the plan without easing a requirement
        domain has returned, and the minimum reset length (20 ns) covers that
        round trip.
      - ``+test=resets`` at 20 ns in each cycle of a crossing transfer
-     - bench run passes
+     - passes in the bench check and in run 8's gate-level runs
    * - S4
      - A core reset alone returns the core copy of the thresholds and weight to
        reset values while the APB registers still read what software wrote, so
@@ -192,7 +225,7 @@ shown with a failing case and fixed in the plan without easing a requirement
        whole configuration is sent again before a scan start or select uses
        it.
      - ``+test=resets``
-     - bench run passes
+     - passes in the bench check and in run 8's gate-level runs
    * - S5
      - A select that meets the first fold after a clear reads a channel in
        which some words are folded and the rest still hold 0, so the mean,
@@ -201,7 +234,7 @@ shown with a failing case and fixed in the plan without easing a requirement
      - A channel is marked measured only when its fold completes, and an
        unmeasured channel returns a command with no data.
      - ``+test=collisions``
-     - bench run passes
+     - passes in the bench check and in run 8's gate-level runs
    * - L1
      - The addition half floor((a + b + 1) / 2) of every stage adds a quarter
        of a code on average and piles up in the low bins. With noise at
@@ -220,7 +253,8 @@ shown with a failing case and fixed in the plan without easing a requirement
        1,576 to 2,455 codes. The per-bin figures compare the model with a
        floating-point FFT over 40 noise captures, a computation that is not
        a committed test.
-     - open, listed in the README
+     - open, listed in the README. The map checks pass bit for bit in the bench
+       check.
    * - L2
      - After a reset of one domain, the event, wait-state and lost-event
        windows of the crossing were first stated too tightly in the interface
@@ -230,7 +264,7 @@ shown with a failing case and fixed in the plan without easing a requirement
        core-domain access after an APB reset, and events within 16 core
        cycles of the fall of ``rst_apb_n`` may be lost.
      - ``+test=resets``
-     - bench run passes
+     - passes in the bench check and in run 8's gate-level runs
    * - L3
      - On the scan-swapped netlist every gate-level run of the testbench
        failed, each APB access taking one cycle more. The testbench writes
@@ -243,7 +277,8 @@ shown with a failing case and fixed in the plan without easing a requirement
      - The testbench's input variables are marked public for Verilator,
        which re-evaluates the logic behind them. The RTL is unchanged.
      - gate-level runs of ``signoff run`` on the final netlist
-     - 24 of 24 gate-level runs pass on the scan-swapped netlist
+     - 24 of 24 gate-level runs pass in run 8's sign-off, the twelve on the
+       final scan-swapped netlist among them
    * - L4
      - With bit 1 of its linger count inverted (mutant 7 of the sign-off
        draw), the root gate of the twiddle unit closed one cycle after the
@@ -257,7 +292,8 @@ shown with a failing case and fixed in the plan without easing a requirement
      - every bench run (twiddle table load), ``+test=memories`` (read-back of
        every macro kind); the check failed on the mutant in every run and on
        an expected count of 6
-     - caught by ``signoff run --only bench,mutants``, 29 of 30 and 19 of 20
+     - caught in the bench check (29 of 30 and 19 of 20). Run 8's gate-level
+       runs are older than the edge count.
    * - L5
      - Inverting bit 9 of the held upper result while the lower word is
        averaged (mutant 22) survives. The write of the upper word is granted
@@ -274,7 +310,7 @@ shown with a failing case and fixed in the plan without easing a requirement
        and without the mutant, differ only in the write data of reads (732
        of 8,108 accesses in ``+test=collisions``). The macro writes of all
        twelve runs match.
-     - survives, within the bar of 26 of 30
+     - survives in the bench check, within the bar of 26 of 30
    * - L6
      - Raising the candidate flag at every quarter instead of the last
        (mutant 95) could start a spur-table update with the offset of the
@@ -286,4 +322,159 @@ shown with a failing case and fixed in the plan without easing a requirement
      - None. No port or macro pin changes.
      - Traces of every map and spur-table access in four bench runs, with and
        without the mutant, match, as do the macro writes of all twelve runs.
-     - survives, within the bar of 14 of 20
+     - survives in the bench check, within the bar of 14 of 20
+   * - T1
+     - Insertion at the slow corner does not fit 350 ps, and the port and trunk
+       overrun their segments of the budget by themselves. In the tree-only
+       trial of the present clock-tree stage on an earlier placement (placement
+       parasitics, before repair) the latest flop, in the power fold, arrives
+       at 375.5 ps, and at 380.7 ps once the macros are joined. Its path spends
+       42.5 ps from the port to the pin inverter (budget 25), 135.8 ps from
+       there to the root gate (budget 115), 39.2 ps in the root gate (35), 83.6
+       ps in three tree buffers above the enable gate (50), 37.5 ps in the
+       enable gate (30) and 36.9 ps in the leaf buffer and its wire (60). The
+       42.5 ps is the ``BUFx2`` that the constraints drive the port with,
+       loaded by the ``INVx13`` (93 ps of slew), and it is the same in run 10.
+       The trunk reaches the 16 root gates at 171.2 to 185.1 ps, so port and
+       trunk take 31 to 45 ps more than their 140 ps, most or all of the 35 ps
+       margin, even when every segment below the gates keeps to its budget. The
+       balancing only adds delay. With the drop that run 8 saw from placement
+       to routed extraction (413.4 to 393.1 ps) the trial would still read
+       about 362 ps. The fast corner passes: 260.0 ps in the trial, about 270
+       ps if it scales as in run 8.
+     - high
+     - The pin stage is sized to the port's drive, or the budget takes the port
+       segment as measured. The trunk segment is budgeted from the trial (about
+       129 to 143 ps) and the margin taken from the branches. A branch with an
+       enable gate gets at most two tree buffers above it, or its enable gates
+       hang on the root gate's net directly. The latest path must lose at least
+       31 ps at the slow corner, plus what routing moves.
+     - clock report of ``make signoff``, insertion at each mode and corner
+     - open. In run 10's clock-tree stage (placement parasitics) the latest
+       flops of chain 0 and of the capture branch arrive at 398.4 and 409.0 ps
+       at the slow corner. ``make check-clock`` read 393.1 ps on run 8 and has
+       not run on run 10.
+   * - T2
+     - The skew window can overflow. The macros are aimed 25 ps ahead of the
+       mean flop arrival, and the macro loop leaves a macro up to 15 ps ahead
+       of its target, so flops and macros stay within 80 ps only while the mean
+       lies at most 40 ps below the latest flop. Nothing holds it there, since
+       the balancing lifts early branches only to the floor of the window. In
+       the trial the mean lies 38.3 ps below the latest flop, at the midpoint
+       of the spread (6,450 of 13,028 flops below it) and in the lower half at
+       the fast corner (7,684). After the macros were joined the flops alone
+       spread 76.2 ps, over the 74 ps window, and flops with macros 77.4 ps. A
+       macro at the loop's limit would make 79.7 ps. The stage balances at the
+       slow corner only, and run 8 read 83.6 ps at the fast corner after
+       routing.
+     - high
+     - Aim the macros from the window instead of the mean: no earlier than the
+       latest flop less 60 ps, accepted within 10 ps either way. The stage
+       fails when flops and macros together spread over 74 ps after the join.
+       The section drops the claim that the mean lies in the upper half and
+       states the rule.
+     - clock report of ``make signoff``, skew over flops and SRAM clock pins
+     - open. ``make check-clock`` read 99.9 ps at the slow corner and 83.6 ps
+       at the fast corner on run 8. Run 10's clock-tree stage gives 74.3 ps at
+       the slow corner with placement parasitics, and no routed figure of run
+       10 is recorded.
+   * - T3
+     - The macro lead is taken against the mean of all flops, but each macro's
+       own input registers (enable, write, address and data in its bank) sit in
+       small bank branches near the floor of the window. In the trial 9 of the
+       22 macros arrive after their earliest input register at the slow corner
+       (chain 2, macro 0 at 328.0 ps against 312.6 ps). Timed on the trial's
+       database before repair, hold at the macro inputs fails at 12 macros at
+       the fast corner, worst -42.1 ps at chain 2, macro 0, and 392 of the
+       1,558 timed input pins are under the stage's 10 ps margin. At the slow
+       corner the same macro misses by 9.4 ps. With 50 ps of macro hold, 8 ps
+       of uncertainty and about 31 ps of clock-to-QN at FF, a register that
+       reaches a macro pin through wire alone needs a lead of about 27 ps over
+       that register. The read side is sound. The read data is registered
+       beside the macro, so the read paths keep at least 589.9 ps of setup
+       slack at the slow corner, and the read registers arrive at most 56.5 ps
+       after their macro (map 3), against at least 196 ps of read delay, so
+       hold there is not at risk.
+     - medium
+     - Aim each macro at its own input registers (the earliest of them less 25
+       ps, inside the window), or state that the macro inputs are hold-buffered
+       and count them in the hold-buffer share. The section gives hold at the
+       macro inputs as the reason for the lead, not setup on the read data. The
+       Timing budgets section places the 64-bit bank multiplexer behind the
+       read register, where the RTL has it.
+     - hold at the macro inputs in sign-off, hold-buffer share
+     - open. In run 8's sign-off hold passed at every endpoint (+0.08 ps at the
+       fast corner, an estimate at the macros, whose timing views are typical
+       only), with a hold-buffer share of 3.23% (``make check-hold-buffers``)
+       and 50 of the clock-tree stage's hold buffers at SRAM inputs (record of
+       run 8's hold buffers). Not checked on run 10.
+   * - T4
+     - The root gates are clocked at the end of the trunk (171.2 to 185.1 ps at
+       the slow corner), while their enables start at ungated flops at the
+       leaves of the free tree (up to 353.1 ps), so each root-enable path loses
+       170 to 200 ps of the period, and the ``ICGx5`` needs 90.2 ps of setup
+       there. The section on clocks, resets and modes calls the root enables
+       registers, but ``gate_on`` is the OR of the reset, the demand and a
+       nonzero linger count, decoded in the sequencer. Before repair, 15 of the
+       16 root gates and copies miss enable setup in the trial, by 51.6 to
+       313.4 ps. The worst path runs from the synchronized core reset through
+       ten cells, three of them placement buffers, to ``u_gate_fold/u_icg_q3``,
+       98.8 µm from the enable's driver, and that copy misses by 33 ps more
+       than its original. Hold at every clock-gate enable keeps over 100 ps at
+       the slow corner and 47.5 ps at the fast corner. The function holds: each
+       copy takes the enable and test enable of its original, all copies latch
+       within 14 ps of one another and so open in the same cycle, and every
+       macro stays behind a copy of its own gate, so the linger and the five
+       edges after an indirect access are unchanged.
+     - medium
+     - The Timing budgets section gives the root-enable paths their budget
+       (about 540 ps of logic and wire from the register output at the slow
+       corner, to copies up to 121 µm from the driver), and the section on
+       clocks, resets and modes describes the enable as the RTL builds it. A
+       registered enable would need the reset length and the five-edge rule
+       restated.
+     - setup at the gate enables after repair, gate-level bench runs (five
+       edges after an indirect access)
+     - open, repair not run in the trial. No gate-level run has a netlist with
+       this tree, and run 8's gate-level runs are older than the edge count.
+   * - T5
+     - Shift mode was checked on the trial's database with the shift
+       constraints at the fast corner. Both clocks keep their own trees
+       (``clk_apb`` 142.5 to 155.4 ps) and chains, and the gates are held open,
+       so the tree and its insertion are those of the functional mode and T1
+       applies to both. Before repair 16 scan inputs miss hold, worst -21.2 ps,
+       and all 16 end at ungated flops of the sequencer and of the core end of
+       the APB registers. No other scan input fails, including those between
+       copies of one gate in different quarters.
+     - low
+     - None needed beyond hold repair. The section can name the free tree as
+       the one place where shift hold needs buffers.
+     - scan shift simulation, hold in shift mode in sign-off
+     - no fault found in the trial. On run 8 ``make check-scan-shift`` shifted
+       all eight chains with none broken, and sign-off passed hold in shift
+       mode (+0.08 ps at the fast corner). Not checked on run 10.
+   * - T6
+     - The ungated part of ``clk_core`` is as large as in run 8. In the trial
+       it holds the 8 trunk inverters, 61 ``BUFx16f`` (the two taps and the
+       free flops' trees), 4 ``BUFx12f`` that the balancing placed after the
+       free taps, and the clock pins of the 16 root gates and copies, for 663
+       flops. Run 8 had 76 ungated buffers for the same 663 flops and read
+       18.2% of full load. With the root gates taken off the trunk and all data
+       still, the trial draws 2.51 mW of standard-cell power at the typical
+       corner (clock 1.47 mW, flops 0.91 mW), against 2.58 mW, which is 15% of
+       run 8's full load. That leaves 0.07 mW for leakage of the repair cells
+       (0.38 mW of leakage in run 8 against 0.17 mW here) and for the 97 sample
+       pin registers, which load the front end's samples in every cycle, idle
+       or not. The section also says that early branches are delayed only below
+       the gates, and the balancing buffers on the free branches contradict it.
+       The flop table lists 8 synchronizer flops and command inputs, but the
+       trial holds 10 synchronizer flops and ``agc_ready`` is not registered.
+     - high
+     - Build the free nets with small buffers instead of ``BUFx16f``, keep
+       balancing buffers off them, and clock the sample pin registers from the
+       capture gate, opened a cycle ahead of the capture. The section names
+       every cell that runs in idle, with the root gates, and the table is
+       corrected.
+     - idle power ratio of ``make signoff`` from the workload run
+     - open, estimate from the trial without repair or routing.
+       ``make check-idle-power`` read 18.2% on run 8 and has not run on run 10.
