@@ -6,6 +6,10 @@ by hand. `signoff run` compares them with the views of each full run (`[[rebuilt
 `signoff/interference_scanner.toml`), so they must be committed again whenever the
 layout changes.
 
+The files committed now were written from run 8's final database, the best routed
+database so far, by `make views` with the views script of commit dda4f4a. Run 10 was
+not routed to the end, so its views do not exist.
+
 | file | contents |
 |---|---|
 | `interference_scanner.lef` | outline, signal pins with their layers, supply pins on the M8 and M9 straps, obstructions on M1 to M7 over the whole outline |
