@@ -306,8 +306,8 @@ so a leaf can sit behind two gates in series.
 The clock enters at the middle of the north edge. A trunk built by the clock-tree
 script carries it to the gates as an H-tree of ``INVx13`` SLVT inverters, one at the
 pin, one at the middle of the core, one in each half and one in each quarter. Four
-inverters keep the sense of the clock. The trunk nets are routed at twice the width
-and spacing. A gate whose loads fall in more than one quarter of the core is copied
+inverters keep the sense of the clock. The trunk nets are routed at twice the
+spacing. A gate whose loads fall in more than one quarter of the core is copied
 once for each quarter that holds at least a tenth of them, and an enable gate is
 copied in the same way under the copies of its parent. Every copy has the enable of
 its original and stands at the centroid of what it gates, and each root gate joins

@@ -5,8 +5,9 @@ Run 8's tree missed both clock targets: 393.1 ps of insertion delay at SS
 against 350, and 99.9 ps of skew over flops and SRAM clock pins against 80.
 Its root gates stood in one row at the north pin, so each gated branch spanned
 the die below its gate, and the tree builder balanced the branches with delay
-buffers ahead of the early gates. Those buffers also ran in idle (record of
-run 9). Run 10 replaces the structure rather than the builder's settings.
+buffers ahead of the early gates. Those buffers also ran in idle (the record
+of run 8's first sign-off). Run 10 replaces the structure rather than the
+builder's settings.
 
 Trials
 ------
@@ -127,8 +128,56 @@ capture branch the latest flop of the built tree was the fold's at 383.5 ps
      - 76 buffers
      - 7 inverters and 3 free taps
 
-What was not tried. A lower threshold for copies (a twentieth of the loads)
-would have given the capture gate copies. It was found after the stage had
-run on run 10's placement, and routing started from this tree to stay within
-the session. The extracted figures after routing are in the record of run
-10's sign-off.
+Routing
+-------
+
+``make route`` from this tree repaired setup at global route from -56.4 ps
+to -0.3 ps with no overflow, and hold to +9.8 ps at FF:
+
+::
+
+    global route: slow corner WNS -56.4 ps, TNS -4439.6 ps, fast corner hold -9.6 ps
+    repaired at global route: slow corner WNS -0.3 ps, TNS -0.3 ps, fast corner hold 9.8 ps
+
+Detailed routing then took 25 and 31 minutes for its first two passes, at
+up to 43 GB, and settled at 58 violations:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 21478.
+    [INFO DRT-0199]   Number of violations = 2140.
+    [INFO DRT-0199]   Number of violations = 1099.
+    [INFO DRT-0199]   Number of violations = 104.
+    [INFO DRT-0199]   Number of violations = 67.
+    [INFO DRT-0199]   Number of violations = 58.
+    [INFO DRT-0199]   Number of violations = 58.
+    Viol/Layer          M2     V2     M3     M4     M5
+    Metal Spacing        1      0      1      5      0
+    Rect Only            0      0      0      3     45
+    Short                1      1      1      0      0
+
+Run 8 routed clean from its tree, whose rule doubled the spacing of the root
+nets only. Run 10's trunk rule doubled the width too, and M4 and M5 allow
+only rectangles, so the wide trunk wires where they meet vias are the likely
+source of the rect-only faults. The router gives no place for them before it
+ends, and it was stopped after seven passes, since each further pass took
+six minutes without a gain and the run could not have reached sign-off
+within the session. No routed database of run 10 exists.
+
+Changes for the next run
+------------------------
+
+The trunk rule in ``cts.tcl`` keeps the double spacing and drops the double
+width (after commit 3419b0a); this has not been routed yet.
+
+A lower threshold for copies was tried on run 10's placement (trial 16, the
+stage stopped after the build): a copy for each quarter that holds a
+twentieth of a gate's loads gave the capture gate its south-east copy, but
+the 23 copies loaded the quarter inverters so that the root gates' clock pins
+came at 203 to 229 ps instead of 170 to 183, and the latest flop at 435.2 ps,
+through the new capture copy. The threshold stays at a tenth. Meeting 350 ps
+needs a trunk that keeps its arrival under more loads (a fifth level or
+stronger quarter drivers) together with copies for wide gates, and fewer
+levels below the gates. These are the next attempts; the three made so far
+(run 8's builder settings, run 10's own trunk with gates at their loads, and
+run 10's leaf buffers for small registers) all missed.

@@ -99,3 +99,13 @@ before the clock tree the clocks are ideal.
      - 0
      - 15,651 standard cells, 30,391 with macros
      - ``r08_clock_tree.rst``, ``r09_first_signoff.rst``
+   * - 10
+     - 2ce25b3, flow of 3419b0a
+     - detailed route, stopped after seven passes with 58 violations
+     - -0.3 at global route after repair
+     - -0.3
+     - +9.8 at global route
+     - 0
+     - 58, not cleared
+     - 29,940 after the clock tree
+     - ``r10_clock_structure.rst``

@@ -111,7 +111,7 @@ if {[llength $root_gates] == 0} {
 
 # gates split by quarter
 # A gate whose loads spread over more than one quarter of the core is copied once for
-# each quarter that holds a real share of them, and each copy takes the loads of its
+# each quarter that holds a tenth of them, and each copy takes the loads of its
 # quarter. A nested gate's position is taken as the centroid of what it gates. The
 # copies share the enables, so the function is unchanged.
 set core [$block getCoreArea]
@@ -384,10 +384,11 @@ foreach gate $root_gates {
   $gate setPlacementStatus FIRM
 }
 
-# wide trunk wires
-# The trunk nets are routed at twice the width and spacing, which roughly halves their
-# resistance and coupling.
-create_ndr -name clock_trunk -spacing *2 -width *2
+# trunk wires at double spacing
+# Run 10 doubled the width as well and its router kept 45 rect-only faults on M5 and
+# 3 on M4 through its last passes. Wide wires are their likely source, since M4 and M5
+# allow only rectangles, so the trunk keeps the default width.
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
