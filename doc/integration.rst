@@ -100,19 +100,23 @@ The positions are from the block's origin, with k from 0 up.
 
 The static drop was analysed with the grid fed at an assumed bump array of the
 chip. Each rail has 20 bumps 50 µm apart, and the VDD and VSS bumps form a
-checkerboard 25 µm apart, each bump on the M9 strap under it:
+checkerboard 25 µm apart. Each bump lands on a 16 µm pad over the M9 strap under
+its centre, and the pad is taken as nine feed points 2 µm apart along that strap:
 
-- VDD at x = 29.16, 79.16, 129.16, 179.16 and 229.16 µm and y = 25, 75, 125 and
-  175 µm.
-- VSS at x = 4.16, 54.16, 104.16, 154.16 and 204.16 µm and y = 50, 100, 150 and
-  200 µm.
+- VDD pads centred on x = 29.96, 79.96, 129.96, 179.96 and 229.96 µm and y = 25,
+  75, 125 and 175 µm.
+- VSS pads centred on x = 4.96, 54.96, 104.96, 154.96 and 204.96 µm and y = 50,
+  100, 150 and 200 µm.
 
-The drop therefore includes the chip's M8 and M9 over the block, and the
-specification's 3% per rail covers the whole path from these bumps to the cells.
-A sparser bump array, or one placed off these straps, does not keep the figures
-below, and the analysis must be repeated. Because the drops of the levels add,
-the chip's own drop above the bumps must fit in what the block leaves of its
-budget.
+Every SRAM is charged at least its full-load power from the specification (3 mW
+for each 256x64 macro, 1.5 mW for the 256x32 and 0.5 mW for the 64x28), which
+puts 85 mW on the macros against the specification's 62 mW, since the sample
+macros carry their Liberty figure on top. The drop therefore includes the chip's
+M8 and M9 over the block, and the specification's 3% per rail covers the whole
+path from these bumps to the cells. A sparser bump array, smaller pads or pads off
+these straps do not keep the figures below, and the analysis must be repeated: with
+one feed point a bump, VSS read 4.89%. Because the drops of the levels add, the
+chip's own drop above the bumps must fit in what the block leaves of its budget.
 
 .. list-table::
    :header-rows: 1
@@ -124,20 +128,21 @@ budget.
      - worst point
      - source
    * - VDD
-     - 11.6 mV, 1.66%
-     - leaves 1.34%
-     - a clock buffer of chain 1 at (184.5, 44.6) µm
-     - ``signoff`` ir, run 8
+     - 8.4 mV, 1.21%
+     - leaves 1.79%
+     - sample macro 3 of chain 1 at (246.5, 65.9) µm
+     - ``signoff`` power and ir on run 8's database, configuration of commit
+       e1160d7
    * - VSS
-     - 15.7 mV, 2.25%
-     - leaves 0.75%
+     - 18.6 mV, 2.66%
+     - leaves 0.34%
      - sample macro 2 of chain 1 at (246.5, 22.9) µm
-     - ``signoff`` ir, run 8
+     - as above
 
 The percentages are of the typical supply of 0.7 V, at which the power was
-analysed. Against 3% of the slow corner's 0.63 V (18.9 mV) the worst rail keeps
-3.2 mV. The figures are estimates, because the macro currents come from the
-macros' typical-only Liberty.
+analysed (104.8 mW in all). Against 3% of the slow corner's 0.63 V (18.9 mV) the
+worst rail keeps 0.3 mV. The figures are estimates, because the macro currents
+come from the macros' typical-only Liberty and the specification's figures.
 
 Power
 -----
@@ -420,7 +425,10 @@ clock pin, whose load comes from the typical-only view. The insertion delay of
 Views
 -----
 
-``make views`` writes the hand-off views from the final database.
+``make views`` writes the hand-off views from the final database, each in an
+OpenROAD session of its own. The LEF abstract and the Liberty models are committed
+in ``views/``, written from run 8's final database, and ``signoff run`` compares
+them with the rebuilt ones at every full run.
 
 .. list-table::
    :header-rows: 1
@@ -429,27 +437,42 @@ Views
    * - view
      - contents
    * - LEF abstract
-     - outline, signal pins, the M9 supply straps as pins, and obstructions
-       on M1 to M9 over the block
+     - outline, signal pins with their layers, the M8 and M9 supply straps as
+       pins, and obstructions on M1 to M7 over the block
    * - Liberty
-     - a timing model (``write_timing_model``) for each corner (slow, typical
-       and fast) and each mode, with the block's clock latency inside its
-       arcs and the source latency left to the chip
+     - a timing model for each mode (``func``, ``shift``) and corner (slow,
+       typical, fast), read with ``-max``, and an early twin of each, read with
+       ``-min``. Every arc counts from the clock at the block's pin with the
+       block's insertion delay inside, holds the block's derates, and the clock
+       pins carry their own capacitance without the 4 fF port load of the
+       constraints
+   * - SDC
+     - for each model, the constraints that time the block as that model, and
+       the constraints of each mode as the block itself uses them
    * - netlist
      - the final Verilog netlist without taps and fill
    * - SPEF
      - the extracted parasitics, one file for each corner
-   * - SDC
-     - the constraints of each mode, ``func`` and ``shift``, with the script
-       that gives each scan port the clock of its chain
    * - GDS
      - the routed layout with fill
+
+``make check-views`` times the block as its LEF and Liberty in a wrapper at every
+mode and corner and holds each port's slack to the flat timing of the routed design
+within the larger of 1% of the period and 2 ps (9.41 ps). On run 8's database all
+six views agree, the worst at 8.56 ps (``scan_in[0]`` setup in shift mode at the
+slow corner). The inputs read 2 to 9 ps more slack in the views, because the flat
+timing derates the clock port's driving cell early at the capturing register and
+late at the reference register of the budgets.
 
 What the views do not cover:
 
 - The macros have no layout in the kit, so the GDS holds empty cells for the 22
   SRAM macros and the chip must merge their layout. Their timing comes from
-  typical-only views, derated by 10%.
+  typical-only views, derated by 10%, so figures through a macro are estimates.
+- In shift mode no clock edge passes a clock gate whose test enable is held at 1
+  in OpenSTA, so the shift models have no arcs for ``agc_*``, ``scan_in[7:1]``
+  and ``scan_out[7:1]``, and the flat timing leaves the same ports untimed.
+- The clock-to-output tables are exact at the constraints' 4 fF load only.
 - The kit has no device LVS deck. Sign-off traced pins and nets of the layout
   against the netlist.
 - The SPEF of every corner holds the same parasitics, since ASAP7 has one set
@@ -457,17 +480,6 @@ What the views do not cover:
 - The Liberty models hold no power data. Power stands in `Power`_.
 - The netlist has no supply connections, and the design has no power-intent
   file, since the block has one supply.
-- In run 8's views each Liberty pin capacitance includes the 4 fF load that the
-  constraints place on every port (``clk_core`` 6.72 fF at the slow corner
-  against 2.72 fF of its own), and only the functional mode at the slow and
-  fast corners has a model. The slow model gives ``clk_core`` clock tree paths
-  of 237.9 to 340.9 ps (rising), against the clock report's 255.5 ps earliest
-  and 393.1 ps latest arrival. The two have not been reconciled, so the chip
-  should balance against the clock report.
-- In run 8's abstract the obstructions end at x = 254.96 µm, 2.08 µm short of
-  the east edge.
-- The SDC sources the sign-off command's own script for the mean register
-  latency, so it reads only where that command is installed.
 - The static drop is the only power-grid analysis. No dynamic drop or
   electromigration analysis was run.
 

@@ -6,103 +6,147 @@ from each of four receive chains, windows and transforms them, and folds the
 power spectrum into interferer maps of 64 channels by 64 bins. When the MAC
 names the receive channel, it returns a gain backoff and up to four notch
 positions to the AGC within 24 cycles. It is a flat ASAP7 block at 1.0625 GHz
-with 22 SRAM macros and about 111,000 standard cells after routing.
+with 22 SRAM macros and about 111,000 standard cells after routing (run 8).
 
 ![routed layout of run 8](runs/final.png)
 
-The design is **not signed off**: the first full `signoff run` ends
-`SIGNOFF OPEN` with 28 checks passed and two open (rtl, electrical), and two
-of the project's own checks miss (clock, idle power). Every miss has a row in
-`signoff/pending`. The RTL
-is frozen (tag `rtl-freeze`).
+The design is **not signed off**. The best routed database is still run 8's,
+whose full `signoff run` ended `SIGNOFF OPEN` (28 checks passed, rtl and
+electrical open) and two of whose own checks miss (clock, idle power). Run 10
+carried the fixes of this round through the clock tree and global routing, but
+its detailed routing did not clear and it has no routed database. Every miss
+has a row in `signoff/pending`, with its best figure and cause.
 
 ## Targets
 
-Figures from run 8 in `runs/`: the frozen RTL (commit 2ce25b3) through the
-flow of commit 7ead289, signed off by `signoff run` with every check
-(the record of run 8's sign-off in `runs/`). Slow is SS, 0.63 V, 100 C; fast is FF.
+Signed-off figures are run 8's: the frozen RTL (commit 2ce25b3) through the
+flow of commit 7ead289, checked by `signoff run` with every check in both
+modes (the record of run 8's first sign-off in `runs/`). Run 10 is the frozen
+RTL through the flow of commit 3419b0a, up to the clock tree and global
+routing (the record of run 10's clock structure in `runs/`). Figures of later
+commits name the commit. Slow is SS, 0.63 V, 100 C; fast is FF.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
-| clock period | 0.941 ns (1.0625 GHz) | setup slack +17.8 ps at SS | `signoff` slack | met |
-| hold | 0 ps | +0.08 ps at FF, after two threshold-voltage swaps | `signoff` slack | met |
-| transform time a chain | 11,500 cycles | 11,279 | `+test=workload`, `FIGURE fft_cycles` | met |
-| select to command | 24 cycles | 16 | `+test=workload`, `FIGURE cmd_latency_cycles` | met |
-| clock skew, flops and SRAM clock pins | 80 ps | 99.9 ps slow, 83.6 ps fast (73.6 ps over flops alone after the tree) | `make check-clock` | open |
-| clock insertion delay | 350 ps | 393.1 ps slow, 278.7 ps fast | `make check-clock` | open |
-| clock-pin slew at typical | 60 ps | 40.9 ps | `signoff` clocks | met |
-| static IR drop | 3% per rail | 2.25%, fed at a 50 µm bump array | `signoff` ir | met |
-| power, workload | none | 50.6 mW at TT | `signoff` power | recorded |
-| idle power, standard cells | 15% of the workload's | 18.2% (3.13 against 17.20 mW at TT) | `make check-idle-power` | open |
-| hold buffers | 10% of cell area | 3.23% | `make check-hold-buffers` | met |
-| SLVT share | 25% of cells | 9.77% | `make check-slvt` | met |
-| starting utilization | 54% | 53.92% | `make check-layout` | met |
+| clock period | 0.941 ns (1.0625 GHz) | setup slack +17.8 ps at SS (run 8); -0.3 ps at global route (run 10) | `signoff` slack | met in run 8 |
+| hold | 0 ps | +0.08 ps at FF, after two threshold-voltage swaps (run 8) | `signoff` slack | met in run 8 |
+| transform time a chain | 11,500 cycles | 11,279 (commit 284e01c) | `+test=workload`, `FIGURE fft_cycles` | met |
+| select to command | 24 cycles | 16 (commit 284e01c) | `+test=workload`, `FIGURE cmd_latency_cycles` | met |
+| clock skew, flops and SRAM clock pins | 80 ps | 99.9 ps slow, 83.6 ps fast (run 8, extracted); 74.3 ps slow at the tree stage (run 10, placement parasitics) | `make check-clock`; the tree stage's own lines | open |
+| clock insertion delay | 350 ps | 393.1 ps slow, 278.7 ps fast (run 8, extracted); 409.0 ps slow at the tree stage (run 10) | `make check-clock`; the tree stage's own lines | open |
+| clock-pin slew at typical | 60 ps | 40.9 ps (run 8) | `signoff` clocks | met in run 8 |
+| static IR drop | 3% per rail | 2.66% VSS, 1.21% VDD on run 8's database, every SRAM at its specification power, each bump taken as its pad (commit e1160d7) | `signoff` power, ir in a scratch folder | met |
+| power, workload | none | 50.6 mW at TT with Liberty's SRAM power (run 8); 104.8 mW with the specification's | `signoff` power | recorded |
+| idle power, standard cells | 15% of the workload's | 18.2% (3.13 against 17.20 mW at TT, run 8) | `make check-idle-power` | open |
+| hold buffers | 10% of cell area | 3.43% (run 8, counted by commit aff08cc) | `make check-hold-buffers` | met |
+| SLVT share | 25% of cells | 9.77% (run 8) | `make check-slvt` | met |
+| starting utilization | 54% | 53.92% (run 8); 54.0% (run 10) | `make check-layout`; the floorplan stage | met |
+| die area | 55,800 µm² | 55,798.2 µm² | `signoff` goals | met |
 | aspect ratio | 2:1 | 1.18 | `make check-layout` | met |
-| routing layers | M7 at most | M7 | `signoff` routing, `make check-layout` | met |
-| DRC, LVS | clean | 0 violations; pins and nets traced (no device LVS deck in the kit) | `signoff` drc, lvs | met |
-| scan chains | shift through every chain | 8 chains, 256 bits each, none broken | `make check-scan-shift` | met |
-| testbench | all runs pass | 12 of 12 on RTL; 24 of 24 gate-level | `signoff` bench, gatesim | met |
-| mutants | 85% of 30, 70% of 20 | 93.3%, 95.0% | `signoff` mutants | met |
+| routing layers | M7 at most | M7 (run 8) | `signoff` routing, `make check-layout` | met in run 8 |
+| DRC, LVS | clean | 0 violations; pins and nets traced (run 8; no device LVS deck in the kit) | `signoff` drc, lvs | met in run 8 |
+| scan chains | shift through every chain | 8 chains, none broken (run 8) | `make check-scan-shift` | met in run 8 |
+| testbench | all runs pass | 12 of 12 on RTL (commit 284e01c); 24 of 24 gate-level (run 8) | `signoff` bench, gatesim | met |
+| mutants | 85% of 30, 70% of 20 | 96.7%, 95.0% (commit 284e01c) | `signoff` mutants | met |
 | coverage | 90% lines and branches | 99.7%, 98.4% | `signoff` coverage | met |
-| RTL against netlist | every register proved | 11,562 of 13,287 unpaired or differing | `signoff` rtl | open |
-| port buffers | every switching port | scan_in[5], scan_in[6] without | `signoff` electrical | open |
+| RTL against netlist | every register proved | 11,562 of 13,287 differ on run 8's final netlist; 13,488 of 13,488 proved on run 10's synthesized netlist | `signoff` rtl | open |
+| port buffers | every switching port | scan_in[5], scan_in[6] without (run 8); all eight buffered in run 10's stitched database | `signoff` electrical | open |
+| hand-off views against flat timing | 1% of the period or 2 ps | worst 8.56 ps, all six views (run 8's database) | `make check-views` | met |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface document and the review table
-(`doc/`); the bit-exact reference model (`model/`); the RTL of every unit
-(`rtl/`, frozen); the testbench with twelve runs (`tb/`); the bank-map proof
-(`tests/bank_map_check`); constraints for the functional and scan-shift
-modes (`constraints/`); the whole flow from synthesis to GDS and hand-off
-views (`flow/`), with scan stitching, the clock tree, routing without
-violations, the threshold-voltage swap ECO and fill; the own checks.
+Closed: the specification, the interface document, the integration notes and
+the review table (`doc/`); the bit-exact reference model (`model/`); the RTL
+of every unit (`rtl/`, frozen); the testbench with twelve runs (`tb/`); the
+bank-map proof (`tests/bank_map_check`); constraints for the functional and
+scan-shift modes (`constraints/`); the flow from synthesis to GDS and the
+hand-off views (`flow/`); the own checks.
 
 Open, each with its row in `signoff/pending`:
 
-- `signoff` rtl: 11,562 of the 13,287 registers of the RTL are unpaired with
-  the netlist's or differ in the random runs. The final netlist is proved
-  equal to the synthesized one (equiv) and passes every gate-level run, so
-  the pairing of synthesized register names is the suspected cause.
-- `signoff` electrical: `scan_in[5]` and `scan_in[6]` reach their chains'
-  first flops without a buffer. The stitching should buffer them before
-  routing; the ECO stage that does so rerouted the whole design and crashed.
-- Clock insertion delay (393.1 ps against 350) and skew over flops and
-  macro clock pins (99.9 ps against 80). Run 8's clock-tree trials
-  (in `runs/`) show the limits: the root gates stand at the
-  north clock pin about 200 µm from the south chains, the tree builder
-  balances with delay buffers on the longest branch, and one sample macro is
-  clocked about 40 ps ahead of the flops.
-- Idle standard-cell power is 18.2% of the workload's against 15%. Of the
-  idle 3.13 mW the clock network takes 1.94 mW and the flops 1.00 mW, nearly
-  all internal power, and leakage only about 0.38 mW. The ungated part of
-  the `clk_core` tree keeps running in idle: 76 SLVT buffers, many of them
-  delay buffers that the tree builder put ahead of the root gates, and 663
-  flops outside the root gates. The tree needs its balancing delay below the
-  root gates.
+- `signoff` rtl and electrical: both causes are fixed (synthesis keeps the
+  RTL's register names and encodings, and the stitching buffers every scan
+  input), but no routed database carries the fixes yet.
+- Clock insertion delay and skew. Run 10 builds its own trunk, an H-tree of
+  inverters from the pin to root gates placed at their loads and copied for
+  each quarter that holds a real share of them, gives small registers leaf
+  buffers of their own and balances only below the gates. At the tree stage
+  the skew came to 74.3 ps, but the latest flop to 409.0 ps, set by the
+  capture gate's wide branch. Three different attempts have missed 350 ps;
+  the next ones are named in the record of run 10's clock structure.
+- Idle power: 18.2% in run 8. Run 10's trunk has 7 inverters and 3 taps where
+  run 8's ungated tree had 76 buffers, but its idle power was not measured.
+  The 547 flops of the sequencer and the APB core end stay ungated, since
+  gating them needs an RTL change after freeze, which has not been made, and
+  the select-after-idle tests that it calls for have not been written.
+
+Open without a row, since no check stands for them:
+
+- Run 10's detailed routing kept 58 violations (45 rect-only on M5) after
+  seven passes and was stopped. The trunk's rule of twice the width is the
+  likely cause; it now keeps only twice the spacing, which has not been
+  routed yet.
+- `make eco` is not in the default flow. The round inserts and places hold
+  buffers alone and destroys only the wires of their nets, but OpenROAD's
+  detailed route still reroutes the whole design (20 to 22 GB before a tenth
+  of its first pass in every trial).
+- `make signoff` has not been run as one command from a clean checkout, and
+  `signoff run --release` has not been run; release 1.0 is not tagged.
 
 Known weaknesses:
 
-- Three mutants survive with no port-visible effect found: a clock-gate
-  linger count in the sequencer, one bit of the fold's upper-word result mux
-  and the spur tracker's quarter-3 tag.
+- Two mutants survive, one bit of the fold's upper-word result mux and the
+  spur tracker's quarter-3 tag; no input was found that shows either at a port
+  or in a stored word (review rows L5, L6).
 - The rounding of the addition half of every butterfly adds a quarter code a
   stage on average, which lifts the lowest bins (review table, L1).
 - The cell count is about twice the specification's estimate of 50,000;
   the record of the first synthesis in `runs/` gives the count by unit and why
   `BUTTERFLY_UNITS` stays at 4.
-- The ECO stage with hold buffers (`make eco`) is not in the default flow:
-  its detailed route of the whole design took 46 GB and crashed in run 8.
-- Hold margin at the fast corner after the swaps is 0.08 ps, so a small
-  change of the layout can bring hold misses back.
+- Hold margin at the fast corner after the swaps is 0.08 ps in run 8.
+- The IR figure rests on an assumed feed, each bump of a 50 µm checkerboard
+  taken as its 16 µm pad. With one feed point a bump, VSS read 4.89%.
+- The hold-buffer share of run 8 was undercounted as 3.23% until commit
+  aff08cc, which counts buffers that carry a module path.
+- The review of the clock structure (rows T1 to T6) found hold misses at
+  SRAM inputs and root-enable setup misses before repair, and a skew window
+  that the macro aim does not bound.
+
+## Hand-off views
+
+`make views` writes every view from the final database, each in an OpenROAD
+session of its own. The LEF abstract and the Liberty models are committed in
+`views/` (see its README), and `signoff run` proves at every full run that
+they equal the rebuilt ones. The rest stays in `build/views`.
+
+| view | file |
+|---|---|
+| GDS with fill | `build/final/interference_scanner.gds` |
+| abstract: outline, pins, obstructions on M1 to M7, M8 and M9 straps | `views/interference_scanner.lef` |
+| timing model per mode (func, shift) and corner (SS, TT, FF), with an early twin | `views/interference_scanner_MODE_CORNER.lib`, `_early.lib` |
+| constraints that time the block as each model | `build/views/interference_scanner_MODE_CORNER.sdc` |
+| netlist | `build/views/interference_scanner.v` |
+| parasitics per corner | `build/views/interference_scanner_CORNER.spef` |
+| constraints of each mode as the block uses them | `build/views/func.sdc`, `shift.sdc` |
+| clock report for integration | `doc/clock_report.rst`, from `make check-clock` on run 8's final database |
+
+`make check-views` times the block as its LEF and Liberty in a wrapper at
+every mode and corner, and holds each port's slack to the flat timing of the
+routed design within the larger of 1% of the period and 2 ps. The
+integration notes give the pin map, the grid and its assumed feed, power,
+corners, port budgets, resets, scan and the clock entry.
 
 ## RTL freeze
 
 The RTL was frozen at commit 2ce25b3, whose RTL every run since run 5 has
 used; the tag `rtl-freeze` marks the commit that declares it. Later RTL
-changes need a reason from a report, a review finding or a failing test.
-Coverage runs in CI (`make ci`, step `function`). The outline is fixed in
-`flow/scripts/floorplan.tcl`, sized from 54% starting utilization on the area
-after the scan swap and taps:
+changes need a reason from a report, a review finding or a failing test. No
+RTL change was made after freeze. Idle-power gating of the sequencer and the
+APB core end, which the closure issue asks for, was not made (see the open
+items). Coverage runs in CI (`make ci`, step `function`). The outline is fixed
+in `flow/scripts/floorplan.tcl`, sized from 54% starting utilization on the
+area after the scan swap and taps, and is a locked goal (`die_area_um2` at
+most 55,800):
 
 | | width (µm) | height (µm) | area (µm²) |
 |---|---|---|---|
@@ -113,41 +157,46 @@ after the scan swap and taps:
 
     make synth          # OpenROAD-flow-scripts synthesis into build/synth
     make place          # floorplan, power grid, scan swap, placement
-    make final          # scan stitching, clock tree, routing, ECO, fill, GDS
-    make views          # LEF, Liberty per corner, SPEF, netlist and SDC
+    make final          # scan stitching, clock tree, routing, swaps, fill, GDS
+    make views          # LEF, Liberty per mode and corner, SPEF, netlist and SDC
     make signoff        # all of the above, signoff run, and the own checks
     make picture        # the final layout; runs/final.png is a copy of its image
     make ci             # the test command: what CI runs
 
 The test command is `make ci`. It runs the model tests, the bank-map check,
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through
-placement (which stops on an unmatched constraint, an unconstrained endpoint,
-an illegal macro or an unconnected supply), `signoff run --early` on the
-placed database and the floorplan check, and ends with a line
-`N passed, N failed`.
+global placement without timing-driven mode (which stops on an unmatched
+constraint, an unconstrained endpoint, an illegal macro or an unconnected
+supply), the floorplan check and `signoff run --early` on the globally placed
+database, and ends with a line `N passed, N failed`. Detailed placement and
+its repair run in `make place`.
 
 `make signoff` rebuilds every result from a clean checkout to the GDS and the
 views, runs `signoff run signoff/interference_scanner.toml` with every check,
 then the project's own checks. An own check that misses is reported open
 while `signoff/pending` has a row under its name, and fails otherwise.
-`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make eco`
+is the scripted ECO round on the routed database; it is not in the default
+flow (see the open items).
 
 `build/` may be a link to a folder elsewhere; it starts empty in CI.
 
 ## Own checks
 
 Each fails when its input is missing or cannot be read, and each was seen to
-fail on a bad input (the own-check record in `runs/`).
+fail on a bad input (the own-check record in `runs/`, and the commits that
+added the later ones).
 
 | target | script | judges |
 |---|---|---|
-| `check-clock` | `signoff/scripts/clock_report.tcl` | skew and insertion delay over all flops and SRAM clock pins, each mode and corner in a session of its own, against 80 ps and 350 ps; spread of the clock gates' and macros' arrivals |
+| `check-clock` | `signoff/scripts/clock_report.tcl` | skew and insertion delay over all flops and SRAM clock pins, each mode and corner in a session of its own, against 80 ps and 350 ps; writes the clock report for integration |
 | `check-hold-buffers` | `signoff/scripts/hold_buffer_share.tcl` | hold-buffer share of standard-cell area, against 10% |
 | `check-idle-power` | `signoff/scripts/idle_power.tcl` | idle standard-cell power from the idle run's activity against the workload's, against 15% |
 | `check-slvt` | `signoff/scripts/slvt_share.tcl` | SLVT share of cells, against 25% |
 | `check-layout` | `signoff/scripts/layout_check.tcl` | utilization, aspect ratio, pin sides, macro orientation and routing layers of the final layout |
 | `check-scan-shift` | `tests/scan_shift` | shift through all eight chains on the final netlist in Icarus |
 | `check-reset-xcheck` | `tests/reset_xcheck` | no control output unknown after reset, four-state, in Icarus |
+| `check-views` | `signoff/scripts/view_timing.tcl` | every port's slack in the views against the flat timing, each mode and corner |
 
 The SDC sets no transition limit on the clock paths, so there is no own
 clock-pin slew check; `signoff`'s clocks check holds clock pins to 60 ps at
@@ -161,3 +210,11 @@ the checks; only `SIGNOFF PASS` counts as signed off. The flow needs
 OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`) with its ASAP7 platform, Yosys
 with its built-in slang front end, Verilator, Icarus Verilog, KLayout and
 Python 3 with NumPy.
+
+## Release notes
+
+Release 1.0 is not tagged. Its conditions, a clean-checkout `make signoff`
+that gives the README's figures and a `signoff run --release`, have not been
+met. The hand-off views in `views/` come from run 8's final database, the best
+routed one, and the integration notes and the clock report for integration
+(`doc/`) give run 8's figures.
