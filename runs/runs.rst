@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Times are wall clock with 8 threads.
+One row a run that decided something; the last column names its record in this folder. Times are wall clock with 8 threads.
 Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
 corner (FF) for hold, with 5% derate and the specification's uncertainty;
 before the clock tree the clocks are ideal.
@@ -28,7 +28,7 @@ before the clock tree the clocks are ideal.
      -
      -
      - 12,509
-     - ``r01_first_synthesis.rst``
+     - Run 1 and 2: first synthesis of the full-size RTL
    * - 2
      - 6ba602a
      - synthesis
@@ -38,7 +38,7 @@ before the clock tree the clocks are ideal.
      -
      -
      - 12,580
-     - ``r01_first_synthesis.rst``
+     - Run 1 and 2: first synthesis of the full-size RTL
    * - 3
      - 6ba602a
      - placement
@@ -48,7 +48,7 @@ before the clock tree the clocks are ideal.
      - 0
      - not routed
      - 29,042 placed
-     - ``r04_placement.rst``
+     - Runs 3 to 6: placement of the full-size netlist
    * - 4
      - 40d77f3 with an earlier edit of butterfly_unit.sv
      - placement
@@ -58,7 +58,7 @@ before the clock tree the clocks are ideal.
      - 0
      - not routed
      - 29,573 placed
-     - ``r04_placement.rst``
+     - Runs 3 to 6: placement of the full-size netlist
    * - 5
      - 2ce25b3
      - placement
@@ -68,7 +68,7 @@ before the clock tree the clocks are ideal.
      - 0
      - not routed
      - 29,501 placed
-     - ``r04_placement.rst``
+     - Runs 3 to 6: placement of the full-size netlist
    * - 6
      - 2ce25b3 with 34 µm chain channels
      - placement
@@ -78,7 +78,7 @@ before the clock tree the clocks are ideal.
      - 0
      - not routed
      - 29,487 placed
-     - ``r04_placement.rst``
+     - Runs 3 to 6: placement of the full-size netlist
    * - 7
      - 2ce25b3, 20 µm channels, back-end stages before 403cd65
      - detailed route (trial)
@@ -88,7 +88,7 @@ before the clock tree the clocks are ideal.
      - 0
      - 15
      - 30,535 routed
-     - ``r07_trial_route.rst``
+     - Run 7: trial of the back-end stages on the 20 µm floorplan
    * - 8
      - 2ce25b3 (RTL freeze), flow of 7ead289
      - GDS, full sign-off
@@ -98,7 +98,7 @@ before the clock tree the clocks are ideal.
      - 0
      - 0
      - 15,651 standard cells, 30,391 with macros
-     - ``r08_clock_tree.rst``, ``r09_first_signoff.rst``
+     - Run 8: clock-tree trials and the committed tree; Run 8: the first layout to GDS and the first full sign-off
    * - 10
      - 2ce25b3, flow of 3419b0a
      - detailed route, stopped after seven passes with 58 violations
@@ -108,4 +108,4 @@ before the clock tree the clocks are ideal.
      - 0
      - 58, not cleared
      - 29,940 after the clock tree
-     - ``r10_clock_structure.rst``
+     - Run 10: the clock structure

@@ -19,7 +19,7 @@ has a row in `signoff/pending`, with its best figure and cause.
 
 ## Targets
 
-Signed-off figures are run 8's: the frozen RTL (commit 2ce25b3) through the
+The sign-off figures are run 8's: the frozen RTL (commit 2ce25b3) through the
 flow of commit 7ead289, checked by `signoff run` with every check in both
 modes (the record of run 8's first sign-off in `runs/`). Run 10 is the frozen
 RTL through the flow of commit 3419b0a, up to the clock tree and global
@@ -128,7 +128,7 @@ they equal the rebuilt ones. The rest stays in `build/views`.
 | netlist | `build/views/interference_scanner.v` |
 | parasitics per corner | `build/views/interference_scanner_CORNER.spef` |
 | constraints of each mode as the block uses them | `build/views/func.sdc`, `shift.sdc` |
-| clock report for integration | `doc/clock_report.rst`, from `make check-clock` on run 8's final database |
+| clock report for integration | Clock report of interference_scanner in `doc/`, from `make check-clock` on run 8's final database |
 
 `make check-views` times the block as its LEF and Liberty in a wrapper at
 every mode and corner, and holds each port's slack to the flat timing of the
