@@ -168,7 +168,21 @@ Changes for the next run
 ------------------------
 
 The trunk rule in ``cts.tcl`` keeps the double spacing and drops the double
-width (after commit 3419b0a); this has not been routed yet.
+width (commit 4b2bfca); this has not been routed yet. The stage, run again
+with it on run 10's placement, shows that the estimate had counted the wide
+trunk wires at their lower resistance: every arrival came about 27 ps later.
+
+::
+
+    built tree clk_core: 13093 flops 292.0 to 436.3 ps, mean 366.4, 0 macros unconnected, skew 144.3 ps
+    clock balance on clk_core: 64 buffers, flops 362.6 to 436.3 ps
+    macros joined clk_core: 13093 flops 363.3 to 436.3 ps, mean 401.9, 22 macros 360.6 to 387.6 ps, skew 75.7 ps
+    slow corner: WNS -21.3 ps, TNS -749.8 ps
+    fast corner: worst hold slack 9.7 ps
+
+So run 10's 409.0 ps rests on trunk wires that did not route legally. Wide
+wires only on M6 and M7, which allow other shapes, would keep part of that
+gain; this has not been tried.
 
 A lower threshold for copies was tried on run 10's placement (trial 16, the
 stage stopped after the build): a copy for each quarter that holds a
