@@ -33,7 +33,7 @@ commits name the commit. Slow is SS, 0.63 V, 100 C; fast is FF.
 | transform time a chain | 11,500 cycles | 11,279 (commit 284e01c) | `+test=workload`, `FIGURE fft_cycles` | met |
 | select to command | 24 cycles | 16 (commit 284e01c) | `+test=workload`, `FIGURE cmd_latency_cycles` | met |
 | clock skew, flops and SRAM clock pins | 80 ps | 99.9 ps slow, 83.6 ps fast (run 8, extracted); 74.3 ps slow at the tree stage (run 10, placement parasitics) | `make check-clock`; the tree stage's own lines | open |
-| clock insertion delay | 350 ps | 393.1 ps slow, 278.7 ps fast (run 8, extracted); 409.0 ps slow at the tree stage (run 10) | `make check-clock`; the tree stage's own lines | open |
+| clock insertion delay | 350 ps | 393.1 ps slow, 278.7 ps fast (run 8, extracted); 409.0 ps slow at the tree stage (run 10), 436.3 ps with the trunk at default width (commit 4b2bfca) | `make check-clock`; the tree stage's own lines | open |
 | clock-pin slew at typical | 60 ps | 40.9 ps (run 8) | `signoff` clocks | met in run 8 |
 | static IR drop | 3% per rail | 2.66% VSS, 1.21% VDD on run 8's database, every SRAM at its specification power, each bump taken as its pad (commit e1160d7) | `signoff` power, ir in a scratch folder | met |
 | power, workload | none | 50.6 mW at TT with Liberty's SRAM power (run 8); 104.8 mW with the specification's | `signoff` power | recorded |
@@ -72,7 +72,8 @@ Open, each with its row in `signoff/pending`:
   each quarter that holds a real share of them, gives small registers leaf
   buffers of their own and balances only below the gates. At the tree stage
   the skew came to 74.3 ps, but the latest flop to 409.0 ps, set by the
-  capture gate's wide branch. Three different attempts have missed 350 ps;
+  capture gate's wide branch, and 436.3 ps once the trunk kept the default
+  wire width that routing needs. Three different attempts have missed 350 ps;
   the next ones are named in the record of run 10's clock structure.
 - Idle power: 18.2% in run 8. Run 10's trunk has 7 inverters and 3 taps where
   run 8's ungated tree had 76 buffers, but its idle power was not measured.
