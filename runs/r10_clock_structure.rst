@@ -180,6 +180,12 @@ trunk wires at their lower resistance: every arrival came about 27 ps later.
     slow corner: WNS -21.3 ps, TNS -749.8 ps
     fast corner: worst hold slack 9.7 ps
 
+``make check-idle-power`` on this database, with placement parasitics, reads
+17.81% (3.49 mW idle against 19.60 mW of standard-cell power in the workload),
+against run 8's 18.2%. The check first failed to read the traces, since the
+macro models' edge counters add a top scope that OpenSTA does not take; it now
+leaves such scopes out.
+
 So run 10's 409.0 ps rests on trunk wires that did not route legally. Wide
 wires only on M6 and M7, which allow other shapes, would keep part of that
 gain; this has not been tried.

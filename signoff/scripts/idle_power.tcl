@@ -57,7 +57,18 @@ proc trace_window {source target from_ns} {
   set input [open $source]
   set output [open $target w]
   set window ""
+  # Verilator traces each package as a top scope of its own (the macro models'
+  # edge counters), and OpenSTA reads one top scope only, so those are left out.
+  set skip 0
   while {[gets $input line] >= 0} {
+    if {$skip > 0} {
+      incr skip [expr {[regexp -all {\(} $line] - [regexp -all {\)} $line]}]
+      continue
+    }
+    if {[regexp {^ \(INSTANCE (\S+)\s*$} $line -> scope] && $scope ne "power_trace"} {
+      set skip 1
+      continue
+    }
     if {[regexp {^\s*\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us)\)} $line -> count unit]} {
       set per_ns [expr {[dict get {fs 1e6 ps 1e3 ns 1.0 us 1e-3} $unit] / $count}]
     } elseif {[regexp {^(\s*)\(DURATION\s+(\d+)\)} $line -> indent duration]} {

@@ -37,7 +37,7 @@ commits name the commit. Slow is SS, 0.63 V, 100 C; fast is FF.
 | clock-pin slew at typical | 60 ps | 40.9 ps (run 8) | `signoff` clocks | met in run 8 |
 | static IR drop | 3% per rail | 2.66% VSS, 1.21% VDD on run 8's database, every SRAM at its specification power, each bump taken as its pad (commit e1160d7) | `signoff` power, ir in a scratch folder | met |
 | power, workload | none | 50.6 mW at TT with Liberty's SRAM power (run 8); 104.8 mW with the specification's | `signoff` power | recorded |
-| idle power, standard cells | 15% of the workload's | 18.2% (3.13 against 17.20 mW at TT, run 8) | `make check-idle-power` | open |
+| idle power, standard cells | 15% of the workload's | 18.2% (3.13 against 17.20 mW at TT, run 8); 17.81% on run 10's clock-tree database, placement parasitics | `make check-idle-power` | open |
 | hold buffers | 10% of cell area | 3.43% (run 8, counted by commit aff08cc) | `make check-hold-buffers` | met |
 | SLVT share | 25% of cells | 9.77% (run 8) | `make check-slvt` | met |
 | starting utilization | 54% | 53.92% (run 8); 54.0% (run 10) | `make check-layout`; the floorplan stage | met |
@@ -76,7 +76,8 @@ Open, each with its row in `signoff/pending`:
   wire width that routing needs. Three different attempts have missed 350 ps;
   the next ones are named in the record of run 10's clock structure.
 - Idle power: 18.2% in run 8. Run 10's trunk has 7 inverters and 3 taps where
-  run 8's ungated tree had 76 buffers, but its idle power was not measured.
+  run 8's ungated tree had 76 buffers, and its clock-tree database reads 17.81%
+  with placement parasitics (commit 4b2bfca's tree).
   The 547 flops of the sequencer and the APB core end stay ungated, since
   gating them needs an RTL change after freeze, which has not been made, and
   the select-after-idle tests that it calls for have not been written.
