@@ -567,6 +567,87 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 clock_balance::run clk_core
 report_arrivals "balanced tree" clk_core
 
+# free branches sized for idle power
+# The builder and the balancing use BUFx12f and BUFx16f throughout. Below the free taps
+# those cells run at the full rate in idle, and on run 11's tree their internal power was
+# half of the idle standard-cell power. Each buffer there, the taps included, takes the
+# smallest size that keeps its own slew and its flops' clock slew within free_slew at the
+# slow corner, which leaves the specification's 60 ps at the typical corner with margin.
+set free_slew 70.0
+set free_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+set free_buffers {}
+set free_flops {}
+set stack $free_nets
+foreach net $free_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend free_buffers [$iterm getInst]
+    }
+  }
+}
+while {[llength $stack] > 0} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      lappend free_flops $inst
+    } elseif {[string match BUF* $master]} {
+      lappend free_buffers $inst
+      lappend stack [output_of $inst]
+    }
+  }
+}
+
+proc set_buffer_size {inst size} {
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+  $inst setDoNotTouch $touch
+}
+
+proc free_slew_exceeded {inst limit} {
+  if {[get_property [get_pins [$inst getName]/Y] slew_max] > $limit} {
+    return 1
+  }
+  foreach iterm [[output_of $inst] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[$load getMaster] getName]]
+        && [get_property [get_pins [$load getName]/CLK] slew_max] > $limit} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach inst $free_buffers {
+  set_buffer_size $inst [lindex $free_sizes 0]
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  estimate_parasitics -placement
+  set upsized 0
+  foreach inst $free_buffers {
+    if {![free_slew_exceeded $inst $free_slew]} continue
+    regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {} size
+    set index [lsearch -exact $free_sizes $size]
+    if {$index >= 0 && $index < [llength $free_sizes] - 1} {
+      set_buffer_size $inst [lindex $free_sizes [expr {$index + 1}]]
+      incr upsized
+    }
+  }
+  if {$upsized == 0} break
+}
+set free_count {}
+foreach inst $free_buffers {
+  dict incr free_count [[$inst getMaster] getName]
+}
+utl::report "free branches: [llength $free_buffers] buffers on [llength $free_flops] flops sized to $free_count"
+detailed_placement
+estimate_parasitics -placement
+report_arrivals "free branches sized" clk_core
+
 # macro clock pins on the register tree
 # A macro clock pin loads 25 fF, as much as a leaf net of flops, so each macro gets a
 # buffer of its own beside the pin. The buffer's input joins the inner net of the macro's
