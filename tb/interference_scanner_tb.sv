@@ -13,6 +13,12 @@ module interference_scanner_tb;
   localparam int PACE_STEP = 320;
   localparam int PACE_PERIOD = 2125;
   localparam int EDGES_AFTER_ACCESS = 5;
+  localparam int QUIET_CYCLES = 48;
+  localparam int WAKE_IDLE_CYCLES = 3000;
+  localparam int SCAN_END_SEARCH = 64;
+  localparam int SWEEP_AFTER_END = 18;
+  // a configuration write stays in flight for up to four APB cycles after apb_pready
+  localparam int TRANSFER_CYCLES = 22;
 
   localparam logic [2:0] OP_SCAN_START = 3'd1;
   localparam logic [2:0] OP_ABORT = 3'd2;
@@ -1047,6 +1053,12 @@ module interference_scanner_tb;
     task automatic test_idle();
       longint start_ns;
       longint end_ns;
+      logic [7:0] first_select;
+      logic [7:0] second_select;
+      logic [63:0] first_command;
+      logic [63:0] second_command;
+      int irq_cycles;
+      int scan_cycles;
       setup_block("workload", 32'd1);
       run_case_scan(0, 1'b0);
       wait_core_cycles(1000);
@@ -1055,10 +1067,242 @@ module interference_scanner_tb;
       #(15000.0);
       end_ns = $time;
       $display("FIGURE idle_end_ns %0d", end_ns);
+
+      // select straight out of idle
+      first_select = case_selects[0];
+      first_command = case_commands[0];
+      second_select = case_selects[1];
+      second_command = case_commands[1];
+      if (first_command[8] || second_command[8]) fail("the workload case has no measured select after scan 0");
+      select_channel(first_select[7:6], first_select[5:0], first_command, "first select after the idle stretch");
       expect_no_command(1, "idle");
       check_status_idle("after the idle stretch");
       check_counters("after the idle stretch");
       run_case_selects(0, "after the idle stretch");
+
+      // selects around the end of a command and of APB accesses
+      for (int offset = 0; offset <= SWEEP_AFTER_END; offset++)
+        select_after_command(offset, second_select, second_command, first_select, first_command);
+      access_sweep(0, first_select, first_command);
+      access_sweep(1, first_select, first_command);
+      access_sweep(2, first_select, first_command);
+
+      // scan start straight out of idle
+      load_scan(1);
+      wake_scan(1, irq_cycles);
+
+      // selects around the end of a scan
+      find_scan_end(1, irq_cycles, scan_cycles);
+      for (int offset = 0; offset <= SWEEP_AFTER_END; offset++)
+        select_after_scan(1, offset, scan_cycles, first_select, first_command);
+      $display("longest command latency in the idle run: %0d cycles", latency_max);
+      check_counters("idle end");
+    endtask
+
+    // wake from idle
+    task automatic drive_select(input logic [7:0] select);
+      commands_expected++;
+      expected_commands++;
+      sideband_taken = 1'b1;
+      mac_sb = sideband_word(OP_SELECT, select[7:6], select[5:0]);
+      last_sideband_cycle = core_cycle;
+      @(negedge clk_core);
+      mac_sb = '0;
+      sideband_taken = 1'b0;
+    endtask
+
+    // Called at a falling edge, so a select for the current cycle goes out at once.
+    task automatic select_in_cycle(input longint cycle, input logic [7:0] select, input string label);
+      while (core_cycle < cycle) @(negedge clk_core);
+      if (core_cycle != cycle) fail($sformatf("%s: select went out %0d cycles late", label, core_cycle - cycle));
+      drive_select(select);
+    endtask
+
+    task automatic wait_agc_valid(output longint cycle, input string label);
+      int waited;
+      waited = 0;
+      while (agc_valid !== 1'b1 && waited < COMMAND_WAIT_LIMIT) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (agc_valid !== 1'b1) fail($sformatf("%s: no command offered", label));
+      cycle = core_cycle;
+    endtask
+
+    // Offset 0 puts the select in the cycle in which the AGC takes the previous command.
+    task automatic select_after_command(input int offset, input logic [7:0] first_select,
+                                        input logic [63:0] first_command, input logic [7:0] second_select,
+                                        input logic [63:0] second_command);
+      string label;
+      longint first_sent;
+      longint taken;
+      label = $sformatf("select %0d cycles after a command was taken", offset);
+      wait_core_cycles(QUIET_CYCLES);
+      drive_select(first_select);
+      first_sent = last_sideband_cycle;
+      wait_agc_valid(taken, label);
+      select_in_cycle(taken + offset, second_select, label);
+      expect_command(first_command, first_sent, 1'b1, {label, ", first command"});
+      expect_command(second_command, last_sideband_cycle, 1'b1, label);
+    endtask
+
+    function automatic string access_name(input int kind);
+      if (kind == 0) return "a SCAN_COUNT read";
+      if (kind == 1) return "a NOTCH_THRESHOLD write";
+      return "an indirect twiddle read";
+    endfunction
+
+    // The select is counted from the setup phase, because the core may finish its part of a crossing
+    // access well before apb_pready returns, and the sweep runs on past the end of the access.
+    task automatic select_beside_access(input int kind, input int offset, input logic [7:0] select,
+                                        input logic [63:0] command, output int end_offset);
+      string label;
+      logic [31:0] data;
+      logic [7:0] word;
+      bit refused;
+      bit aborted;
+      longint base;
+      longint finished;
+      longint sent;
+      label = $sformatf("select %0d cycles into %s", offset, access_name(kind));
+      word = 8'(offset);
+      wait_core_cycles(QUIET_CYCLES);
+      fork
+        begin
+          case (kind)
+            0: begin
+              apb_read(REG_SCAN_COUNT, data);
+              if (data !== expected_scans) fail($sformatf("%s: SCAN_COUNT reads %0d, expected %0d", label, data,
+                                                          expected_scans));
+            end
+            1: apb_write(REG_NOTCH_THRESHOLD, case_config[1]);
+            default: begin
+              apb_transfer(1'b1, REG_MEM_COMMAND, 32'd1, data, refused, aborted);
+              if (refused) fail($sformatf("%s: the indirect read was refused", label));
+            end
+          endcase
+          finished = core_cycle;
+        end
+        begin
+          wait (apb_psel === 1'b1);
+          @(negedge clk_core);
+          base = core_cycle;
+          select_in_cycle(base + offset, select, label);
+          sent = last_sideband_cycle;
+        end
+      join
+      end_offset = int'(finished - base);
+      label = $sformatf("%s (%0d after it ended)", label, offset - end_offset);
+      expect_command(command, sent, 1'b1, label);
+      if (kind == 2) begin
+        apb_read(REG_MEM_RDATA_LOW, data);
+        if (data !== twiddle_words[word]) fail($sformatf("%s: twiddle word %0d reads %h, expected %h", label, word, data,
+                                                         twiddle_words[word]));
+      end
+    endtask
+
+    task automatic access_sweep(input int kind, input logic [7:0] select, input logic [63:0] command);
+      int offset;
+      int end_offset;
+      int extra;
+      offset = 0;
+      end_offset = 0;
+      extra = kind == 1 ? TRANSFER_CYCLES : 0;
+      while (offset <= end_offset + extra + SWEEP_AFTER_END && offset < 100) begin
+        if (kind == 2) apb_write(REG_MEM_ADDRESS, {19'd0, 5'(MACRO_TWIDDLE), 8'(offset)});
+        select_beside_access(kind, offset, select, command, end_offset);
+        offset++;
+      end
+      if (offset >= 100) fail($sformatf("%s did not end within the sweep", access_name(kind)));
+      $display("%s: selects in cycles 0 to %0d of the access, which ended in cycle %0d", access_name(kind), offset - 1,
+               end_offset);
+    endtask
+
+    // The scan start goes out in the first cycle that the bench drives after the idle stretch, and the scan
+    // is checked as any other.
+    task automatic wake_scan(input int scan, output int irq_cycles);
+      string label;
+      longint start;
+      label = $sformatf("%s scan %0d after an idle stretch", case_name, scan);
+      wait_core_cycles(WAKE_IDLE_CYCLES);
+      start_scan_timed(scan_band(scan), scan_segment(scan), 4);
+      start = last_sideband_cycle;
+      wait_irq(SCAN_WAIT_LIMIT, label);
+      irq_cycles = int'(core_cycle - start);
+      clear_irq(32'd1, label);
+      expected_scans++;
+      check_scan_results(scan, label);
+      run_case_selects(scan, label);
+    endtask
+
+    // A scan start in the given cycle after the start of a scan is either refused, while that scan still
+    // runs, or taken as a start from idle, and the new capture is then aborted.
+    task automatic probe_scan_end(input int scan, input int delay, output bit taken);
+      string label;
+      logic [31:0] refused;
+      longint start;
+      label = $sformatf("scan start %0d cycles after the previous one", delay);
+      irq_allowed = 1'b1;
+      start_scan_timed(scan_band(scan), scan_segment(scan), 4);
+      start = last_sideband_cycle;
+      while (core_cycle < start + delay) @(negedge clk_core);
+      mac_sb = sideband_word(OP_SCAN_START, scan_band(scan), {scan_segment(scan), 3'($urandom())});
+      @(negedge clk_core);
+      mac_sb = '0;
+      wait_irq(SCAN_WAIT_LIMIT, label);
+      expected_scans++;
+      apb_read(REG_REFUSED_COUNT, refused);
+      taken = refused == expected_refused;
+      if (taken) begin
+        send_sideband(OP_ABORT, scan_band(scan), '0);
+        expected_discards++;
+        wait_core_cycles(100);
+        clear_irq(32'h5, label);
+      end else begin
+        if (refused != expected_refused + 1)
+          fail($sformatf("%s: REFUSED_COUNT %0d, expected %0d or %0d", label, refused, expected_refused,
+                         expected_refused + 1));
+        expected_refused = refused;
+        clear_irq(32'h3, label);
+      end
+      check_status_idle(label);
+    endtask
+
+    // The end of a scan at the port is the first cycle in which a scan start is taken from idle. It lies
+    // before the interrupt, which crosses to the APB domain, and is found by bisection.
+    task automatic find_scan_end(input int scan, input int irq_cycles, output int scan_cycles);
+      int refused_at;
+      int taken_at;
+      int middle;
+      bit taken;
+      refused_at = irq_cycles - SCAN_END_SEARCH;
+      taken_at = irq_cycles;
+      while (taken_at - refused_at > 1) begin
+        middle = (refused_at + taken_at) / 2;
+        probe_scan_end(scan, middle, taken);
+        if (taken) taken_at = middle;
+        else refused_at = middle;
+      end
+      if (taken_at == irq_cycles - SCAN_END_SEARCH + 1)
+        fail($sformatf("a scan start was taken %0d cycles before the scan interrupt, the edge of the search",
+                       SCAN_END_SEARCH - 1));
+      $display("a scan start is taken %0d cycles after the previous start, whose interrupt showed after %0d",
+               taken_at, irq_cycles);
+      scan_cycles = taken_at;
+    endtask
+
+    // Offset 0 is the first cycle in which the block takes a scan start again.
+    task automatic select_after_scan(input int scan, input int offset, input int scan_cycles, input logic [7:0] select,
+                                     input logic [63:0] command);
+      string label;
+      longint start;
+      label = $sformatf("select %0d cycles after the end of a scan", offset);
+      irq_allowed = 1'b1;
+      start_scan_timed(scan_band(scan), scan_segment(scan), 4);
+      start = last_sideband_cycle;
+      select_in_cycle(start + scan_cycles + offset, select, label);
+      expect_command(command, last_sideband_cycle, 1'b1, label);
+      wait_scan_done(32'd1, label);
     endtask
 
     // case runs
@@ -2404,6 +2648,7 @@ module interference_scanner_tb;
       "workload": limit_us = 400.0;
       "resets": limit_us = 400.0;
       "collisions": limit_us = 300.0;
+      "idle": limit_us = 800.0;
       default: limit_us = 200.0;
     endcase
     #(limit_us * 1000.0);
