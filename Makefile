@@ -138,10 +138,10 @@ signoff: views
 # Each step runs even when an earlier one fails, and the last line counts them. The flow
 # in CI ends with global placement. Detailed placement and its repair run in make place.
 SIGNOFF_CONFIG := signoff/interference_scanner.toml
-CI_STEPS := model bank-map function global-place floorplan-check early
+CI_STEPS := model bank-map idle-gate function global-place floorplan-check early
 CI_JOBS ?= 8
 
-.PHONY: ci ci-model ci-bank-map ci-function ci-global-place ci-floorplan-check ci-early model-test \
+.PHONY: ci ci-model ci-bank-map ci-idle-gate idle-gate-check ci-function ci-global-place ci-floorplan-check ci-early model-test \
   bank-map-check global-place
 
 model-test:
@@ -149,6 +149,9 @@ model-test:
 
 bank-map-check:
 	python3 tests/bank_map_check/bank_map_check.py rtl/transform_control.sv
+
+idle-gate-check:
+	yosys -q -c tests/idle_gate/idle_gate.tcl
 
 # global placement
 GLOBAL_PLACE_ODB := $(BUILD)/global_place/interference_scanner.odb
@@ -168,6 +171,7 @@ $(GLOBAL_PLACE_ODB): $(FLOORPLAN_ODB) $(BUILD)/global_place/inputs.sha256
 
 ci-model: model-test
 ci-bank-map: bank-map-check
+ci-idle-gate: idle-gate-check
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(CI_JOBS)
 ci-global-place: global-place

@@ -291,17 +291,19 @@ in the RTL with their outputs tied low.
 Clock structure
 ---------------
 
-Eight root gates divide ``clk_core``: one for capture, one for each chain tile
+Ten root gates divide ``clk_core``: one for capture, one for each chain tile
 covering its butterfly unit and four macros, one for the fold, spur tracker and map
-store, one for the planner and one for the twiddle macro. The flops listed under
-Power are not gated. Each root enable is held on by the synchronized reset, so gated
-flops see their synchronous reset, and by a pending indirect access to a macro
-behind the gate, so APB can load the twiddle table and read any macro while the
-block is idle. A root enable also stays on for three cycles after the last cycle in
-which its units have work, so that they clear their last valid flags before the
-clock stops. An indirect access from idle ends two cycles after its macro access, so
-the macro then receives exactly five more clock edges. Synthesis adds enable gates,
-so a leaf can sit behind two gates in series.
+store, one for the planner, one for the twiddle macro, one for the sequencer and one
+for the core end of the APB registers. The flops listed under Power are not gated,
+and the enables of the sequencer and register gates are given there. Each of the
+other eight root enables is held on by the synchronized reset, so gated flops see
+their synchronous reset, and by a pending indirect access to a macro behind the
+gate, so APB can load the twiddle table and read any macro while the block is idle.
+Such an enable also stays on for three cycles after the last cycle in which its
+units have work, so that they clear their last valid flags before the clock stops.
+An indirect access from idle ends two cycles after its macro access, so the macro
+then receives exactly five more clock edges. Synthesis adds enable gates, so a leaf
+can sit behind two gates in series.
 
 The clock enters at the middle of the north edge. A trunk built by the clock-tree
 script carries it to the gates as an H-tree of ``INVx13`` SLVT inverters, one at the
@@ -376,23 +378,85 @@ the root gates, the buffers of the ungated flops and the APB domain. These flops
 =============================  =====  ==========================================
 flops                          count  reason
 =============================  =====  ==========================================
-sequencer                      314    decodes the sideband in every cycle, so a
-                                      select in any cycle is seen, and holds the
-                                      root enables and their linger counts
-APB registers, core end        233    configuration copy, status counters and
-                                      the indirect-access engine, written by
-                                      handshakes that can arrive in any cycle
 pin registers                  108    sample and sideband inputs, registered at
-                                      the pins in every cycle
-synchronizers                  10     crossings and resets
+                                      the pins in every cycle (synthesis removes
+                                      the five reserved sideband bits)
+synchronizers                  10     two stages for each of the four crossings
+                                      into the core and two for the core reset
 =============================  =====  ==========================================
 
 The trunk, the root gates' clock pins, the tree of these flops and the flops
-themselves run at the full clock rate in idle. Gating the sequencer and the APB core
-end behind an idle gate of their own would need an RTL change, which has not been
-made. Most of the remaining power is leakage, so SLVT cells (at most 25% of cells)
-are used only on paths that need them. The ratio is taken from the scan and idle
-intervals of the workload run.
+themselves run at the full clock rate in idle. The buffers below the free taps
+therefore take the smallest size that keeps their own slew and their flops' clock
+slew within 70 ps at the slow corner, since the builder's ``BUFx12f`` and ``BUFx16f``
+there drew half of the idle standard-cell power. Most of the remaining power is
+leakage, so SLVT cells (at most 25% of cells) are used only on paths that need
+them. The ratio is taken from the scan and idle intervals of the workload run.
+
+The sequencer (314 flops) and the core end of the APB registers (233 flops: the
+configuration copy, the indirect-access engine and the core ends of the handshakes
+and event toggles) have a root gate each. Each enable is the OR of the terms listed
+below. Each term is a condition under which some flop behind the gate can take a
+new value at the next edge, so with the enable low every flop there keeps its
+value, in any state and for any inputs. The terms are read from registers in the
+cycle before that edge, as the flops' own next states are, so a gated flop changes
+at the same edge as on the free clock and no function moves by a cycle. A select
+therefore reaches the sequencer in the cycle after the pin register takes it, and
+the command latency is unchanged.
+
+The terms of ``enable_sequencer`` are:
+
+==================  ==============================================================
+term                condition, and the flops that it serves
+==================  ==============================================================
+reset               ``rst``, for the reset of every flop
+sideband command    operation 1, 2 or 3 in the sideband pin register, for the
+                    decode flops and the command fields
+decoded command     ``start_command``, ``abort_command`` or ``select_valid``,
+                    which fall back to 0
+phase               ``phase`` other than idle, for the phase control, ``fft_cycles``
+                    and the transform cycle counters
+clear after reset   ``clear_after_reset``, for the clear sweep after reset
+pulses              any of the ten one-cycle pulses of the sequencer, which fall
+                    back to 0 and are counted
+linger              any linger count other than 0, which counts down
+unit busy           ``access_busy``, ``clear_busy`` or ``planner_busy``, whose
+                    demand reloads a linger count
+planner events      ``command_issued`` or ``select_superseded``, for
+                    ``select_count`` and ``superseded_count``
+==================  ==============================================================
+
+The terms of ``enable_registers`` are:
+
+==================  ==============================================================
+term                condition, and the flops that it serves
+==================  ==============================================================
+link reset          ``link_rst_core`` (the core reset, the core reset hold and
+                    echo, and the APB reset in the core), for every reset and for
+                    the core reset hold
+handshake           a synchronized request toggle, of configuration or of access,
+                    that differs from its seen flop, for the seen flops, the
+                    configuration copy and acknowledge, and a new access
+engine              ``engine_state`` other than idle, or a bit of ``mem_request``
+                    set, for the engine and its response and acknowledge
+events              an event pulse from the sequencer, a waiting event or an event
+                    spacing count other than 0, for the event flags, toggles and
+                    spacing counts
+==================  ==============================================================
+
+The toggle comparisons are taken before the link reset masks them, because the seen
+flops follow their synchronizers during a reset too. The APB domain and the
+synchronizers stay on their free clocks, so a handshake toggle that arrives while
+the core end is stopped is registered and opens the gate for the next edge. Both
+enables feed a root gate whose clock pin sits early in the tree, so they are kept to
+ORs of registers, with only the sideband decode and the two toggle comparisons in
+front, and never use the sequencer's next-state logic.
+
+The exactness is proved for each module by an equivalence check against a copy in
+which the flops behind the gate take its enable as a clock enable. The check assumes
+the two copies equal in one cycle, from any state, and proves them equal in the
+next, so it covers every flop without a list to keep. Leaving out any single term
+makes it fail.
 
 The static IR drop must stay within 3% on each rail, 19 mV at 0.63 V. The macros
 alone draw 20 x 3 + 1.5 + 0.5 = 62 mW at full load, about 1.6 W/mm² over the core,

@@ -15,7 +15,9 @@ module apb_registers (
   output logic             irq,
 
   input  logic             clk_core,
+  input  logic             clk_registers,
   input  logic             rst_core,
+  output logic             enable_registers,
 
   output logic             config_valid,
   output logic             table_loaded,
@@ -72,7 +74,7 @@ module apb_registers (
 
   // each side keeps its reset flag up until the other side has echoed it,
   // so a pulse shorter than the other clock period still arrives there
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_registers) begin
     core_reset_hold <= rst_core | (core_reset_hold & ~core_reset_echo);
   end
 
@@ -412,11 +414,11 @@ module apb_registers (
 
   assign new_config = ~link_rst_core & (config_request_core ^ config_request_seen);
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_registers) begin
     config_request_seen <= config_request_core;
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_registers) begin
     if (link_rst_core) begin
       config_ack <= 1'b0;
     end else if (new_config) begin
@@ -424,7 +426,7 @@ module apb_registers (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_registers) begin
     if (rst_core) begin
       config_valid <= 1'b0;
       table_loaded <= 1'b0;
@@ -463,7 +465,7 @@ module apb_registers (
 
   assign new_request = ~link_rst_core & (core_request_core ^ core_request_seen);
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_registers) begin
     core_request_seen <= core_request_core;
   end
 
@@ -520,7 +522,7 @@ module apb_registers (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_registers) begin
     if (rst_core) begin
       engine_state <= ENGINE_IDLE;
       mem_request <= 6'd0;
@@ -563,7 +565,7 @@ module apb_registers (
   // response and ack change together, and the apb end reads them two
   // synchronizer stages later. A reset of either side turns an open transfer
   // into an error.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_registers) begin
     if (link_rst_core) begin
       core_ack <= 1'b0;
       response_error <= 1'b1;
@@ -588,7 +590,7 @@ module apb_registers (
   for (genvar e = 0; e < 3; e++) begin : g_event
     assign event_send[e] = ~link_rst_core & event_waiting[e] & (event_spacing[e] == 3'd0);
 
-    always_ff @(posedge clk_core) begin
+    always_ff @(posedge clk_registers) begin
       if (rst_core) begin
         event_waiting[e] <= 1'b0;
       end else if (event_send[e]) begin
@@ -598,7 +600,7 @@ module apb_registers (
       end
     end
 
-    always_ff @(posedge clk_core) begin
+    always_ff @(posedge clk_registers) begin
       if (link_rst_core) begin
         event_toggle[e] <= 1'b0;
         event_spacing[e] <= 3'd0;
@@ -610,5 +612,24 @@ module apb_registers (
       end
     end
   end
+
+  // core-end clock demand
+  // The toggle comparisons are taken before the link reset masks them, because
+  // the seen flops follow their synchronizers through a reset too.
+  logic handshake_pending;
+  logic engine_pending;
+  logic event_pending;
+
+  assign handshake_pending = (config_request_core ^ config_request_seen) | (core_request_core ^ core_request_seen);
+  assign engine_pending = engine_state != ENGINE_IDLE || mem_request != 6'd0;
+
+  always_comb begin
+    event_pending = 1'b0;
+    for (int e = 0; e < 3; e++) begin
+      event_pending = event_pending || event_pulse[e] || event_waiting[e] || event_spacing[e] != 3'd0;
+    end
+  end
+
+  assign enable_registers = link_rst_core || handshake_pending || engine_pending || event_pending;
 
 endmodule

@@ -121,6 +121,10 @@ module interference_scanner #(
   logic        enable_twiddle;
   logic        enable_fold;
   logic        enable_planner;
+  logic        enable_sequencer;
+  logic        enable_registers;
+  logic        clk_sequencer;
+  logic        clk_registers;
   logic [2:0]  phase;
   logic [31:0] scan_count;
   logic [31:0] refused_count;
@@ -155,7 +159,7 @@ module interference_scanner #(
   logic [5:0][63:0] mem_read_data;
 
   scan_sequencer u_scan_sequencer (
-    .clk               (clk_core),
+    .clk               (clk_sequencer),
     .rst               (rst_core),
     .sideband          (mac_sb_pin),
     .config_valid      (config_valid),
@@ -190,6 +194,7 @@ module interference_scanner #(
     .enable_twiddle    (enable_twiddle),
     .enable_fold       (enable_fold),
     .enable_planner    (enable_planner),
+    .enable_sequencer  (enable_sequencer),
     .phase             (phase),
     .scan_count        (scan_count),
     .refused_count     (refused_count),
@@ -216,7 +221,9 @@ module interference_scanner #(
     .pslverr           (apb_pslverr),
     .irq               (apb_irq),
     .clk_core          (clk_core),
+    .clk_registers     (clk_registers),
     .rst_core          (rst_core),
+    .enable_registers  (enable_registers),
     .config_valid      (config_valid),
     .table_loaded      (table_loaded),
     .average_weight    (average_weight),
@@ -284,6 +291,23 @@ module interference_scanner #(
     .enable      (enable_planner),
     .test_enable (scan_en),
     .gated_clk   (clk_planner)
+  );
+
+  // The pin registers and the synchronizers stay on clk_core, so that a select
+  // or a handshake toggle is registered in the cycle that it arrives and opens
+  // these two gates for the next edge.
+  clock_gate u_gate_sequencer (
+    .clk         (clk_core),
+    .enable      (enable_sequencer),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sequencer)
+  );
+
+  clock_gate u_gate_registers (
+    .clk         (clk_core),
+    .enable      (enable_registers),
+    .test_enable (scan_en),
+    .gated_clk   (clk_registers)
   );
 
   // capture, twiddle and transform control

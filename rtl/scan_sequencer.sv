@@ -44,6 +44,7 @@ module scan_sequencer (
   output logic        enable_twiddle,
   output logic        enable_fold,
   output logic        enable_planner,
+  output logic        enable_sequencer,
 
   output logic [2:0]  phase,
   output logic [31:0] scan_count,
@@ -337,6 +338,29 @@ module scan_sequencer (
 
     assign gate_on[g] = rst || demand[g] || linger[g] != 2'd0;
   end
+
+  // sequencer clock demand
+  // Every term is a register or a shallow decode of registers, because a root
+  // gate samples its enable well ahead of the edge that a flop would use.
+  logic sideband_command;
+  logic event_pending;
+  logic linger_pending;
+  logic unit_busy;
+  logic planner_event;
+
+  assign sideband_command = operation == OP_SCAN_START || operation == OP_ABORT || operation == OP_SELECT;
+  assign event_pending = capture_start || capture_abort || transform_start || power_start || fold_start || spur_start || clear_start || scan_done || start_refused || capture_discarded;
+  assign unit_busy = access_busy || clear_busy || planner_busy;
+  assign planner_event = command_issued || select_superseded;
+
+  always_comb begin
+    linger_pending = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      linger_pending = linger_pending || linger[g] != 2'd0;
+    end
+  end
+
+  assign enable_sequencer = rst || sideband_command || start_command || abort_command || select_valid || phase != PHASE_IDLE || clear_after_reset || event_pending || linger_pending || unit_busy || planner_event;
 
   assign enable_capture = gate_on[0];
   assign enable_twiddle = gate_on[1];
