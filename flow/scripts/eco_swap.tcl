@@ -107,6 +107,60 @@ utl::report "$swapped registers swapped to another flavour"
 
 report_slack "after the swaps"
 
+# slew by threshold voltage
+# A routed net can come out longer than global routing estimated it, so that its
+# loads see a transition over Liberty's limit at the slow corner. Its driver takes the
+# next faster flavour if setup stays positive and the worst hold slack does not fall.
+proc try_slew_swap {inst new} {
+  set old [$inst getMaster]
+  set hold_before [sta::worst_slack -min -corner fast]
+  $inst swapMaster $new
+  set hold_after [sta::worst_slack -min -corner fast]
+  set setup_after [sta::worst_slack -max -corner slow]
+  if {$setup_after < 0.0 || $hold_after < $hold_before} {
+    $inst swapMaster $old
+    utl::report [format "%s: %s kept, %s gave setup %.1f ps and hold %.1f ps" [$inst getName] \
+      [$old getName] [$new getName] $setup_after $hold_after]
+    return 0
+  }
+  utl::report [format "%s: %s to %s for slew" [$inst getName] [$old getName] [$new getName]]
+  return 1
+}
+
+# The limit is taken 20 ps inside Liberty's 320 ps, for the difference between this
+# extraction and sign-off's.
+set_max_transition 300 [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set slew_drivers {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      dict set slew_drivers [[$other getInst] getName] [$other getInst]
+    }
+  }
+}
+set slew_swaps 0
+dict for {name inst} $slew_drivers {
+  set master [$inst getMaster]
+  set faster [flavour $master L SL]
+  if {$faster eq ""} {
+    set faster [flavour $master R SL]
+  }
+  if {$faster eq ""} {
+    utl::report "$name ([$master getName]) drives a slew miss and has no faster flavour"
+    continue
+  }
+  incr slew_swaps [try_slew_swap $inst $faster]
+}
+utl::report "[dict size $slew_drivers] drivers of slew misses, $slew_swaps swapped to a faster flavour"
+report_check_types -max_slew -violators > $reports/swap_slew.rpt
+report_slack "after the slew swaps"
+
 # The extraction dropped the router's patches from this database, so the swaps are
 # written as a list and applied to the routed database in a session of their own.
 set channel [open $::env(SWAP_LIST) w]
