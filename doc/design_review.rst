@@ -11,16 +11,16 @@ survived or were caught late, and for L1 by comparing the model with exact
 arithmetic. L1, L5 and L6 are left as they are, for the reasons given. The T
 rows come from the review of the specification's Clock structure section, in
 which each case was worked through a trial of the clock-tree stage. T5 found no
-fault, and the other T rows are open.
+fault. T2, T3, T4 and T6 are met in run 12, and T1 is open.
 
-Each status names the run or check that gives it. The bench check is
-``signoff run --only bench,mutants`` on the frozen RTL with the testbench of
-commit 284e01c. All 12 runs pass in it, and the mutant draws catch 29 of 30 and
-19 of 20. The gate-level runs are the gatesim check of run 8's sign-off, which
-ran each of the 12 runs on the synthesized and on the final netlist from three
-random start states and from all ones, and passed 24 of 24. They used the
-testbench of commit e09d858, which is older than the macro models' count of
-clock edges and of accesses within a cycle. The model tests are
+Each status names the run or check that gives it. The bench check is the bench
+and mutants checks of run 12's sign-off, on the RTL of commit 3662fec (the
+frozen RTL with the idle gates) with the testbench of commit 9a1058a. All 12
+runs pass in it, and the mutant draws catch 29 of 30 and 19 of 20. The
+gate-level runs are the gatesim check of the same sign-off, which ran each of
+the 12 runs on the synthesized and on the final netlist from three random
+start states and from all ones, and passed 24 of 24. Rows whose status names
+run 8 were not checked again on run 12. The model tests are
 ``make model-test``, which passes 27 of 27.
 
 .. list-table::
@@ -42,7 +42,7 @@ clock edges and of accesses within a cycle. The model tests are
      - ``agc_ready`` alone is not registered and drives the hold logic of the
        command register at the ``agc_*`` pins (491 ps budget).
      - ``+test=backpressure``, gate-level bench runs of sign-off
-     - passes in the bench check and in run 8's gate-level runs
+     - passes in the bench check and in run 12's gate-level runs
    * - R2
      - Twiddle writes are refused during a scan, but in idle all root gates
        were closed, so a table write reached the macro with no clock edge and
@@ -51,7 +51,7 @@ clock edges and of accesses within a cycle. The model tests are
      - high
      - A pending indirect access holds the root enable of its macro on.
      - ``+test=memories``
-     - passes in the bench check and in run 8's gate-level runs
+     - passes in the bench check and in run 12's gate-level runs
    * - R3
      - A root enable that powered up at 0 gave its flops no edge during the
        synchronous reset, and about one start in four left ``agc_valid`` at 1
@@ -73,7 +73,7 @@ clock edges and of accesses within a cycle. The model tests are
      - high
      - The fold converts power to a 16-bit log2 code (6.10) before averaging.
      - ``+test=levels``
-     - model tests, bench check and run 8's gate-level runs pass
+     - model tests, bench check and run 12's gate-level runs pass
    * - R5
      - A parity bank map is free of conflicts only for an even read-to-write
        distance L. With L = 7 and the map w[1:0], word 512 is written in cycle
@@ -87,7 +87,7 @@ clock edges and of accesses within a cycle. The model tests are
      - The bank-map check (``make bank-map-check``) passes at L = 12 and fails
        at 9 and 11. The macro check passes in the twelve runs of the bench
        check and failed on an extra clock edge within a cycle at each kind of
-       macro. It is newer than run 8's gate-level runs. A read and a write that
+       macro, and it held in run 12's gate-level runs. A read and a write that
        meet at one sample macro reach its pins as a single write, so only the
        data checks see them. With the map w[1:0] in a copy of the RTL they met
        in all four chains, and ``+test=levels`` and ``+test=workload`` failed
@@ -112,7 +112,7 @@ clock edges and of accesses within a cycle. The model tests are
      - The table holds 0x7FFF there, k = 0, 256 and 512 need no table word, and
        the window is formed unsigned in 17 bits and clamped.
      - ``+test=fullscale``, ``model/test_model.py``
-     - model tests, bench check and run 8's gate-level runs pass
+     - model tests, bench check and run 12's gate-level runs pass
    * - R8
      - A toggle handshake reset at one end falls out of phase. After an odd
        number of transfers, a core reset alone repeated the last APB access,
@@ -122,7 +122,7 @@ clock edges and of accesses within a cycle. The model tests are
      - The reset of each domain also clears the far end of each handshake, and
        core-domain accesses during a core reset end with ``apb_pslverr``.
      - ``+test=resets``
-     - passes in the bench check and in run 8's gate-level runs
+     - passes in the bench check and in run 12's gate-level runs
    * - R9
      - The update map + ((p − map) >> w) truncates downwards. After a clear,
        with w = 4 and a constant p of 5, the map stays at 0, so the local floor
@@ -130,7 +130,7 @@ clock edges and of accesses within a cycle. The model tests are
      - medium
      - The update rounds, map + round((p − map) / 2^w).
      - ``model/test_model.py``, ``+test=average``
-     - model tests, bench check and run 8's gate-level runs pass
+     - model tests, bench check and run 12's gate-level runs pass
    * - R10
      - The window spreads the DC offset of each receiver into FFT bins 2,047, 0
        and 1. Bin 2,047 fell into bin 63 of the channel below, so a spur was
@@ -141,7 +141,7 @@ clock edges and of accesses within a cycle. The model tests are
      - ``+test=memories``, which runs the ``dc_offset`` case and checks that no
        spur or notch lands at DC, and ``test_r10_dc_offset`` of
        ``model/test_model.py``. There is no ``+test=dc_offset`` run.
-     - model tests, bench check and run 8's gate-level runs pass
+     - model tests, bench check and run 12's gate-level runs pass
    * - R11
      - The bit-reversed wiring puts bins c and c + 1024 in one word. A fold that
        took them for neighbours added 0 Hz and −80 MHz into one map bin.
@@ -149,7 +149,7 @@ clock edges and of accesses within a cycle. The model tests are
      - The word layout is specified, and the fold runs one accumulator for each
        half of the spectrum.
      - ``+test=halves``
-     - model tests, bench check and run 8's gate-level runs pass
+     - model tests, bench check and run 12's gate-level runs pass
    * - R12
      - Squaring 16 products a cycle in the fold plus the top-four selection
        need about 1,500 to 1,900 µm², but a 20 by 84 µm map channel offers
@@ -170,9 +170,9 @@ clock edges and of accesses within a cycle. The model tests are
      - The outline is sized from the area after the scan swap and taps on a
        trial floorplan.
      - floorplan check of utilization on the placed design in CI
-     - 53.92% on the final layout of run 8 (``make check-layout``), with the
-       outline fixed at RTL freeze. The floorplan check passed in the CI run
-       recorded with run 8 (commit 6b103e3).
+     - 54.10% on the final layout of run 12 (``make check-layout``), with the
+       outline fixed at RTL freeze (53.92% in run 8). The floorplan check
+       passed in the CI run recorded with run 8 (commit 6b103e3).
    * - R14
      - Feeding the block grid at ideal M7 crossings measures only the block
        share of the drop. At about 1.6 W/mm² the chip M8 and M9 from 50 µm
@@ -184,8 +184,8 @@ clock edges and of accesses within a cycle. The model tests are
      - 2.25% on VSS and 1.66% on VDD in the ir check of run 8's sign-off, each
        rail fed at 20 bump points 50 µm apart. With every SRAM charged its
        specification power and each bump taken as its pad,
-       ``signoff run --only power,ir`` reads 2.66% and 1.21% on run 8's
-       database. That configuration has had no full sign-off.
+       the ir check of run 12's full sign-off reads 2.65% on VSS and 1.20% on
+       VDD.
    * - S1
      - After a clear the log-domain average starts from 0. With the reset
        weight of 3, an interferer at code 30,000 reads 3,750 after one scan,
@@ -195,7 +195,7 @@ clock edges and of accesses within a cycle. The model tests are
      - The first fold of a channel after a clear stores the code directly, and
        each channel carries a measured mark.
      - ``+test=average``, ``model/test_model.py``
-     - model tests, bench check and run 8's gate-level runs pass
+     - model tests, bench check and run 12's gate-level runs pass
    * - S2
      - The maps hold band 1 and the MAC selects channel 5 of band 2 before any
        band-2 scan. The planner answers with the notches and backoff measured
@@ -204,7 +204,7 @@ clock edges and of accesses within a cycle. The model tests are
      - The select band is compared with the map band, and a mismatch returns a
        command with no data.
      - ``+test=band_change``
-     - model tests, bench check and run 8's gate-level runs pass
+     - model tests, bench check and run 12's gate-level runs pass
    * - S3
      - A core reset held for only three APB cycles ends before its reset state
        has reached the APB end and come back (17.8 ns). The cleared core end
@@ -215,7 +215,7 @@ clock edges and of accesses within a cycle. The model tests are
        domain has returned, and the minimum reset length (20 ns) covers that
        round trip.
      - ``+test=resets`` at 20 ns in each cycle of a crossing transfer
-     - passes in the bench check and in run 8's gate-level runs
+     - passes in the bench check and in run 12's gate-level runs
    * - S4
      - A core reset alone returns the core copy of the thresholds and weight to
        reset values while the APB registers still read what software wrote, so
@@ -225,7 +225,7 @@ clock edges and of accesses within a cycle. The model tests are
        whole configuration is sent again before a scan start or select uses
        it.
      - ``+test=resets``
-     - passes in the bench check and in run 8's gate-level runs
+     - passes in the bench check and in run 12's gate-level runs
    * - S5
      - A select that meets the first fold after a clear reads a channel in
        which some words are folded and the rest still hold 0, so the mean,
@@ -234,7 +234,7 @@ clock edges and of accesses within a cycle. The model tests are
      - A channel is marked measured only when its fold completes, and an
        unmeasured channel returns a command with no data.
      - ``+test=collisions``
-     - passes in the bench check and in run 8's gate-level runs
+     - passes in the bench check and in run 12's gate-level runs
    * - L1
      - The addition half floor((a + b + 1) / 2) of every stage adds a quarter
        of a code on average and piles up in the low bins. With noise at
@@ -264,7 +264,7 @@ clock edges and of accesses within a cycle. The model tests are
        core-domain access after an APB reset, and events within 16 core
        cycles of the fall of ``rst_apb_n`` may be lost.
      - ``+test=resets``
-     - passes in the bench check and in run 8's gate-level runs
+     - passes in the bench check and in run 12's gate-level runs
    * - L3
      - On the scan-swapped netlist every gate-level run of the testbench
        failed, each APB access taking one cycle more. The testbench writes
@@ -350,10 +350,11 @@ clock edges and of accesses within a cycle. The model tests are
        hang on the root gate's net directly. The latest path must lose at least
        31 ps at the slow corner, plus what routing moves.
      - clock report of ``make signoff``, insertion at each mode and corner
-     - open. In run 10's clock-tree stage (placement parasitics) the latest
-       flops of chain 0 and of the capture branch arrive at 398.4 and 409.0 ps
-       at the slow corner. ``make check-clock`` read 393.1 ps on run 8 and has
-       not run on run 10.
+     - open. ``make check-clock`` on run 12's final database reads 411.4 ps
+       at the slow corner and 295.4 ps at the fast corner. The trunk reaches
+       the root gates at 172.7 to 215.9 ps (clock report of run 12), so the
+       port and trunk still overrun their 140 ps, and run 12's two new root
+       gates load the trunk further. Run 8 read 393.1 ps.
    * - T2
      - The skew window can overflow. The macros are aimed 25 ps ahead of the
        mean flop arrival, and the macro loop leaves a macro up to 15 ps ahead
@@ -374,10 +375,10 @@ clock edges and of accesses within a cycle. The model tests are
        The section drops the claim that the mean lies in the upper half and
        states the rule.
      - clock report of ``make signoff``, skew over flops and SRAM clock pins
-     - open. ``make check-clock`` read 99.9 ps at the slow corner and 83.6 ps
-       at the fast corner on run 8. Run 10's clock-tree stage gives 74.3 ps at
-       the slow corner with placement parasitics, and no routed figure of run
-       10 is recorded.
+     - met in run 12, whose ``make check-clock`` reads 75.5 ps at the slow
+       corner and 59.5 ps at the fast corner over flops and SRAM clock pins.
+       The rule of aiming from the window was not made, so the margin rests on
+       the measured spread, not on a bound. Run 8 read 99.9 and 83.6 ps.
    * - T3
      - The macro lead is taken against the mean of all flops, but each macro's
        own input registers (enable, write, address and data in its bank) sit in
@@ -403,11 +404,12 @@ clock edges and of accesses within a cycle. The model tests are
        Timing budgets section places the 64-bit bank multiplexer behind the
        read register, where the RTL has it.
      - hold at the macro inputs in sign-off, hold-buffer share
-     - open. In run 8's sign-off hold passed at every endpoint (+0.08 ps at the
-       fast corner, an estimate at the macros, whose timing views are typical
-       only), with a hold-buffer share of 3.23% (``make check-hold-buffers``)
-       and 50 of the clock-tree stage's hold buffers at SRAM inputs (record of
-       run 8's hold buffers). Not checked on run 10.
+     - met by repair in run 12. Its sign-off passes hold at every endpoint in
+       both modes (+0.57 ps at the fast corner, an estimate at the macros,
+       whose timing views are typical only), with a hold-buffer share of 3.31%
+       (``make check-hold-buffers``). The macros are not aimed at their own
+       input registers, so the macro inputs are hold-buffered, and the margin
+       is thin.
    * - T4
      - The root gates are clocked at the end of the trunk (171.2 to 185.1 ps at
        the slow corner), while their enables start at ungated flops at the
@@ -435,8 +437,11 @@ clock edges and of accesses within a cycle. The model tests are
        restated.
      - setup at the gate enables after repair, gate-level bench runs (five
        edges after an indirect access)
-     - open, repair not run in the trial. No gate-level run has a netlist with
-       this tree, and run 8's gate-level runs are older than the edge count.
+     - met by repair in run 12. Its sign-off passes setup in both modes (+18.4
+       ps at the slow corner) with every root enable timed, including those of
+       the two idle gates, and its gate-level runs (24 of 24, with the macro
+       models' edge count) pass on the final netlist. The section on clocks,
+       resets and modes still calls the root enables registers.
    * - T5
      - Shift mode was checked on the trial's database with the shift
        constraints at the fast corner. Both clocks keep their own trees
@@ -476,5 +481,9 @@ clock edges and of accesses within a cycle. The model tests are
        every cell that runs in idle, with the root gates, and the table is
        corrected.
      - idle power ratio of ``make signoff`` from the workload run
-     - open, estimate from the trial without repair or routing.
-       ``make check-idle-power`` read 18.2% on run 8 and has not run on run 10.
+     - met in run 12. The free branches take ``BUFx4f`` where slew allows
+       (commit bf60792), and the sequencer and the core end of the register
+       block have idle gates (commit 3662fec), so 118 flops stay on the free
+       clock. ``make check-idle-power`` reads 6.25% on run 12's final database
+       (18.2% on run 8). The sample pin registers stay free-running and the
+       balancing still adds buffers on free branches.

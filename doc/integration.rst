@@ -9,19 +9,23 @@ and the AGC, and its north edge faces the MAC and the APB bus. The function,
 ports and registers are given in the specification and the interface document.
 These notes give what the chip needs to place, feed, clock and time the block.
 
-Every figure here is from run 8: the frozen RTL of commit 2ce25b3 taken through
-the flow of commit 7ead289, its sign-off with ``signoff run`` and the project's
-own checks on the same final database. The block is not signed off. The open
-items that concern the chip are listed at the end. The views and these figures
-will be renewed from the closing run.
+The figures here are from run 12, the closing run: the RTL of commit 3662fec
+taken through the flow of commit 5c20b6d, its sign-off with ``signoff run`` and
+the project's own checks on the same final database. A figure that could not be
+taken from run 12 names its run. Run 12's RTL puts the sequencer and the core
+end of the APB registers behind root clock gates of their own, and its flow
+gives the free branches of the clock tree small buffers for idle power. The
+block is not signed off. The open items that concern the chip are listed at the
+end.
 
 Outline and pins
 ----------------
 
 The die is 257.04 by 217.08 µm (55,798 µm²) with its origin at the lower left
 corner. The core is inset by 2.16 µm on every side. Signals route inside on M1
-to M7, and M8 and M9 carry only the supply straps of `Power grid`_. The abstract
-obstructs M1 to M9 over the block, so the chip routes no signal across it.
+to M7, and the block's M8 and M9 carry only the supply straps of `Power grid`_.
+The abstract obstructs M1 to M7 over the whole outline and leaves M8 and M9 open
+between the straps, where the chip may route signals across the block.
 
 Pins are 0.024 by 0.084 µm, at a pitch of 0.192 µm (four M4 or M5 tracks)
 within a group. Positions are pin centres along the edge, counted from the
@@ -75,7 +79,7 @@ origin. Each bus runs in bit order with bit 0 at the lowest coordinate.
      - x = 127.836 to 129.372
      - the test controller
 
-The west edge holds 163 pins, the north edge 103 and the south edge 17. The
+The west edge holds 163 pins, the north edge 102 and the south edge 17. The
 scan outputs are not in bit order, because the pin placer ordered them freely
 within their region.
 
@@ -85,9 +89,10 @@ Power grid
 The block grid has M1 and M2 rails, M5 straps that also cross the M4 supply pins
 of the macros, and M6 and M7 straps. Above them the block draws the M8 and M9
 straps of the chip grid over its own area at the chip's 10 µm pitch, so that one
-analysis covers the path from the bumps down to the cells. The M9 straps are the
-supply pins of the abstract. The chip grid must continue these straps at the
-same pitch and offsets and join them at the block's M9 pins.
+analysis covers the path from the bumps down to the cells. Every M8 and M9
+strap is a shape of the abstract's supply pins (the M9 straps of each net in one
+port). The chip grid must continue these straps at the same pitch and offsets
+and join them over the block.
 
 =====  ==========  ==========  ==============================  ==============================
 layer  direction   width (µm)  VDD at                          VSS at
@@ -115,8 +120,9 @@ macros carry their Liberty figure on top. The drop therefore includes the chip's
 M8 and M9 over the block, and the specification's 3% per rail covers the whole
 path from these bumps to the cells. A sparser bump array, smaller pads or pads off
 these straps do not keep the figures below, and the analysis must be repeated: with
-one feed point a bump, VSS read 4.89%. Because the drops of the levels add, the
-chip's own drop above the bumps must fit in what the block leaves of its budget.
+one feed point a bump, VSS read 4.89% on run 8's database. Because the drops of
+the levels add, the chip's own drop above the bumps must fit in what the block
+leaves of its budget.
 
 .. list-table::
    :header-rows: 1
@@ -128,20 +134,19 @@ chip's own drop above the bumps must fit in what the block leaves of its budget.
      - worst point
      - source
    * - VDD
-     - 8.4 mV, 1.21%
-     - leaves 1.79%
+     - 8.4 mV, 1.20%
+     - leaves 1.80%
      - sample macro 3 of chain 1 at (246.5, 65.9) µm
-     - ``signoff`` power and ir on run 8's database, configuration of commit
-       e1160d7
+     - ``signoff`` power and ir
    * - VSS
-     - 18.6 mV, 2.66%
-     - leaves 0.34%
+     - 18.5 mV, 2.65%
+     - leaves 0.35%
      - sample macro 2 of chain 1 at (246.5, 22.9) µm
      - as above
 
 The percentages are of the typical supply of 0.7 V, at which the power was
-analysed (104.8 mW in all). Against 3% of the slow corner's 0.63 V (18.9 mV) the
-worst rail keeps 0.3 mV. The figures are estimates, because the macro currents
+analysed (103 mW in all). Against 3% of the slow corner's 0.63 V (18.9 mV) the
+worst rail keeps 0.4 mV. The figures are estimates, because the macro currents
 come from the macros' typical-only Liberty and the specification's figures.
 
 Power
@@ -161,27 +166,41 @@ idle run, in which scans are stopped and APB is quiet.
      - total (mW)
      - source
    * - workload
-     - 19.48
-     - 31.14
-     - 50.61 (estimate)
-     - ``signoff`` power, run 8
+     - 17.44
+     - 85.30
+     - 102.75 (estimate)
+     - ``signoff`` power
    * - workload
-     - 17.20
+     - 15.20
      - 31.10
-     - 48.30 (estimate)
-     - ``make check-idle-power``, run 8
+     - 46.30 (estimate)
+     - ``make check-idle-power``
    * - idle
-     - 3.13
+     - 0.95
      - 2.84
-     - 5.97 (estimate)
-     - ``make check-idle-power``, run 8
+     - 3.79 (estimate)
+     - ``make check-idle-power``
 
 The two workload rows are separate measurements with their own activity traces.
-In the sign-off row the clock network takes 7.71 mW and leakage 3.17 mW. In idle
-the clock network takes 1.94 mW, the flops 1.00 mW and leakage about 0.38 mW.
-The idle standard-cell power is 18.2% of the workload's against the
-specification's 15%, which is open, because the ungated part of the ``clk_core``
-tree and the 663 flops outside the root gates keep toggling in idle.
+The sign-off charges every SRAM at least its full-load power from the
+specification, as for the static drop, while the idle-power check takes the
+macros from their Liberty alone. In the sign-off row the clock network takes
+6.03 mW and leakage 3.11 mW, macros included. In idle the clock network takes
+0.49 mW, the flops 0.28 mW and leakage about 0.32 mW. The idle standard-cell
+power is 6.25% of the workload's, within the specification's 15%.
+
+In idle every root gate of ``clk_core`` is closed, those of the sequencer and of
+the core end of the APB registers included. The clock then reaches only the
+trunk, the root gates' clock pins, the free branches and the ``clk_apb`` domain.
+The free flops of ``clk_core`` are the 108 pin registers of the sample and
+sideband inputs and the 10 synchronizer flops, 118 in all (run 8 left 663 flops
+outside its root gates). The free branches hold 26 buffers, 25 of them
+``BUFx4f_ASAP7_75t_SL``, because they run at the full clock rate in idle and are
+sized only for their slew. The enables of the sequencer's and the registers'
+gates are ORs of registered terms, given in the specification (Power), so a
+gated flop changes at the same edge as it would on the free clock. A sideband
+command, a channel select or an APB access therefore wakes the block without a
+lost cycle, and the command latency is unchanged.
 
 Corners and margins
 -------------------
@@ -203,16 +222,26 @@ uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both modes.
 ======================  ==========  ==========  ==========  ======================
 figure (ps)             slow        typical     fast        source
 ======================  ==========  ==========  ==========  ======================
-setup slack, ``func``   +17.8       +223.8      +268.9      ``signoff`` slack
-setup slack, ``shift``  +400.4      +535.4      +609.7      ``signoff`` slack
-hold slack, both modes  +14.4       +8.0        +0.08       ``signoff`` slack
-clock-pin slew          not judged  40.9        not judged  ``signoff`` clocks
+setup slack, ``func``   +18.4       +189.6      +236.3      ``signoff`` slack
+setup slack, ``shift``  +349.1      +541.9      +644.5      ``signoff`` slack
+hold slack, both modes  +9.0        +7.0        +0.6        ``signoff`` slack
+clock-pin slew          not judged  95.8        not judged  ``signoff`` clocks
 ======================  ==========  ==========  ==========  ======================
 
-All figures are of run 8. The worst setup and hold endpoints are flops, not
-macro pins, but paths to and from the macros rest on their typical-only views.
-The fast-corner hold margin of 0.08 ps is small enough that the chip's own
-extraction of the boundary nets can bring a hold miss back.
+The worst setup and hold endpoints are flops, not macro pins, but paths to and
+from the macros rest on their typical-only views. The fast-corner hold margin of
+0.6 ps lies on an internal scan connection (``u_capture_window`` to the scan
+input of ``u_map_store/map_read_data[28]_reg``), so the chip's extraction of the
+boundary nets does not change it. The worst hold slack at an output port is
++39.7 ps at the fast corner (``agc_data[5]``).
+
+The clock-pin slew at the typical corner is 95.8 ps against the sign-off's 60 ps,
+and 148 of the 13,407 register clock pins are over. The worst pin is on a leaf
+net on which one ``BUFx16f_ASAP7_75t_SL`` drives 44 flops of the planner, routed
+over about 32 by 63 µm. This is open. The first sign-off of run 12 also found
+four signal pins of ``mem_done[1]`` over the 320 ps slew limit at the slow corner
+(322.6 ps); the swap stage took their driver to SLVT, and the final database has
+no signal pin over the limits.
 
 Port budgets
 ------------
@@ -286,8 +315,9 @@ The inside budget is the period less the outside delay and the setup
 uncertainty. Every input but ``agc_ready`` is registered at its pin and every
 output comes from a register. ``agc_ready`` is not registered at its pin and
 drives the hold enables of the 65 flops of the command register within the
-same 491 ps. In run 8 the registers on port paths sit within 30.5 ps of the
-mean latency of ``clk_core`` at the slow corner (``signoff`` clocks).
+same 491 ps. The registers on port paths sit within 26.5 ps of the mean latency
+of ``clk_core`` at the slow corner and within 27.6 ps at the fast corner
+(``signoff`` clocks).
 
 The resets and ``scan_en`` have no outside budget. Both resets are asynchronous
 and bounded inside to 941 ps from the pin to their synchronizers, without a hold
@@ -347,29 +377,35 @@ timed as the functional mode.
 =====  ==============  ===============  ============  =====  ======================
 chain  input           output           clock         flops  ``scan_out`` polarity
 =====  ==============  ===============  ============  =====  ======================
-0      ``scan_in[0]``  ``scan_out[0]``  ``clk_apb``   316    as shifted in
-1      ``scan_in[1]``  ``scan_out[1]``  ``clk_core``  1,861  inverted
-2      ``scan_in[2]``  ``scan_out[2]``  ``clk_core``  1,861  inverted
-3      ``scan_in[3]``  ``scan_out[3]``  ``clk_core``  1,861  inverted
-4      ``scan_in[4]``  ``scan_out[4]``  ``clk_core``  1,861  inverted
-5      ``scan_in[5]``  ``scan_out[5]``  ``clk_core``  1,861  inverted
-6      ``scan_in[6]``  ``scan_out[6]``  ``clk_core``  1,861  inverted
-7      ``scan_in[7]``  ``scan_out[7]``  ``clk_core``  1,862  as shifted in
+0      ``scan_in[0]``  ``scan_out[0]``  ``clk_apb``   314    as shifted in
+1      ``scan_in[1]``  ``scan_out[1]``  ``clk_core``  1,870  as shifted in
+2      ``scan_in[2]``  ``scan_out[2]``  ``clk_core``  1,870  as shifted in
+3      ``scan_in[3]``  ``scan_out[3]``  ``clk_core``  1,871  inverted
+4      ``scan_in[4]``  ``scan_out[4]``  ``clk_core``  1,870  as shifted in
+5      ``scan_in[5]``  ``scan_out[5]``  ``clk_core``  1,871  inverted
+6      ``scan_in[6]``  ``scan_out[6]``  ``clk_core``  1,870  as shifted in
+7      ``scan_in[7]``  ``scan_out[7]``  ``clk_core``  1,871  inverted
 =====  ==============  ===============  ============  =====  ======================
 
 A chain's output is inverted when its length is odd, because each scan flop
-passes its QN output on. The lengths are run 8's stitching, and a new layout can
+passes its QN output on. The lengths are run 12's stitching, and a new layout can
 change them. The scan-shift check (``make check-scan-shift``) shifted 256 bits
-through each chain of run 8's final netlist, and none was broken.
+through each chain of run 12's final netlist, and none was broken.
 
 Clock entry
 -----------
 
 Both clocks enter at the middle of the north edge on M5. ``clk_core`` drives a
-single ``BUFx16f_ASAP7_75t_SL`` beside its pin, and the eight root clock gates
-stand in one row under it. ``clk_apb`` drives the root buffer of its tree about
-48 µm from the pin, so its port sees more wire. The block sets no source
-latency, and the constraints time both clocks from their ports.
+single ``INVx13_ASAP7_75t_SL`` under its pin, the first of the eight inverters of
+a trunk that carries the clock as an H-tree to the root clock gates and to the
+two taps of the free flops. There are ten root gates, one of them for the
+sequencer (``u_gate_sequencer``) and one for the core end of the APB registers
+(``u_gate_registers``). A root gate whose loads spread over the quarters of the
+core is copied for each quarter that holds enough of them, so 18 root gates
+stand at their loads, and their clock pins see 172.7 to 215.9 ps at the slow
+corner. ``clk_apb`` drives the root buffer of its tree about 45 µm from the pin,
+so its port sees more wire. The block sets no source latency, and the
+constraints time both clocks from their ports.
 
 The chip's clock tree should balance the block against its mean register
 latency: the chip's clock must reach the block's port that much ahead of the
@@ -383,51 +419,52 @@ functional mode.
    :header-rows: 1
    :widths: 30 17 17 17 19
 
-   * - figure, run 8
+   * - figure, run 12
      - ``clk_core``, slow
      - ``clk_core``, fast
      - ``clk_apb``, slow
      - ``clk_apb``, fast
    * - mean register latency (ps)
-     - 329.1
-     - 220.9
-     - 122.5
-     - 72.5
+     - 345.9
+     - 243.5
+     - 124.5
+     - 74.3
    * - earliest early arrival (ps)
-     - 255.5 (estimate)
-     - 170.6 (estimate)
-     - 106.8
-     - 62.1
+     - 274.6
+     - 192.9
+     - 107.6
+     - 62.6
    * - latest late arrival, the insertion delay (ps)
-     - 393.1
-     - 278.7
-     - 139.0
-     - 83.8
+     - 411.4
+     - 295.4
+     - 144.9
+     - 90.1
    * - skew over flops and SRAM clock pins (ps)
-     - 99.9 (estimate)
-     - 83.6 (estimate)
-     - 14.7
-     - 11.7
+     - 75.5
+     - 59.5
+     - 19.2
+     - 17.4
    * - capacitance at the port (fF)
-     - 2.72
-     - 3.21
-     - 6.95
-     - 7.44
+     - 7.67
+     - 9.25
+     - 7.13
+     - 7.63
 
-At the typical corner the mean register latency is 257.2 ps for ``clk_core`` and
-89.4 ps for ``clk_apb`` (``signoff`` clocks, run 8). The capacitance is that of
-the block alone, pin and wire, with the Liberty's maximum pin capacitance. The
-earliest arrivals and the skews of ``clk_core`` are set by a sample macro's
-clock pin, whose load comes from the typical-only view. The insertion delay of
-393.1 ps and the skew of 99.9 ps at the slow corner miss the specification's
-350 ps and 80 ps, which is open.
+At the typical corner the mean register latency is 276.8 ps for ``clk_core`` and
+91.3 ps for ``clk_apb`` (``signoff`` clocks). The capacitance is that of the
+block alone, pin and wire, with the Liberty's maximum pin capacitance, and the
+pin inverter of the ``clk_core`` trunk gives most of it. The earliest arrivals
+and the skews are set by flops, and the SRAM clock pins lie inside the flops'
+window. The insertion delay of 411.4 ps at the slow corner misses the
+specification's 350 ps in both modes, which is open. The skew of 75.5 ps meets
+the specification's 80 ps.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final database, each in an
 OpenROAD session of its own. The LEF abstract and the Liberty models are committed
-in ``views/``, written from run 8's final database, and ``signoff run`` compares
+in ``views/``, written from run 12's final database, and ``signoff run`` compares
 them with the rebuilt ones at every full run.
 
 .. list-table::
@@ -437,8 +474,9 @@ them with the rebuilt ones at every full run.
    * - view
      - contents
    * - LEF abstract
-     - outline, signal pins with their layers, the M8 and M9 supply straps as
-       pins, and obstructions on M1 to M7 over the block
+     - outline, signal pins with their layers, every M8 and M9 supply strap as
+       a pin shape (see `Power grid`_), and obstructions on M1 to M7 over the
+       block
    * - Liberty
      - a timing model for each mode (``func``, ``shift``) and corner (slow,
        typical, fast), read with ``-max``, and an early twin of each, read with
@@ -458,11 +496,12 @@ them with the rebuilt ones at every full run.
 
 ``make check-views`` times the block as its LEF and Liberty in a wrapper at every
 mode and corner and holds each port's slack to the flat timing of the routed design
-within the larger of 1% of the period and 2 ps (9.41 ps). On run 8's database all
-six views agree, the worst at 8.56 ps (``scan_in[0]`` setup in shift mode at the
-slow corner). The inputs read 2 to 9 ps more slack in the views, because the flat
-timing derates the clock port's driving cell early at the capturing register and
-late at the reference register of the budgets.
+within the larger of 1% of the period and 2 ps (9.41 ps). The check has not been
+run on run 12's views. On run 8's database all six views agreed, the worst at
+8.56 ps (``scan_in[0]`` setup in shift mode at the slow corner). The inputs read
+2 to 9 ps more slack in the views, because the flat timing derates the clock
+port's driving cell early at the capturing register and late at the reference
+register of the budgets.
 
 What the views do not cover:
 
@@ -486,13 +525,20 @@ What the views do not cover:
 Open items
 ----------
 
-These items of run 8 concern the chip and stand open in sign-off:
+These items of run 12 concern the chip and stand open:
 
-- The ``clk_core`` insertion delay and skew, as given in `Clock entry`_.
-- The idle power ratio, as given in `Power`_.
-- ``scan_in[5]`` and ``scan_in[6]`` reach the first flop of their chain with no
-  buffer, so the chip's driver sees that flop's scan input directly.
-- The comparison of the RTL with the netlist's registers is open. The final
-  netlist is proved equal to the synthesized one and passes every gate-level
-  run of the testbench.
-- The hold margin of 0.08 ps at the fast corner.
+- The ``clk_core`` insertion delay of 411.4 ps at the slow corner against the
+  specification's 350 ps, as given in `Clock entry`_.
+- The clock-pin slew of 95.8 ps at the typical corner against the sign-off's
+  60 ps, as given in `Corners and margins`_.
+- The hold margin of 0.6 ps at the fast corner.
+- ``make check-views`` has not been run on run 12's views, so their agreement
+  with the flat timing rests on run 8.
+
+``signoff run`` on run 12's database ends in FAIL. Its clocks and electrical
+checks fail on the slews above. Its rtl and electrical checks also fail on the
+pending entries of two items of run 8 that run 12 closes, because nothing fails
+under them any more and they must be removed: the comparison of the RTL with the
+final netlist now proves every register, output, clock, reset and macro input
+equal, and every scan input has a buffer at its pin. Run 12 also closes the
+``clk_core`` skew (75.5 ps) and the idle power ratio (6.25%).

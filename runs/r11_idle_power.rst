@@ -122,7 +122,7 @@ carries both fixes on the changed RTL from synthesis onwards.
 Both fixes together
 -------------------
 
-Run 12 (RTL of commit 3662fec, flow of commit bf60792) has 118 free flops on
+Run 12 (RTL of commit 3662fec, flow of commit bf60792 up to the clock tree) has 118 free flops on
 two taps, and its free branches came to 25 ``BUFx4f`` and one ``BUFx16f``.
 ``make check-idle-power`` on its clock-tree database (placement parasitics,
 TT) read:

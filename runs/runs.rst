@@ -109,3 +109,23 @@ before the clock tree the clocks are ideal.
      - 58, not cleared
      - 29,940 after the clock tree
      - Run 10: the clock structure
+   * - 11
+     - 2ce25b3, flow of bf60792
+     - clock tree (routing stopped, superseded by run 12)
+     - -21.3 after the tree
+     - -741.6
+     - +9.7 after the tree
+     -
+     - not routed
+     - 29,948 after the clock tree
+     - Run 11: idle power
+   * - 12
+     - 3662fec (idle gates), flow of 5c20b6d
+     - GDS, full sign-off
+     - +18.4 signed off
+     - 0.0
+     - +0.57 signed off
+     - 0
+     - 0
+     - 15,617 standard cells, 30,357 with macros
+     - Run 12: the closing run of the closure round; Run 11: idle power

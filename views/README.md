@@ -6,13 +6,13 @@ by hand. `signoff run` compares them with the views of each full run (`[[rebuilt
 `signoff/interference_scanner.toml`), so they must be committed again whenever the
 layout changes.
 
-The files committed now were written from run 8's final database, the best routed
-database so far, by `make views` with the views script of commit dda4f4a. Run 10 was
-not routed to the end, so its views do not exist.
+The files committed now were written from run 12's final database (RTL of commit
+3662fec, flow of commit 5c20b6d) by `make views`, with the views script of the current
+flow, which has not changed since commit dda4f4a.
 
 | file | contents |
 |---|---|
-| `interference_scanner.lef` | outline, signal pins with their layers, supply pins on the M8 and M9 straps, obstructions on M1 to M7 over the whole outline |
+| `interference_scanner.lef` | outline, signal pins with their layers, supply pins on every M8 and M9 strap, obstructions on M1 to M7 over the whole outline |
 | `interference_scanner_MODE_CORNER.lib` | timing model of mode `func` or `shift` at corner `slow` (SS), `typical` (TT) or `fast` (FF), read for late (max) analysis |
 | `interference_scanner_MODE_CORNER_early.lib` | the same model with early clock-to-output arcs, read for early (min) analysis |
 
@@ -24,10 +24,12 @@ not routed to the end, so its views do not exist.
 | north | M5 | `mac_sb`, `apb_*`, `clk_core`, `clk_apb`, `rst_core_n`, `rst_apb_n` |
 | south | M5 | `scan_*` |
 
-The supply pins `VDD` and `VSS` are the block's M8 (horizontal) and M9 (vertical)
-straps, 1.6 µm wide at a 10 µm pitch for each net. The chip grid must run its M8 and
-M9 straps on these positions. Signals may cross the block on M8 and M9 between the
-straps.
+The block's M8 (horizontal) and M9 (vertical) straps of `VDD` and `VSS` are 1.6 µm
+wide at a 10 µm pitch for each net. The chip grid must run its M8 and M9 straps on
+these positions. Signals may cross the block on M8 and M9 between the straps.
+
+Every M8 and M9 strap is a shape of the LEF's supply pins; the M9 straps of each net
+share one port.
 
 ## Timing models
 
@@ -57,7 +59,7 @@ with the same SRAM views.
 - The models hold no power data, and no arcs for `scan_en` (a case in both modes) or for
   the pins that the interface leaves unused.
 - `make check-views` holds each port's slack in the views to the flat timing of the
-  routed block within the larger of 1% of the 941.18 ps period and 2 ps. At the inputs
-  the views read 2 to 9 ps more slack than the flat timing, because the flat timing
-  derates the driving cell of the clock port early at the register and late at the
-  reference register of the budgets.
+  routed block within the larger of 1% of the 941.18 ps period and 2 ps. On run 8's
+  views the inputs read 2 to 9 ps more slack than the flat timing, because the flat
+  timing derates the driving cell of the clock port early at the register and late at
+  the reference register of the budgets. The check has not been run on run 12's views.
