@@ -496,12 +496,16 @@ them with the rebuilt ones at every full run.
 
 ``make check-views`` times the block as its LEF and Liberty in a wrapper at every
 mode and corner and holds each port's slack to the flat timing of the routed design
-within the larger of 1% of the period and 2 ps (9.41 ps). The check has not been
-run on run 12's views. On run 8's database all six views agreed, the worst at
-8.56 ps (``scan_in[0]`` setup in shift mode at the slow corner). The inputs read
-2 to 9 ps more slack in the views, because the flat timing derates the clock
-port's driving cell early at the capturing register and late at the reference
-register of the budgets.
+within the larger of 1% of the period and 2 ps (9.41 ps). On run 12's database
+it fails in the func views at the slow and typical corners and the shift view at
+the slow corner: 585 input-port slacks differ by more, the worst +13.03 ps at
+``fe_data[83]`` (setup, shift, slow), all at the sample, sideband and
+``agc_ready`` inputs, and the views read more slack than the flat timing. On run
+8's database all six views agreed, the worst at 8.56 ps, where the inputs read 2
+to 9 ps more slack in the views because the flat timing derates the clock port's
+driving cell early at the capturing register and late at the reference register
+of the budgets. The further 3 ps or so of run 12 come with its pin registers'
+slower free clock branches, which is not yet explained in full.
 
 What the views do not cover:
 
@@ -532,13 +536,15 @@ These items of run 12 concern the chip and stand open:
 - The clock-pin slew of 95.8 ps at the typical corner against the sign-off's
   60 ps, as given in `Corners and margins`_.
 - The hold margin of 0.6 ps at the fast corner.
-- ``make check-views`` has not been run on run 12's views, so their agreement
-  with the flat timing rests on run 8.
+- ``make check-views`` fails on run 12's views: they give the sample, sideband
+  and ``agc_ready`` inputs 10 to 13 ps more setup and hold slack than the flat
+  timing of the routed block, worst +13.03 ps at ``fe_data[83]`` (shift,
+  slow) against 9.41 ps. The top should take about 13 ps off the views' slack at
+  these inputs until the views are mended.
 
-``signoff run`` on run 12's database ends in FAIL. Its clocks and electrical
-checks fail on the slews above. Its rtl and electrical checks also fail on the
-pending entries of two items of run 8 that run 12 closes, because nothing fails
-under them any more and they must be removed: the comparison of the RTL with the
-final netlist now proves every register, output, clock, reset and macro input
-equal, and every scan input has a buffer at its pin. Run 12 also closes the
-``clk_core`` skew (75.5 ps) and the idle power ratio (6.25%).
+The full ``signoff run`` on run 12's final database passes every check but
+clocks, which fails on the clock-pin slew above. The comparison of the RTL with
+the final netlist proves every register, output, clock, reset and macro input
+equal, every scan input has a buffer at its pin, and no signal pin is over the
+limits. Run 12 also closes the ``clk_core`` skew (75.5 ps) and the idle power
+ratio (6.25%).

@@ -121,7 +121,20 @@ up to 48 flops within 80 µm; the worst net drives 44 planner flops over about
 32 by 63 µm. With placement parasitics the stage read these nets inside the
 limit, and the routed wires came out longer. The pending row written for it
 named the check's group (``clocks:slew``), which covers no item, so the check
-failed instead of standing open; the rows now name the two items.
+failed instead of standing open; the rows now name the two items, and
+``signoff run --only clocks`` with them reads:
+
+::
+
+    OPEN  clocks       14 of 16 items passed, 845 s
+    SIGNOFF PARTIAL interference_scanner (not signed off): 0 passed; open: clocks; ...
+
+``make check-views`` on the views of the second run fails in three of the six
+views: 585 input-port slacks differ from the flat timing by more than 9.41 ps,
+the worst +13.03 ps at ``fe_data[83]`` (setup, shift, SS), all at the sample, sideband and
+``agc_ready`` inputs, with more slack in the views. Run 8's views passed at
+8.56 ps. The pin registers of these inputs are on the free branches that run
+12 sized down; the cause is not yet shown.
 
 .. list-table::
    :header-rows: 1

@@ -6,97 +6,103 @@ from each of four receive chains, windows and transforms them, and folds the
 power spectrum into interferer maps of 64 channels by 64 bins. When the MAC
 names the receive channel, it returns a gain backoff and up to four notch
 positions to the AGC within 24 cycles. It is a flat ASAP7 block at 1.0625 GHz
-with 22 SRAM macros and about 111,000 standard cells after routing (run 8).
+with 22 SRAM macros and about 113,000 standard cells after routing (run 12).
 
-![routed layout of run 8](runs/final.png)
+![routed layout of run 12](runs/final.png)
 
-The design is **not signed off**. The best routed database is still run 8's,
-whose full `signoff run` ended `SIGNOFF OPEN` (28 checks passed, rtl and
-electrical open) and two of whose own checks miss (clock, idle power). Run 10
-carried the fixes of this round through the clock tree and global routing, but
-its detailed routing did not clear and it has no routed database. Every miss
-has a row in `signoff/pending`, with its best figure and cause.
+The design is **not signed off**. The closing run of this round, run 12 (the
+RTL of commit 3662fec through the flow of commit 5c20b6d), passed 29 checks of
+its full `signoff run` and failed one, clocks, on the clock-pin slew at the
+typical corner. That miss was written to `signoff/pending` under the check's
+group name, which covers no item, so the run ended `SIGNOFF FAIL` rather than
+open; the rows now name its two items, and `signoff run --only clocks` with
+them reads OPEN. Two own checks miss: the clock insertion delay at SS and the
+views against flat timing. Every miss has a row in `signoff/pending`, with its
+best figure and cause.
 
 ## Targets
 
-The sign-off figures are run 8's: the frozen RTL (commit 2ce25b3) through the
-flow of commit 7ead289, checked by `signoff run` with every check in both
-modes (the record of run 8's first sign-off in `runs/`). Run 10 is the frozen
-RTL through the flow of commit 3419b0a, up to the clock tree and global
-routing (the record of run 10's clock structure in `runs/`). Figures of later
-commits name the commit. Slow is SS, 0.63 V, 100 C; fast is FF.
+The figures are run 12's: the RTL of commit 3662fec (the frozen RTL of
+2ce25b3 with the idle gates of the sequencer and the register block) and the
+bench of commit 9a1058a, through the flow of commit 5c20b6d, checked by
+`signoff run` with every check in both modes and by the own checks on the
+same final database (the record of run 12 in `runs/`). Slow is SS, 0.63 V,
+100 C; fast is FF.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
-| clock period | 0.941 ns (1.0625 GHz) | setup slack +17.8 ps at SS (run 8); -0.3 ps at global route (run 10) | `signoff` slack | met in run 8 |
-| hold | 0 ps | +0.08 ps at FF, after two threshold-voltage swaps (run 8) | `signoff` slack | met in run 8 |
-| transform time a chain | 11,500 cycles | 11,279 (commit 284e01c) | `+test=workload`, `FIGURE fft_cycles` | met |
-| select to command | 24 cycles | 16 (commit 284e01c) | `+test=workload`, `FIGURE cmd_latency_cycles` | met |
-| clock skew, flops and SRAM clock pins | 80 ps | 99.9 ps slow, 83.6 ps fast (run 8, extracted); 74.3 ps slow at the tree stage (run 10, placement parasitics) | `make check-clock`; the tree stage's own lines | open |
-| clock insertion delay | 350 ps | 393.1 ps slow, 278.7 ps fast (run 8, extracted); 409.0 ps slow at the tree stage (run 10), 436.3 ps with the trunk at default width (commit 4b2bfca) | `make check-clock`; the tree stage's own lines | open |
-| clock-pin slew at typical | 60 ps | 40.9 ps (run 8) | `signoff` clocks | met in run 8 |
-| static IR drop | 3% per rail | 2.66% VSS, 1.21% VDD on run 8's database, every SRAM at its specification power, each bump taken as its pad (commit e1160d7) | `signoff` power, ir in a scratch folder | met |
-| power, workload | none | 50.6 mW at TT with Liberty's SRAM power (run 8); 104.8 mW with the specification's | `signoff` power | recorded |
-| idle power, standard cells | 15% of the workload's | 18.2% (3.13 against 17.20 mW at TT, run 8); 17.81% on run 10's clock-tree database, placement parasitics | `make check-idle-power` | open |
-| hold buffers | 10% of cell area | 3.43% (run 8, counted by commit aff08cc) | `make check-hold-buffers` | met |
-| SLVT share | 25% of cells | 9.77% (run 8) | `make check-slvt` | met |
-| starting utilization | 54% | 53.92% (run 8); 54.0% (run 10) | `make check-layout`; the floorplan stage | met |
+| clock period | 0.941 ns (1.0625 GHz) | setup slack +18.4 ps at SS | `signoff` slack | met |
+| hold | 0 ps | +0.57 ps at FF | `signoff` slack | met |
+| transform time a chain | 11,500 cycles | 11,279 | `+test=workload`, `FIGURE fft_cycles` | met |
+| select to command | 24 cycles | 16, also for selects in the cycles in which the idle gates close | `+test=workload`, `+test=idle` | met |
+| clock skew, flops and SRAM clock pins | 80 ps | 75.5 ps slow, 59.5 ps fast | `make check-clock` | met |
+| clock insertion delay | 350 ps | 411.4 ps slow, 295.4 ps fast | `make check-clock` | open |
+| clock-pin slew at typical | 60 ps | 95.8 ps, 148 of 13,407 pins over | `signoff` clocks | open |
+| static IR drop | 3% per rail | 2.65%, every SRAM at its specification power, each bump taken as its pad | `signoff` ir | met |
+| power, workload | none | 102.7 mW at TT, 85.3 mW of it in the SRAMs at their specification power | `signoff` power | recorded |
+| idle power, standard cells | 15% of the workload's | 6.25% (0.95 against 15.20 mW at TT) | `make check-idle-power` | met |
+| hold buffers | 10% of cell area | 3.31% | `make check-hold-buffers` | met |
+| SLVT share | 25% of cells | 8.62% | `make check-slvt` | met |
+| starting utilization | 54% | 54.10% | `make check-layout` | met |
 | die area | 55,800 µm² | 55,798.2 µm² | `signoff` goals | met |
 | aspect ratio | 2:1 | 1.18 | `make check-layout` | met |
-| routing layers | M7 at most | M7 (run 8) | `signoff` routing, `make check-layout` | met in run 8 |
-| DRC, LVS | clean | 0 violations; pins and nets traced (run 8; no device LVS deck in the kit) | `signoff` drc, lvs | met in run 8 |
-| scan chains | shift through every chain | 8 chains, none broken (run 8) | `make check-scan-shift` | met in run 8 |
-| testbench | all runs pass | 12 of 12 on RTL (commit 284e01c); 24 of 24 gate-level (run 8) | `signoff` bench, gatesim | met |
-| mutants | 85% of 30, 70% of 20 | 96.7%, 95.0% (commit 284e01c) | `signoff` mutants | met |
+| routing layers | M7 at most | M7 | `signoff` routing, `make check-layout` | met |
+| DRC, LVS | clean | 0 violations; pins and nets traced (no device LVS deck in the kit) | `signoff` drc, lvs | met |
+| scan chains | shift through every chain | 8 chains, none broken | `make check-scan-shift` | met |
+| testbench | all runs pass | 12 of 12 on RTL, 24 of 24 gate-level | `signoff` bench, gatesim | met |
+| mutants | 85% of 30, 70% of 20 | 96.7%, 95.0% | `signoff` mutants | met |
 | coverage | 90% lines and branches | 99.7%, 98.4% | `signoff` coverage | met |
-| RTL against netlist | every register proved | 11,562 of 13,287 differ on run 8's final netlist; 13,488 of 13,488 proved on run 10's synthesized netlist | `signoff` rtl | open |
-| port buffers | every switching port | scan_in[5], scan_in[6] without (run 8); all eight buffered in run 10's stitched database | `signoff` electrical | open |
-| hand-off views against flat timing | 1% of the period or 2 ps | worst 8.56 ps, all six views (run 8's database) | `make check-views` | met |
+| RTL against netlist | every register proved | all registers and outputs proved on the final netlist | `signoff` rtl | met |
+| port buffers and data slew | every switching port; Liberty's limits | every port buffered; no pin over the limits after the swap stage took one `INVx1` to SLVT | `signoff` electrical | met |
+| idle gates exact | every gated flop | proved for the sequencer (314 flops) and the register block (233) | `make idle-gate-check` | met |
+| hand-off views against flat timing | 1% of the period or 2 ps (9.41 ps) | +13.03 ps at `fe_data[83]` (setup, shift, SS); 585 input-port slacks over in three of the six views, all at the sample, sideband and `agc_ready` inputs | `make check-views` | open |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface document, the integration notes and
 the review table (`doc/`); the bit-exact reference model (`model/`); the RTL
-of every unit (`rtl/`, frozen); the testbench with twelve runs (`tb/`); the
-bank-map proof (`tests/bank_map_check`); constraints for the functional and
+of every unit (`rtl/`, frozen but for the idle gates); the testbench with
+twelve runs (`tb/`); the bank-map proof (`tests/bank_map_check`) and the
+idle-gate proof (`tests/idle_gate`); constraints for the functional and
 scan-shift modes (`constraints/`); the flow from synthesis to GDS and the
 hand-off views (`flow/`); the own checks.
 
 Open, each with its row in `signoff/pending`:
 
-- `signoff` rtl and electrical: both causes are fixed (synthesis keeps the
-  RTL's register names and encodings, and the stitching buffers every scan
-  input), but no routed database carries the fixes yet.
-- Clock insertion delay and skew. Run 10 builds its own trunk, an H-tree of
-  inverters from the pin to root gates placed at their loads and copied for
-  each quarter that holds a real share of them, gives small registers leaf
-  buffers of their own and balances only below the gates. At the tree stage
-  the skew came to 74.3 ps, but the latest flop to 409.0 ps, set by the
-  capture gate's wide branch, and 436.3 ps once the trunk kept the default
-  wire width that routing needs. Three different attempts have missed 350 ps;
-  the next ones are named in the record of run 10's clock structure.
-- Idle power: 18.2% in run 8. Run 10's trunk has 7 inverters and 3 taps where
-  run 8's ungated tree had 76 buffers, and its clock-tree database reads 17.81%
-  with placement parasitics (commit 4b2bfca's tree).
-  The 547 flops of the sequencer and the APB core end stay ungated, since
-  gating them needs an RTL change after freeze, which has not been made, and
-  the select-after-idle tests that it calls for have not been written.
+- Views against flat timing: the models give the sample, sideband and
+  `agc_ready` inputs 10 to 13 ps more setup and hold slack than the flat
+  timing, against 9.41 ps allowed; run 8's views passed at 8.56 ps. Their pin
+  registers now sit on the smaller free-branch buffers, and a difference in the
+  clock slew that the model takes for them is the likely cause (not verified).
+
+- Clock insertion delay: 411.4 ps at SS against 350. The trunk, an H-tree of
+  inverters from the north pin, reaches the root gates at 172.7 to 215.9 ps,
+  and each branch below, with an enable gate in series, takes 190 to 235 ps
+  more. Three different attempts have missed the target, and run 12's two
+  new root gates load the trunk further; the record of run 10's clock
+  structure names the next attempts.
+- Clock-pin slew: 148 clock pins over 60 ps at the typical corner, all on the
+  leaf buffers that the tree stage gives small registers (up to 48 flops on
+  one `BUFx16f` within 80 µm). Their routed wires came out longer than the
+  tree stage estimated. A fix needs a new layout (smaller leaf groups and a
+  slew margin at the tree stage).
 
 Open without a row, since no check stands for them:
 
-- Run 10's detailed routing kept 58 violations (45 rect-only on M5) after
-  seven passes and was stopped. The trunk's rule of twice the width is the
-  likely cause; it now keeps only twice the spacing, which has not been
-  routed yet.
 - `make eco` is not in the default flow. The round inserts and places hold
   buffers alone and destroys only the wires of their nets, but OpenROAD's
   detailed route still reroutes the whole design (20 to 22 GB before a tenth
-  of its first pass in every trial).
-- `make signoff` has not been run as one command from a clean checkout, and
-  `signoff run --release` has not been run; release 1.0 is not tagged.
+  of its first pass in every trial). The swap stage, which changes only
+  cells' threshold voltage and so keeps every wire, is the scripted ECO of
+  the default flow; it now also mends data slew misses.
+- `make signoff` has not been run as one command from a clean checkout; run
+  12's stages ran one by one from this checkout, with `signoff run` and the
+  own checks on the result. `signoff run --release` has not been run;
+  release 1.0 is not tagged.
 
 Known weaknesses:
 
+- Hold margin at the fast corner is 0.57 ps in run 12.
 - Two mutants survive, one bit of the fold's upper-word result mux and the
   spur tracker's quarter-3 tag; no input was found that shows either at a port
   or in a stored word (review rows L5, L6).
@@ -105,14 +111,13 @@ Known weaknesses:
 - The cell count is about twice the specification's estimate of 50,000;
   the record of the first synthesis in `runs/` gives the count by unit and why
   `BUTTERFLY_UNITS` stays at 4.
-- Hold margin at the fast corner after the swaps is 0.08 ps in run 8.
 - The IR figure rests on an assumed feed, each bump of a 50 µm checkerboard
-  taken as its 16 µm pad. With one feed point a bump, VSS read 4.89%.
-- The hold-buffer share of run 8 was undercounted as 3.23% until commit
-  aff08cc, which counts buffers that carry a module path.
+  taken as its 16 µm pad. With one feed point a bump, VSS read 4.89% on run 8.
+- The idle-gate proof covers the two modules alone; the gates' wiring at the
+  top is exercised by the bench, and their enable timing by sign-off's slack.
 - The review of the clock structure (rows T1 to T6) found hold misses at
-  SRAM inputs and root-enable setup misses before repair, and a skew window
-  that the macro aim does not bound.
+  SRAM inputs and root-enable setup misses before repair; both are repaired
+  in run 12, whose sign-off passes setup and hold.
 
 ## Hand-off views
 
@@ -170,7 +175,7 @@ most 55,800):
     make ci             # the test command: what CI runs
 
 The test command is `make ci`. It runs the model tests, the bank-map check,
-`signoff run --only lock,design,bench,coverage,mutants`, the flow through
+the idle-gate proof, `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 global placement without timing-driven mode (which stops on an unmatched
 constraint, an unconstrained endpoint, an illegal macro or an unconnected
 supply), the floorplan check and `signoff run --early` on the globally placed
@@ -220,7 +225,6 @@ Python 3 with NumPy.
 ## Release notes
 
 Release 1.0 is not tagged. Its conditions, a clean-checkout `make signoff`
-that gives the README's figures and a `signoff run --release`, have not been
-met. The hand-off views in `views/` come from run 8's final database, the best
-routed one, and the integration notes and the clock report for integration
-(`doc/`) give run 8's figures.
+that gives the README's figures and a `signoff run --release` with nothing
+open, have not been met. The hand-off views in `views/`, the integration notes
+and the clock report for integration (`doc/`) are run 12's.
