@@ -148,16 +148,16 @@ corners, port budgets, resets, scan and the clock entry.
 The RTL was frozen at commit 2ce25b3, whose RTL every run since run 5 has
 used; the tag `rtl-freeze` marks the commit that declares it. Later RTL
 changes need a reason from a report, a review finding or a failing test. One
-RTL change was made after freeze, in the commit that adds
-`tests/idle_gate/`: the sequencer and the core end of the APB
-registers (314 and 233 flops) each got a root clock gate. Its reason is the
-idle-power report, where these flops ran at the full rate in idle (run 10's
-tree at 17.81% of the workload's standard-cell power, against 15%). The
-enables are proved exact by `make idle-gate-check`, and the bench's idle run
-tests selects around the cycles in which the gates close. Coverage runs in CI (`make ci`, step `function`). The outline is fixed
-in `flow/scripts/floorplan.tcl`, sized from 54% starting utilization on the
-area after the scan swap and taps, and is a locked goal (`die_area_um2` at
-most 55,800):
+RTL change was made after freeze, in commit 3662fec: the sequencer and the
+core end of the APB registers (314 and 233 flops) each got a root clock gate.
+Its reason is the idle-power report, where these flops ran at the full rate in
+idle (run 10's tree at 17.81% of the workload's standard-cell power, against
+15%). The enables are proved exact by `make idle-gate-check`, and the bench's
+idle run tests selects around the cycles in which the gates close. Coverage
+runs in CI (`make ci`, step `function`). The outline is fixed in
+`flow/scripts/floorplan.tcl`, sized from 54% starting utilization on the area
+after the scan swap and taps, and is a locked goal (`die_area_um2` at most
+55,800):
 
 | | width (µm) | height (µm) | area (µm²) |
 |---|---|---|---|
