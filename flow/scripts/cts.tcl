@@ -66,6 +66,21 @@ proc centroid {iterms} {
   return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
 }
 
+proc span_of {iterms} {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm $iterms {
+    lassign [centroid [list $iterm]] x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  return [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -396,34 +411,25 @@ foreach net $trunk_nets {
 # small enable branches
 # The tree builder gives even a compact register of 64 flops three levels of buffers.
 # A register of at most 192 flops within 80 um is split in halves along its longer
-# side until each part has at most 48 flops, and each part gets one buffer at its
-# centroid, driven by the gate. A register of 12 flops or fewer within 15 um is
-# driven by its gate alone.
-proc span_of {iterms} {
-  set x0 1e12
-  set y0 1e12
-  set x1 -1e12
-  set y1 -1e12
-  foreach iterm $iterms {
-    lassign [centroid [list $iterm]] x y
-    set x0 [expr {min($x0, $x)}]
-    set y0 [expr {min($y0, $y)}]
-    set x1 [expr {max($x1, $x)}]
-    set y1 [expr {max($y1, $y)}]
-  }
-  return [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-}
+# side until each part has at most 32 flops within a half-perimeter of 36 um, and each
+# part gets one buffer at its centroid, driven by the gate. A register of 12 flops or
+# fewer within 15 um is driven by its gate alone. Run 12 allowed 48 flops within 80 um,
+# and its routed leaf nets of 44 flops over 95 um reached 96 ps of clock slew at the
+# typical corner, where the specification allows 60, against 62 ps with placement
+# parasitics.
 
-proc leaf_groups {iterms} {
-  if {[llength $iterms] <= 48} {
+proc leaf_groups {iterms {count 32} {perimeter 36.0}} {
+  global units
+  lassign [span_of $iterms] width height
+  if {[llength $iterms] <= 1 || ([llength $iterms] <= $count && $width + $height <= $perimeter * $units)} {
     return [list $iterms]
   }
-  lassign [span_of $iterms] width height
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed [lmap iterm $iterms {list [lindex [centroid [list $iterm]] $axis] $iterm}]
   set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [leaf_groups [lrange $sorted 0 $half-1]] [leaf_groups [lrange $sorted $half end]]]
+  return [concat [leaf_groups [lrange $sorted 0 $half-1] $count $perimeter] \
+    [leaf_groups [lrange $sorted $half end] $count $perimeter]]
 }
 
 set small_nets {}
@@ -504,6 +510,110 @@ clock_tree_synthesis \
 detailed_placement
 estimate_parasitics -placement
 
+# wide leaf nets split
+# In run 12 a builder's buffer drove 23 flops over a 44 um half-perimeter from outside
+# their group, which routed to 68 ps of clock slew at the typical corner. A leaf net past
+# the limits of the small branches gets copies of its buffer, each on the same input net
+# and at the centroid of its part, so the flops keep their number of levels. A leaf
+# buffer more than 8 um from the centroid of its flops is moved there.
+proc leaf_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set stack [lmap port {clk_core clk_apb} {[$block findBTerm $port] getNet}]
+  set seen {}
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set flops 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master]} {
+        incr flops
+      } else {
+        incr others
+        if {[regexp {^(BUF|INV|ICG)} $master]} {
+          set output [output_of $inst]
+          if {$output ne "NULL"} {
+            lappend stack $output
+          }
+        }
+      }
+    }
+    if {$flops > 0 && $others == 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc split_leaf_nets {label} {
+  set block [ord::get_db_block]
+  set split_nets 0
+  set split_buffers 0
+  set moved 0
+  foreach net [leaf_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set groups [leaf_groups $loads 32 36.0]
+    lassign [centroid [lindex $groups 0]] x y
+    set box [$driver getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($::units)}]
+    if {[llength $groups] < 2} {
+      if {$distance > 8.0} {
+        $driver setLocation $x $y
+        incr moved
+      }
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    $driver setLocation $x $y
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      lassign [centroid $group] x y
+      set name [$driver getName]_part$index
+      while {[$block findInst $name] ne "NULL"} {
+        incr index
+        set name [$driver getName]_part$index
+      }
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set copy_net [clock_net "[$net getName]_part$index"]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $copy_net
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      $copy setDoNotTouch [$driver isDoNotTouch]
+      incr index
+      incr split_buffers
+    }
+    incr split_nets
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  utl::report "$label: $split_nets wide leaf nets split with $split_buffers buffer copies, $moved buffers moved to their flops"
+}
+
+split_leaf_nets "built tree"
+
 # clock pin arrivals
 # The latest rising arrival at every flop and macro clock pin of one clock, at the slow
 # corner, as pairs of kind and pin.
@@ -565,6 +675,7 @@ foreach clock {clk_core clk_apb} {
 # gated branches within the skew window
 source [file join [file dirname [info script]] clock_balance.tcl]
 clock_balance::run clk_core
+split_leaf_nets "balanced tree"
 report_arrivals "balanced tree" clk_core
 
 # free branches sized for idle power
@@ -868,6 +979,19 @@ estimate_parasitics -placement
 foreach clock {clk_core clk_apb} {
   report_arrivals "macros joined" $clock
 }
+set worst_slew 0.0
+set worst_pin ""
+foreach clock {clk_core clk_apb} {
+  foreach sink [clock_sinks $clock] {
+    set pin [lindex $sink 1]
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+utl::report [format "worst clock-pin slew at the slow corner: %.1f ps at %s" $worst_slew $worst_pin]
 report_cts -out_file $reports/cts.rpt
 
 # Trials of the tree stop here, before repair.
