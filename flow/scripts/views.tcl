@@ -108,6 +108,39 @@ close $channel
 set ::clock_tree_built 1
 read_sdc $session_sdc
 file delete $session_sdc
+
+# model
+# Setup, hold and clock-to-output count from the clock at the block's pin, with the
+# block's own insertion delay in each arc. The input pins' capacitance is the block's
+# own, without the external load of the constraints. The parasitics are read again,
+# since a load set after the timing is not seen before.
+set_load 0 [all_inputs]
+read_spef $views/${design}_$corner.spef
+write_timing_model -library_name $name -cell_name $design $views/$name.lib
+
+# clock ports driven
+# The port budgets take the clock port's driving cell late at the reference register and
+# early at the capturing one, which was 12.3 ps at fe_data[83] (shift, slow) on run 12's
+# database. The derated figures are therefore taken with the clock ports driven as the
+# mode drives them, the references are chosen again, and every figure counts from the
+# arrival at the clock pin.
+if {![regexp -line {^\s*set_load\s+([0-9.]+)\s+\[all_inputs\]\s*$} $constraints -> input_load] ||
+    ![regexp -line {^\s*set_driving_cell (.*)\[all_inputs -no_clocks\]} $constraints -> drive]} {
+  utl::error FLW 99 "the $mode constraints set no load or no driving cell on \[all_inputs\]"
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set_load $input_load [all_inputs]
+set_driving_cell {*}$drive [get_ports $clock_ports]
+read_spef $views/${design}_$corner.spef
+array unset ::clock_arrival::chosen
+foreach clock [all_clocks] {
+  at_mean_arrival [get_name $clock]
+}
 utl::report [format "%s %s: WNS %.1f ps, worst hold slack %.1f ps" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -133,14 +166,36 @@ proc clock_arrival {pin clock side} {
   return [sta::time_sta_ui [tcl::mathfunc::$side {*}$found]]
 }
 
+# arrival at each clock pin
+# OpenSTA puts the driving cell's delay on the port's wire, so it is read at the loads.
+set pin_arrival {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  foreach source [get_property $clock sources] {
+    set loads {}
+    set edges [[lindex [$source vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+      lappend loads [[$edges next] to_pin]
+    }
+    $edges finish
+    dict set pin_arrival $clock_name min [tcl::mathfunc::min {*}[lmap load $loads {clock_arrival $load $clock_name min}]]
+    dict set pin_arrival $clock_name max [tcl::mathfunc::max {*}[lmap load $loads {clock_arrival $load $clock_name max}]]
+  }
+}
+
+# The input budgets take the spread at the clock pin as well, so the launch clocks carry it.
 set references {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   set clock [lindex [split $key ,] 0]
   set pin $::clock_arrival::chosen($key)
-  set early [format %.2f [clock_arrival $pin $clock min]]
-  set late [format %.2f [clock_arrival $pin $clock max]]
+  set pin_early [dict get $pin_arrival $clock min]
+  set pin_late [dict get $pin_arrival $clock max]
+  set early [format %.2f [expr {[clock_arrival $pin $clock min] - $pin_early}]]
+  set late [format %.2f [expr {[clock_arrival $pin $clock max] - $pin_late}]]
+  set launch_early [format %.2f [expr {$early + $pin_early - $pin_late}]]
+  set launch_late [format %.2f [expr {$late + $pin_late - $pin_early}]]
   append references "\n# $clock at [get_full_name $pin]\n"
-  foreach {virtual min max} [list ${clock}_launch $early $late ${clock}_capture $late $early] {
+  foreach {virtual min max} [list ${clock}_launch $launch_early $launch_late ${clock}_capture $late $early] {
     append references "create_clock -name $virtual -period \[get_property \[get_clocks $clock\] period\]\n"
     append references "set_clock_latency -min $min \[get_clocks $virtual\]\n"
     append references "set_clock_latency -max $max \[get_clocks $virtual\]\n"
@@ -150,24 +205,19 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   }
   append references "set outside($clock) {-clock ${clock}_launch}\n"
   append references "set capture($clock) {-clock ${clock}_capture}\n"
-  utl::report [format "%s reaches %s %.2f ps (early) and %.2f ps (late) after its pin" \
-    $clock [get_full_name $pin] $early $late]
+  utl::report [format "%s reaches %s %.2f ps (early) and %.2f ps (late) after its pin, and its pin %.2f to %.2f ps" \
+    $clock [get_full_name $pin] $early $late $pin_early $pin_late]
 }
 
 # derated setup and hold at the inputs
 # write_timing_model leaves out set_timing_derate: on run 8's database its setup and hold
 # values were about 20 ps optimistic at the slow corner. They are taken instead from this
 # session's derated paths, in its own terms: data path from the first pin inside, less
-# the clock latency at the register, plus the register's setup, or the reverse for hold.
+# the clock latency from the clock pin to the register, plus the register's setup, or
+# the reverse for hold.
 # The path starts after the driving cell, whose delay the integration adds. The resets'
 # bounds ignore clock latency, so their values leave it out.
 set figures {}
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
 foreach port [get_ports * -filter "direction == input"] {
   set port_name [get_full_name $port]
   if {$port_name in $clock_ports} continue
@@ -178,7 +228,12 @@ foreach port [get_ports * -filter "direction == input"] {
         if {![$end is_check] && ![$end is_path_delay]} continue
         set start [get_property [lindex [get_property $end points] 1] arrival]
         set data [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start}]
-        set latency [expr {[$end is_path_delay] ? 0.0 : [sta::time_sta_ui [$end target_clk_delay]]}]
+        set latency 0.0
+        if {![$end is_path_delay]} {
+          set pin_side [expr {$delay eq "max" ? "min" : "max"}]
+          set latency [expr {[sta::time_sta_ui [$end target_clk_delay]] -
+            [dict get $pin_arrival [get_name [$end target_clk]] $pin_side]}]
+        }
         set margin [sta::time_sta_ui [$end margin]]
         set value [expr {$delay eq "max" ? $data - $latency + $margin : $latency - $data + $margin}]
         set check [expr {$delay eq "max" ? "setup" : "hold"}]
@@ -206,7 +261,8 @@ foreach port [get_ports * -filter "direction == output"] {
         set clock [get_property $end startpoint_clock]
         if {$clock eq "NULL" || $clock eq ""} continue
         set key [list [get_full_name $port] [get_name $clock] $edge $delay]
-        set arrival [sta::time_sta_ui [$end data_arrival_time]]
+        set arrival [expr {[sta::time_sta_ui [$end data_arrival_time]] -
+          [dict get $pin_arrival [get_name $clock] $delay]}]
         if {![dict exists $arrivals $key] ||
             ($delay eq "max" ? $arrival > [dict get $arrivals $key] : $arrival < [dict get $arrivals $key])} {
           dict set arrivals $key $arrival
@@ -238,15 +294,7 @@ proc numbers {line} {
   return [lmap value [split $text ,] {string trim $value}]
 }
 
-# model
-# Setup, hold and clock-to-output count from the clock at the block's pin, with the
-# block's own insertion delay in each arc. The input pins' capacitance is the block's
-# own, without the external load of the constraints. The parasitics are read again,
-# since a load set after the timing is not seen before.
-set_load 0 [all_inputs]
-read_spef $views/${design}_$corner.spef
-write_timing_model -library_name $name -cell_name $design $views/$name.lib
-
+# derated figures into the model
 set channel [open $views/$name.lib]
 set lines [split [read $channel] \n]
 close $channel
