@@ -78,7 +78,7 @@ swap: $(SWAP_ODB)
 $(SWAP_ODB): $(ROUTE_ODB) $(SWAP_DIR)/inputs.sha256
 	INPUT_DB=$(ROUTE_ODB) SWAP_LIST=$(@D)/swaps.txt SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
 	  $(call openroad,flow/scripts/eco_swap.tcl,$(@D)/swap.log)
-	grep -E "^(routed database|swap pass|after the swaps|[0-9]+ registers swapped)|_reg: " $(@D)/swap.log
+	grep -E "^(routed database|register pass|data path pass|after the swaps|[0-9]+ cells swapped)| to .*, hold " $(@D)/swap.log
 	INPUT_DB=$(ROUTE_ODB) SWAP_LIST=$(@D)/swaps.txt OUTPUT_DB=$@ \
 	  $(call openroad,flow/scripts/apply_swaps.tcl,$(@D)/apply.log)
 	grep -E "swaps applied" $(@D)/apply.log

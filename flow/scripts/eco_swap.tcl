@@ -35,11 +35,17 @@ report_slack "routed database"
 
 # hold by threshold voltage
 # The register that launches a hold miss takes the next slower flavour of its cell
-# (LVT to RVT), or, where that breaks setup, the capturing register takes the next
-# faster one (LVT to SLVT), whose hold time is shorter. Flavours share footprint and
-# pins, so the wires stay as routed. A swap stays only if the design's worst setup
-# slack at the slow corner stays positive and its worst hold slack at the fast corner
-# improves.
+# (LVT to RVT), or, where that does not help, the capturing register takes the next
+# faster one (LVT to SLVT), whose hold time is shorter. Then the cells of the data path
+# still missing take the next slower flavour one by one from the launch. Flavours share
+# footprint and pins, so the wires stay as routed. A swap stays only if the design's
+# worst setup slack at the slow corner stays positive, its worst hold slack at the fast
+# corner does not fall, and the miss it was made for improves. Run 13 left two misses
+# at -1.0 ps because each swap was judged by the design's worst slack alone, which the
+# other miss held. An endpoint counts as a miss below hold_target, which leaves a little
+# room for the difference between this extraction and sign-off's.
+set hold_target 2.0
+
 proc flavour {master from to} {
   set name [$master getName]
   if {![regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_${to}" other]} {
@@ -49,24 +55,42 @@ proc flavour {master from to} {
   return [expr {$result eq "NULL" ? "" : $result}]
 }
 
-proc try_swap {inst new} {
+proc slower {master} {
+  set result [flavour $master SL L]
+  if {$result eq ""} {
+    set result [flavour $master L R]
+  }
+  return $result
+}
+
+proc endpoint_hold {pin_name} {
+  set paths [find_timing_paths -to [get_pins $pin_name] -path_delay min -corner fast]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc try_swap {inst new endpoint} {
   set old [$inst getMaster]
   set hold_before [sta::worst_slack -min -corner fast]
+  set end_before [endpoint_hold $endpoint]
   $inst swapMaster $new
   set hold_after [sta::worst_slack -min -corner fast]
+  set end_after [endpoint_hold $endpoint]
   set setup_after [sta::worst_slack -max -corner slow]
-  if {$setup_after < 0.0 || $hold_after <= $hold_before} {
+  if {$setup_after < 0.0 || $hold_after < $hold_before || $end_after <= $end_before} {
     $inst swapMaster $old
-    utl::report [format "%s: %s kept, %s gave setup %.1f ps and hold %.1f ps" [$inst getName] \
-      [$old getName] [$new getName] $setup_after $hold_after]
+    utl::report [format "%s: %s kept, %s gave setup %.1f ps and hold %.1f ps (%.1f ps at %s)" \
+      [$inst getName] [$old getName] [$new getName] $setup_after $hold_after $end_after $endpoint]
     return 0
   }
-  utl::report [format "%s: %s to %s, hold %.1f to %.1f ps" [$inst getName] [$old getName] \
-    [$new getName] $hold_before $hold_after]
+  utl::report [format "%s: %s to %s, hold %.1f to %.1f ps at %s" [$inst getName] [$old getName] \
+    [$new getName] $end_before $end_after $endpoint]
   return 1
 }
 
-proc register_of {pin} {
+proc db_inst {pin} {
   set cells [get_cells -quiet -of_objects $pin]
   if {[llength $cells] == 0} {
     return "NULL"
@@ -74,36 +98,67 @@ proc register_of {pin} {
   return [sta::sta_to_db_inst [lindex $cells 0]]
 }
 
+# The path objects go stale with the first swap, so each pass takes the endpoints and
+# the instances along their paths first.
+proc hold_misses {} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
+      -slack_max $::hold_target] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set inst [db_inst [get_property $point pin]]
+      if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+    lappend misses [list [get_full_name [get_property $path endpoint]] \
+      [db_inst [get_property $path startpoint]] [db_inst [get_property $path endpoint]] $cells]
+  }
+  return $misses
+}
+
 set swapped 0
 for {set pass 1} {$pass <= 3} {incr pass} {
-  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 200 -slack_max 0.0]
-  if {[llength $paths] == 0} break
-  # The path objects go stale with the first swap, so the registers are taken first.
-  set pairs {}
-  foreach path $paths {
-    dict set pairs [list [register_of [get_property $path startpoint]] \
-      [register_of [get_property $path endpoint]]] 1
-  }
-  foreach pair [dict keys $pairs] {
-    lassign $pair launch capture
+  set misses [hold_misses]
+  if {[llength $misses] == 0} break
+  foreach miss $misses {
+    lassign $miss endpoint launch capture
+    if {[endpoint_hold $endpoint] >= $hold_target} continue
     set done 0
-    if {$launch ne "NULL"} {
-      set slower [flavour [$launch getMaster] L R]
-      if {$slower ne ""} {
-        set done [try_swap $launch $slower]
+    if {$launch ne "NULL" && [regexp {^(SDFH|DFF)} [[$launch getMaster] getName]]} {
+      set new [flavour [$launch getMaster] L R]
+      if {$new ne ""} {
+        set done [try_swap $launch $new $endpoint]
       }
     }
     if {!$done && $capture ne "NULL"} {
-      set faster [flavour [$capture getMaster] L SL]
-      if {$faster ne ""} {
-        set done [try_swap $capture $faster]
+      set new [flavour [$capture getMaster] L SL]
+      if {$new ne ""} {
+        set done [try_swap $capture $new $endpoint]
       }
     }
     incr swapped $done
   }
-  report_slack "swap pass $pass"
+  report_slack "register pass $pass"
 }
-utl::report "$swapped registers swapped to another flavour"
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set misses [hold_misses]
+  if {[llength $misses] == 0} break
+  foreach miss $misses {
+    lassign $miss endpoint launch capture cells
+    foreach inst $cells {
+      if {[endpoint_hold $endpoint] >= $hold_target} break
+      if {$inst eq $launch || $inst eq $capture || [[$inst getMaster] isBlock]
+          || [regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} continue
+      set new [slower [$inst getMaster]]
+      if {$new ne ""} {
+        incr swapped [try_swap $inst $new $endpoint]
+      }
+    }
+  }
+  report_slack "data path pass $pass"
+}
+utl::report "$swapped cells swapped to another flavour"
 
 report_slack "after the swaps"
 
