@@ -6,9 +6,10 @@ by hand. `signoff run` compares them with the views of each full run (`[[rebuilt
 `signoff/interference_scanner.toml`), so they must be committed again whenever the
 layout changes.
 
-The files committed now were written from run 12's final database (RTL of commit
-3662fec, flow of commit 5c20b6d) by `make views`, with the views script of the current
-flow, which has not changed since commit dda4f4a.
+The files committed now were written from run 13's final database (RTL of commit
+3662fec, flow of commit ad3685f) by `make views` with the views script of commit
+ef25d3a, which takes the derated figures with the clock ports driven as the
+constraints drive them. The abstract is unchanged from run 12.
 
 | file | contents |
 |---|---|
