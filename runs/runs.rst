@@ -129,3 +129,13 @@ before the clock tree the clocks are ideal.
      - 0
      - 15,617 standard cells, 30,357 with macros
      - Run 12: the closing run of the closure round; Run 11: idle power
+   * - 13
+     - 3662fec, flow of ef25d3a (clean clone) to routing, ad3685f from the swap stage
+     - GDS, full sign-off
+     - +20.9 signed off
+     - 0.0
+     - +2.2 signed off
+     - 0
+     - 0
+     - 15,698 standard cells
+     - Run 13: the closing run from a clean checkout
