@@ -9,14 +9,18 @@ and the AGC, and its north edge faces the MAC and the APB bus. The function,
 ports and registers are given in the specification and the interface document.
 These notes give what the chip needs to place, feed, clock and time the block.
 
-The figures here are from run 12, the closing run: the RTL of commit 3662fec
-taken through the flow of commit 5c20b6d, its sign-off with ``signoff run`` and
-the project's own checks on the same final database. A figure that could not be
-taken from run 12 names its run. Run 12's RTL puts the sequencer and the core
-end of the APB registers behind root clock gates of their own, and its flow
-gives the free branches of the clock tree small buffers for idle power. The
-block is not signed off. The open items that concern the chip are listed at the
-end.
+The figures here are from run 13, the closing run. A clean checkout of commit
+ef25d3a took the RTL of commit 3662fec from an empty build folder through
+synthesis, placement, the clock tree and routing. The swap stage and every stage
+after it were run again at commit ad3685f, and the sign-off with ``signoff run``
+and the project's own checks ran on that final database at commit 5b5afda. A
+figure that was not taken from run 13 names its run. The RTL is that of run 12,
+which puts the sequencer and the core end of the APB registers behind root clock
+gates of their own. Run 13's flow keeps every leaf clock net within 32 flops and
+a 36 µm half-perimeter, takes the timing views with the clock ports driven, and
+lets the swap stage change data-path cells as well as registers to mend hold.
+The block is not signed off. The open items that concern the chip are listed at
+the end.
 
 Outline and pins
 ----------------
@@ -81,7 +85,8 @@ origin. Each bus runs in bit order with bit 0 at the lowest coordinate.
 
 The west edge holds 163 pins, the north edge 102 and the south edge 17. The
 scan outputs are not in bit order, because the pin placer ordered them freely
-within their region.
+within their region. The positions are those of run 13's abstract, which is
+identical to run 12's.
 
 Power grid
 ----------
@@ -137,16 +142,16 @@ leaves of its budget.
      - 8.4 mV, 1.20%
      - leaves 1.80%
      - sample macro 3 of chain 1 at (246.5, 65.9) µm
-     - ``signoff`` power and ir
+     - ``signoff`` power and ir, run 13
    * - VSS
-     - 18.5 mV, 2.65%
+     - 18.6 mV, 2.65%
      - leaves 0.35%
      - sample macro 2 of chain 1 at (246.5, 22.9) µm
      - as above
 
 The percentages are of the typical supply of 0.7 V, at which the power was
 analysed (103 mW in all). Against 3% of the slow corner's 0.63 V (18.9 mV) the
-worst rail keeps 0.4 mV. The figures are estimates, because the macro currents
+worst rail keeps 0.3 mV. The figures are estimates, because the macro currents
 come from the macros' typical-only Liberty and the specification's figures.
 
 Power
@@ -160,47 +165,49 @@ idle run, in which scans are stopped and APB is quiet.
    :header-rows: 1
    :widths: 30 16 18 14 22
 
-   * - case
+   * - case, run 13
      - standard cells (mW)
      - macros (mW, estimate)
      - total (mW)
      - source
    * - workload
-     - 17.44
+     - 18.05
      - 85.30
-     - 102.75 (estimate)
+     - 103.35 (estimate)
      - ``signoff`` power
    * - workload
-     - 15.20
+     - 15.70
      - 31.10
-     - 46.30 (estimate)
+     - 46.80 (estimate)
      - ``make check-idle-power``
    * - idle
-     - 0.95
+     - 1.00
      - 2.84
-     - 3.79 (estimate)
+     - 3.84 (estimate)
      - ``make check-idle-power``
 
 The two workload rows are separate measurements with their own activity traces.
 The sign-off charges every SRAM at least its full-load power from the
 specification, as for the static drop, while the idle-power check takes the
 macros from their Liberty alone. In the sign-off row the clock network takes
-6.03 mW and leakage 3.11 mW, macros included. In idle the clock network takes
-0.49 mW, the flops 0.28 mW and leakage about 0.32 mW. The idle standard-cell
-power is 6.25% of the workload's, within the specification's 15%.
+6.62 mW and leakage 3.13 mW, macros included. In idle the clock network takes
+0.54 mW, the flops 0.28 mW and leakage about 0.35 mW. The idle standard-cell
+power is 6.37% of the workload's, within the specification's 15% (run 12 read
+6.25%).
 
 In idle every root gate of ``clk_core`` is closed, those of the sequencer and of
 the core end of the APB registers included. The clock then reaches only the
 trunk, the root gates' clock pins, the free branches and the ``clk_apb`` domain.
 The free flops of ``clk_core`` are the 108 pin registers of the sample and
 sideband inputs and the 10 synchronizer flops, 118 in all (run 8 left 663 flops
-outside its root gates). The free branches hold 26 buffers, 25 of them
-``BUFx4f_ASAP7_75t_SL``, because they run at the full clock rate in idle and are
-sized only for their slew. The enables of the sequencer's and the registers'
-gates are ORs of registered terms, given in the specification (Power), so a
-gated flop changes at the same edge as it would on the free clock. A sideband
-command, a channel select or an APB access therefore wakes the block without a
-lost cycle, and the command latency is unchanged.
+outside its root gates). The free branches hold 31 buffers in run 13, 30 of
+them ``BUFx4f_ASAP7_75t_SL`` and one ``BUFx10_ASAP7_75t_SL``, because they run
+at the full clock rate in idle and are sized only for their slew. The enables
+of the sequencer's and the registers' gates are ORs of registered terms, given
+in the specification (Power), so a gated flop changes at the same edge as it
+would on the free clock. A sideband command, a channel select or an APB access
+therefore wakes the block without a lost cycle, and the command latency is
+unchanged.
 
 Corners and margins
 -------------------
@@ -219,29 +226,31 @@ set of extraction rules, so every corner uses the same parasitics. Timing uses
 typical-only views, so their arcs are derated by 0.90 and 1.10. Setup
 uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both modes.
 
-======================  ==========  ==========  ==========  ======================
-figure (ps)             slow        typical     fast        source
-======================  ==========  ==========  ==========  ======================
-setup slack, ``func``   +18.4       +189.6      +236.3      ``signoff`` slack
-setup slack, ``shift``  +349.1      +541.9      +644.5      ``signoff`` slack
-hold slack, both modes  +9.0        +7.0        +0.6        ``signoff`` slack
-clock-pin slew          not judged  95.8        not judged  ``signoff`` clocks
-======================  ==========  ==========  ==========  ======================
+======================  ==========  ==========  ==========  ============================
+figure (ps), run 13     slow        typical     fast        source
+======================  ==========  ==========  ==========  ============================
+setup slack, ``func``   +20.9       +196.4      +241.3      ``signoff`` slack
+setup slack, ``shift``  +352.9      +544.8      +645.7      ``signoff`` slack
+hold slack, both modes  +7.6        +8.1        +2.2        ``signoff`` slack
+clock-pin slew          not judged  42.6        not judged  ``signoff`` clocks
+======================  ==========  ==========  ==========  ============================
 
 The worst setup and hold endpoints are flops, not macro pins, but paths to and
 from the macros rest on their typical-only views. The fast-corner hold margin of
-0.6 ps lies on an internal scan connection (``u_capture_window`` to the scan
-input of ``u_map_store/map_read_data[28]_reg``), so the chip's extraction of the
-boundary nets does not change it. The worst hold slack at an output port is
-+39.7 ps at the fast corner (``agc_data[5]``).
+2.2 ps lies inside the capture window (``capture_data[237]_reg`` to the D input
+of ``capture_data[205]_reg``), so the chip's extraction of the boundary nets does
+not change it. Run 13's routed database read -5.5 ps of hold at the fast
+corner, and the swap stage mended it by changing the threshold voltage of 12
+cells, the launching register of this path among them. The worst hold slack
+at an output port is +38.7 ps at the fast corner (``agc_data[1]``).
 
-The clock-pin slew at the typical corner is 95.8 ps against the sign-off's 60 ps,
-and 148 of the 13,407 register clock pins are over. The worst pin is on a leaf
-net on which one ``BUFx16f_ASAP7_75t_SL`` drives 44 flops of the planner, routed
-over about 32 by 63 µm. This is open. The first sign-off of run 12 also found
-four signal pins of ``mem_done[1]`` over the 320 ps slew limit at the slow corner
-(322.6 ps); the swap stage took their driver to SLVT, and the final database has
-no signal pin over the limits.
+The clock-pin slew at the typical corner is 42.6 ps against the sign-off's
+60 ps, and none of the 13,407 register clock pins is over. The clock-tree stage
+keeps every leaf net within 32 flops and a 36 µm half-perimeter, because run 12's
+leaf nets of up to 48 flops routed to 95.8 ps with 148 pins over. No signal pin
+of run 13 is over the slew or capacitance limits. The worst signal slew is
+296.7 ps at the slow corner against 320 ps, and the swap stage took the driver
+of ``mem_done[1]`` to SLVT for slew, as in run 12.
 
 Port budgets
 ------------
@@ -315,9 +324,9 @@ The inside budget is the period less the outside delay and the setup
 uncertainty. Every input but ``agc_ready`` is registered at its pin and every
 output comes from a register. ``agc_ready`` is not registered at its pin and
 drives the hold enables of the 65 flops of the command register within the
-same 491 ps. The registers on port paths sit within 26.5 ps of the mean latency
-of ``clk_core`` at the slow corner and within 27.6 ps at the fast corner
-(``signoff`` clocks).
+same 491 ps. The registers on port paths sit within 24.3 ps of the mean latency
+of ``clk_core`` at the slow corner and within 25.4 ps at the fast corner
+(``signoff`` clocks, run 13).
 
 The resets and ``scan_en`` have no outside budget. Both resets are asynchronous
 and bounded inside to 941 ps from the pin to their synchronizers, without a hold
@@ -388,9 +397,10 @@ chain  input           output           clock         flops  ``scan_out`` polari
 =====  ==============  ===============  ============  =====  ======================
 
 A chain's output is inverted when its length is odd, because each scan flop
-passes its QN output on. The lengths are run 12's stitching, and a new layout can
-change them. The scan-shift check (``make check-scan-shift``) shifted 256 bits
-through each chain of run 12's final netlist, and none was broken.
+passes its QN output on. The lengths are run 13's stitching (the same as run
+12's), and a new layout can change them. The scan-shift check (``make
+check-scan-shift``) shifted 256 bits through each chain of run 13's final
+netlist, and none was broken.
 
 Clock entry
 -----------
@@ -402,10 +412,10 @@ two taps of the free flops. There are ten root gates, one of them for the
 sequencer (``u_gate_sequencer``) and one for the core end of the APB registers
 (``u_gate_registers``). A root gate whose loads spread over the quarters of the
 core is copied for each quarter that holds enough of them, so 18 root gates
-stand at their loads, and their clock pins see 172.7 to 215.9 ps at the slow
-corner. ``clk_apb`` drives the root buffer of its tree about 45 µm from the pin,
-so its port sees more wire. The block sets no source latency, and the
-constraints time both clocks from their ports.
+stand at their loads, and their clock pins see 176.3 to 221.8 ps at the slow
+corner in run 13. ``clk_apb`` drives the root buffer of its tree about 45 µm
+from the pin, so its port sees more wire. The block sets no source latency,
+and the constraints time both clocks from their ports.
 
 The chip's clock tree should balance the block against its mean register
 latency: the chip's clock must reach the block's port that much ahead of the
@@ -419,53 +429,56 @@ functional mode.
    :header-rows: 1
    :widths: 30 17 17 17 19
 
-   * - figure, run 12
+   * - figure, run 13
      - ``clk_core``, slow
      - ``clk_core``, fast
      - ``clk_apb``, slow
      - ``clk_apb``, fast
    * - mean register latency (ps)
-     - 345.9
-     - 243.5
-     - 124.5
-     - 74.3
+     - 347.8
+     - 245.3
+     - 125.1
+     - 74.7
    * - earliest early arrival (ps)
-     - 274.6
-     - 192.9
-     - 107.6
-     - 62.6
+     - 275.0
+     - 190.3
+     - 107.9
+     - 62.8
    * - latest late arrival, the insertion delay (ps)
-     - 411.4
-     - 295.4
-     - 144.9
-     - 90.1
+     - 424.4
+     - 308.1
+     - 145.9
+     - 90.8
    * - skew over flops and SRAM clock pins (ps)
-     - 75.5
-     - 59.5
-     - 19.2
-     - 17.4
+     - 86.0
+     - 73.2
+     - 19.8
+     - 17.9
    * - capacitance at the port (fF)
      - 7.67
      - 9.25
-     - 7.13
-     - 7.63
+     - 7.23
+     - 7.72
 
-At the typical corner the mean register latency is 276.8 ps for ``clk_core`` and
-91.3 ps for ``clk_apb`` (``signoff`` clocks). The capacitance is that of the
-block alone, pin and wire, with the Liberty's maximum pin capacitance, and the
-pin inverter of the ``clk_core`` trunk gives most of it. The earliest arrivals
-and the skews are set by flops, and the SRAM clock pins lie inside the flops'
-window. The insertion delay of 411.4 ps at the slow corner misses the
-specification's 350 ps in both modes, which is open. The skew of 75.5 ps meets
-the specification's 80 ps.
+At the typical corner the mean register latency is 278.6 ps for ``clk_core`` and
+91.7 ps for ``clk_apb`` (``signoff`` clocks, run 13). The capacitance is that of
+the block alone, pin and wire, with the Liberty's maximum pin capacitance, and
+the pin inverter of the ``clk_core`` trunk gives most of it. The earliest
+arrivals and the skews are set by flops, and the SRAM clock pins lie inside the
+flops' window. The insertion delay of 424.4 ps at the slow corner misses the
+specification's 350 ps in both modes, which is open. The skew of 86.0 ps at the
+slow corner misses the specification's 80 ps in both modes as well. Its flops
+span 338.3 ps (behind ``u_gate_fold/u_icg_q3``) to 424.4 ps (behind
+``u_gate_fold/u_icg_q0``). Run 12 read 411.4 ps and 75.5 ps on the same RTL.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final database, each in an
 OpenROAD session of its own. The LEF abstract and the Liberty models are committed
-in ``views/``, written from run 12's final database, and ``signoff run`` compares
-them with the rebuilt ones at every full run.
+in ``views/``, written from run 13's final database, and ``signoff run`` compares
+them with the rebuilt ones at every full run. Run 13's abstract is identical to
+run 12's.
 
 .. list-table::
    :header-rows: 1
@@ -496,16 +509,33 @@ them with the rebuilt ones at every full run.
 
 ``make check-views`` times the block as its LEF and Liberty in a wrapper at every
 mode and corner and holds each port's slack to the flat timing of the routed design
-within the larger of 1% of the period and 2 ps (9.41 ps). On run 12's database
-it fails in the func views at the slow and typical corners and the shift view at
-the slow corner: 585 input-port slacks differ by more, the worst +13.03 ps at
-``fe_data[83]`` (setup, shift, slow), all at the sample, sideband and
-``agc_ready`` inputs, and the views read more slack than the flat timing. On run
-8's database all six views agreed, the worst at 8.56 ps, where the inputs read 2
-to 9 ps more slack in the views because the flat timing derates the clock port's
-driving cell early at the capturing register and late at the reference register
-of the budgets. The further 3 ps or so of run 12 come with its pin registers'
-slower free clock branches, which is not yet explained in full.
+within the larger of 1% of the period and 2 ps (9.41 ps). It passes on run 13's
+views. The worst difference in each view is:
+
+=====  ==========  ===================  ==================  =======================
+mode   corner      slacks compared      worst difference    port
+=====  ==========  ===================  ==================  =======================
+func   slow        504                  +0.51 ps            ``fe_data[73]``, setup
+func   typical     504                  +0.51 ps            ``fe_data[73]``, setup
+func   fast        504                  +0.53 ps            ``fe_data[73]``, setup
+shift  slow        382                  +0.50 ps            ``fe_data[73]``, setup
+shift  typical     382                  +0.51 ps            ``fe_data[73]``, setup
+shift  fast        382                  +0.53 ps            ``fe_data[73]``, setup
+=====  ==========  ===================  ==================  =======================
+
+Run 12's views failed the check in three views, worst +13.03 ps at
+``fe_data[83]`` (setup, shift, slow), with more slack in the views at the sample,
+sideband and ``agc_ready`` inputs. Their models had been written with the clock
+ports undriven, so the input budgets lost the clock driver's late and early
+spread between the reference register and the capturing register. The views
+stage now takes every derated figure with the clock ports driven as the
+constraints drive them.
+
+The arcs of the models hold for that clock drive, a ``BUFx2_ASAP7_75t_R`` at each
+clock port with a load of 4 fF. With a faster drive the setup arcs read up to
+about 8.5 ps optimistic at the slow corner (measured on run 12's database), and
+with a slower one the hold arcs read optimistic. A chip that drives the clock
+ports differently must time the block flat or take that margin off.
 
 What the views do not cover:
 
@@ -529,22 +559,19 @@ What the views do not cover:
 Open items
 ----------
 
-These items of run 12 concern the chip and stand open:
+These items of run 13 concern the chip and stand open:
 
-- The ``clk_core`` insertion delay of 411.4 ps at the slow corner against the
-  specification's 350 ps, as given in `Clock entry`_.
-- The clock-pin slew of 95.8 ps at the typical corner against the sign-off's
-  60 ps, as given in `Corners and margins`_.
-- The hold margin of 0.6 ps at the fast corner.
-- ``make check-views`` fails on run 12's views: they give the sample, sideband
-  and ``agc_ready`` inputs 10 to 13 ps more setup and hold slack than the flat
-  timing of the routed block, worst +13.03 ps at ``fe_data[83]`` (shift,
-  slow) against 9.41 ps. The top should take about 13 ps off the views' slack at
-  these inputs until the views are mended.
+- The ``clk_core`` insertion delay of 424.4 ps at the slow corner against the
+  specification's 350 ps, as given in `Clock entry`_. Run 12 read 411.4 ps.
+- The ``clk_core`` skew of 86.0 ps at the slow corner against the
+  specification's 80 ps, as given in `Clock entry`_. The latest flops sit
+  behind the root gate copy ``u_gate_fold/u_icg_q0``. Run 12 met the skew
+  with 75.5 ps, and the fast corner of run 13 meets it with 73.2 ps.
 
-The full ``signoff run`` on run 12's final database passes every check but
-clocks, which fails on the clock-pin slew above. The comparison of the RTL with
-the final netlist proves every register, output, clock, reset and macro input
-equal, every scan input has a buffer at its pin, and no signal pin is over the
-limits. Run 12 also closes the ``clk_core`` skew (75.5 ps) and the idle power
-ratio (6.25%).
+The full ``signoff run`` on run 13's final database ends ``SIGNOFF PASS`` with
+30 checks passed. The comparison of the RTL with the final netlist proves every
+register, output, clock, reset and macro input equal, every scan input has a
+buffer at its pin, and no signal or register clock pin is over the limits. Of
+the project's own checks on the same database, every one passes except ``make
+check-clock``, which misses on the two items above, so the block is not signed
+off.

@@ -6,43 +6,41 @@ from each of four receive chains, windows and transforms them, and folds the
 power spectrum into interferer maps of 64 channels by 64 bins. When the MAC
 names the receive channel, it returns a gain backoff and up to four notch
 positions to the AGC within 24 cycles. It is a flat ASAP7 block at 1.0625 GHz
-with 22 SRAM macros and about 113,000 standard cells after routing (run 12).
+with 22 SRAM macros and about 113,000 standard cells after routing (run 13).
 
-![routed layout of run 12](runs/final.png)
+![routed layout of run 13](runs/final.png)
 
-The design is **not signed off**. The closing run of this round, run 12 (the
-RTL of commit 3662fec through the flow of commit 5c20b6d), passed 29 checks of
-its full `signoff run` and failed one, clocks, on the clock-pin slew at the
-typical corner. That miss was written to `signoff/pending` under the check's
-group name, which covers no item, so the run ended `SIGNOFF FAIL` rather than
-open; the rows now name its two items, and `signoff run --only clocks` with
-them reads OPEN. Two own checks miss: the clock insertion delay at SS and the
-views against flat timing. Every miss has a row in `signoff/pending`, with its
-best figure and cause.
+The design is **not signed off**. Run 13, the closing run of this round, ends
+`SIGNOFF PASS` in its full `signoff run` (30 checks passed, both modes), but one
+own check misses: `make check-clock` reads a `clk_core` insertion delay of
+424.4 ps and a skew of 86.0 ps at SS, against 350 and 80 ps. The miss has its
+row in `signoff/pending`, with its cause. Run 13 is the RTL of commit 3662fec,
+run from a clean clone of commit ef25d3a with an empty build folder through
+routing, with the swap stage and everything after it run again at commit
+ad3685f, and the sign-off and own checks at commit 5b5afda, which commits its
+views.
 
 ## Targets
 
-The figures are run 12's: the RTL of commit 3662fec (the frozen RTL of
-2ce25b3 with the idle gates of the sequencer and the register block) and the
-bench of commit 9a1058a, through the flow of commit 5c20b6d, checked by
-`signoff run` with every check in both modes and by the own checks on the
-same final database (the record of run 12 in `runs/`). Slow is SS, 0.63 V,
+The figures are run 13's (see the opening paragraph for its commits), checked
+by `signoff run` with every check in both modes and by the own checks on the
+same final database (the record of run 13 in `runs/`). Slow is SS, 0.63 V,
 100 C; fast is FF.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
-| clock period | 0.941 ns (1.0625 GHz) | setup slack +18.4 ps at SS | `signoff` slack | met |
-| hold | 0 ps | +0.57 ps at FF | `signoff` slack | met |
+| clock period | 0.941 ns (1.0625 GHz) | setup slack +20.9 ps at SS (func), +352.9 ps (shift) | `signoff` slack | met |
+| hold | 0 ps | +2.2 ps at FF in both modes | `signoff` slack | met |
 | transform time a chain | 11,500 cycles | 11,279 | `+test=workload`, `FIGURE fft_cycles` | met |
 | select to command | 24 cycles | 16, also for selects in the cycles in which the idle gates close | `+test=workload`, `+test=idle` | met |
-| clock skew, flops and SRAM clock pins | 80 ps | 75.5 ps slow, 59.5 ps fast | `make check-clock` | met |
-| clock insertion delay | 350 ps | 411.4 ps slow, 295.4 ps fast | `make check-clock` | open |
-| clock-pin slew at typical | 60 ps | 95.8 ps, 148 of 13,407 pins over | `signoff` clocks | open |
-| static IR drop | 3% per rail | 2.65%, every SRAM at its specification power, each bump taken as its pad | `signoff` ir | met |
-| power, workload | none | 102.7 mW at TT, 85.3 mW of it in the SRAMs at their specification power | `signoff` power | recorded |
-| idle power, standard cells | 15% of the workload's | 6.25% (0.95 against 15.20 mW at TT) | `make check-idle-power` | met |
-| hold buffers | 10% of cell area | 3.31% | `make check-hold-buffers` | met |
-| SLVT share | 25% of cells | 8.62% | `make check-slvt` | met |
+| clock skew, flops and SRAM clock pins | 80 ps | 86.0 ps slow, 73.2 ps fast | `make check-clock` | open |
+| clock insertion delay | 350 ps | 424.4 ps slow, 308.1 ps fast | `make check-clock` | open |
+| clock-pin slew at typical | 60 ps | 42.6 ps | `signoff` clocks | met |
+| static IR drop | 3% per rail | 2.65% VSS, 1.20% VDD, every SRAM at its specification power, each bump taken as its pad | `signoff` ir | met |
+| power, workload | none | 103.3 mW at TT, 85.3 mW of it in the SRAMs at their specification power | `signoff` power | recorded |
+| idle power, standard cells | 15% of the workload's | 6.37% (1.00 against 15.70 mW at TT) | `make check-idle-power` | met |
+| hold buffers | 10% of cell area | 3.34% | `make check-hold-buffers` | met |
+| SLVT share | 25% of cells | 9.02% | `make check-slvt` | met |
 | starting utilization | 54% | 54.10% | `make check-layout` | met |
 | die area | 55,800 µm² | 55,798.2 µm² | `signoff` goals | met |
 | aspect ratio | 2:1 | 1.18 | `make check-layout` | met |
@@ -55,7 +53,7 @@ same final database (the record of run 12 in `runs/`). Slow is SS, 0.63 V,
 | RTL against netlist | every register proved | all registers and outputs proved on the final netlist | `signoff` rtl | met |
 | port buffers and data slew | every switching port; Liberty's limits | every port buffered; no pin over the limits after the swap stage took one `INVx1` to SLVT | `signoff` electrical | met |
 | idle gates exact | every gated flop | proved for the sequencer (314 flops) and the register block (233) | `make idle-gate-check` | met |
-| hand-off views against flat timing | 1% of the period or 2 ps (9.41 ps) | +13.03 ps at `fe_data[83]` (setup, shift, SS); 585 input-port slacks over in three of the six views, all at the sample, sideband and `agc_ready` inputs | `make check-views` | open |
+| hand-off views against flat timing | 1% of the period or 2 ps (9.41 ps) | +0.53 ps at `fe_data[73]` (setup), 504 slacks in each func view and 382 in each shift view | `make check-views` | met |
 
 ## What is closed and what is open
 
@@ -67,25 +65,20 @@ idle-gate proof (`tests/idle_gate`); constraints for the functional and
 scan-shift modes (`constraints/`); the flow from synthesis to GDS and the
 hand-off views (`flow/`); the own checks.
 
-Open, each with its row in `signoff/pending`:
+Open, with its row in `signoff/pending`:
 
-- Views against flat timing: the models give the sample, sideband and
-  `agc_ready` inputs 10 to 13 ps more setup and hold slack than the flat
-  timing, against 9.41 ps allowed; run 8's views passed at 8.56 ps. Their pin
-  registers now sit on the smaller free-branch buffers, and a difference in the
-  clock slew that the model takes for them is the likely cause (not verified).
-
-- Clock insertion delay: 411.4 ps at SS against 350. The trunk, an H-tree of
-  inverters from the north pin, reaches the root gates at 172.7 to 215.9 ps,
-  and each branch below, with an enable gate in series, takes 190 to 235 ps
-  more. Three different attempts have missed the target, and run 12's two
-  new root gates load the trunk further; the record of run 10's clock
-  structure names the next attempts.
-- Clock-pin slew: 148 clock pins over 60 ps at the typical corner, all on the
-  leaf buffers that the tree stage gives small registers (up to 48 flops on
-  one `BUFx16f` within 80 µm). Their routed wires came out longer than the
-  tree stage estimated. A fix needs a new layout (smaller leaf groups and a
-  slew margin at the tree stage).
+- Clock insertion delay and skew at SS: 424.4 ps against 350 and 86.0 ps
+  against 80 (run 12: 411.4 and 75.5 ps). The latest flops sit on the fold's
+  quarter-0 branch, which the balancing delayed by four `BUFx12f` at the tree
+  stage to lift its early flops; routed, its late flops came out past the
+  window, whose 6 ps margin for the change from placement to routed parasitics
+  was too small. The trunk, an H-tree of inverters from the north pin, reaches
+  the root gates' clock pins about 150 ps after the edge (tree stage, early
+  delays), which leaves the branches below, with an enable gate in series,
+  about 200 ps. Four attempts have missed the
+  insertion target; the fourth, tree-stage probes that copy busy enable gates
+  and take out the builder's root buffers, reached 430.8 ps against 446.0 at
+  the tree stage and was not routed (record of run 13).
 
 Open without a row, since no check stands for them:
 
@@ -95,14 +88,16 @@ Open without a row, since no check stands for them:
   of its first pass in every trial). The swap stage, which changes only
   cells' threshold voltage and so keeps every wire, is the scripted ECO of
   the default flow; it now also mends data slew misses.
-- `make signoff` has not been run as one command from a clean checkout; run
-  12's stages ran one by one from this checkout, with `signoff run` and the
-  own checks on the result. `signoff run --release` has not been run;
-  release 1.0 is not tagged.
+- `make signoff` ran from a clean checkout through routing only: the swap
+  stage of that commit left a hold miss of -1.0 ps, so the run was stopped,
+  the swap stage mended, and the swap stage onward run again in the same
+  clone (record of run 13). `signoff run --release` has not been run, since
+  the pending row stands; release 1.0 is not tagged.
 
 Known weaknesses:
 
-- Hold margin at the fast corner is 0.57 ps in run 12.
+- Hold margin at the fast corner is 2.2 ps in run 13, reached by threshold-voltage
+  swaps of 12 cells on the routed database.
 - Two mutants survive, one bit of the fold's upper-word result mux and the
   spur tracker's quarter-3 tag; no input was found that shows either at a port
   or in a stored word (review rows L5, L6).
@@ -117,7 +112,7 @@ Known weaknesses:
   top is exercised by the bench, and their enable timing by sign-off's slack.
 - The review of the clock structure (rows T1 to T6) found hold misses at
   SRAM inputs and root-enable setup misses before repair; both are repaired
-  in run 12, whose sign-off passes setup and hold.
+  in runs 12 and 13, whose sign-offs pass setup and hold.
 
 ## Hand-off views
 
@@ -135,7 +130,7 @@ they equal the rebuilt ones. The rest stays in `build/views`.
 | netlist | `build/views/interference_scanner.v` |
 | parasitics per corner | `build/views/interference_scanner_CORNER.spef` |
 | constraints of each mode as the block uses them | `build/views/func.sdc`, `shift.sdc` |
-| clock report for integration | Clock report of interference_scanner in `doc/`, from `make check-clock` on run 8's final database |
+| clock report for integration | Clock report of interference_scanner in `doc/`, from `make check-clock` on run 13's final database |
 
 `make check-views` times the block as its LEF and Liberty in a wrapper at
 every mode and corner, and holds each port's slack to the flat timing of the
@@ -226,5 +221,6 @@ Python 3 with NumPy.
 
 Release 1.0 is not tagged. Its conditions, a clean-checkout `make signoff`
 that gives the README's figures and a `signoff run --release` with nothing
-open, have not been met. The hand-off views in `views/`, the integration notes
-and the clock report for integration (`doc/`) are run 12's.
+open, have not been met: run 13's `signoff run` passes, and its own clock
+check misses. The hand-off views in `views/`, the integration notes and the
+clock report for integration (`doc/`) are run 13's.
