@@ -65,8 +65,8 @@ $(ECO_ODB): $(SWAP_ODB) $(ECO_DIR)/inputs.sha256
 	grep -E "^([0-9]+ (hold|input|nets)|hold (endpoint left|buffers )|buffers inserted|detailed route|extracted)" $(@D)/eco.log
 
 # threshold-voltage swaps on the routed database
-# The last hold misses are mended by swapping registers between flavours of one
-# footprint, which needs no new wires.
+# The clock branches that routing left early are lifted, and the last hold misses
+# mended, by swapping cells between flavours of one footprint, which needs no new wires.
 SWAP_DIR := $(BUILD)/swap
 SWAP_ODB := $(SWAP_DIR)/interference_scanner.odb
 
@@ -78,7 +78,7 @@ swap: $(SWAP_ODB)
 $(SWAP_ODB): $(ROUTE_ODB) $(SWAP_DIR)/inputs.sha256
 	INPUT_DB=$(ROUTE_ODB) SWAP_LIST=$(@D)/swaps.txt SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
 	  $(call openroad,flow/scripts/eco_swap.tcl,$(@D)/swap.log)
-	grep -E "^(routed database|register pass|data path pass|after the swaps|[0-9]+ cells swapped)| to .*, hold " $(@D)/swap.log
+	grep -E "^(routed database|clock .* skew swaps|register pass|data path pass|after the (skew )?swaps|[0-9]+ (clock )?cells swapped)| to .*, hold | for skew, " $(@D)/swap.log
 	INPUT_DB=$(ROUTE_ODB) SWAP_LIST=$(@D)/swaps.txt OUTPUT_DB=$@ \
 	  $(call openroad,flow/scripts/apply_swaps.tcl,$(@D)/apply.log)
 	grep -E "swaps applied" $(@D)/apply.log

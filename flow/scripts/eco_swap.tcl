@@ -117,6 +117,175 @@ proc hold_misses {} {
   return $misses
 }
 
+# clock skew by threshold voltage
+# The clock check takes the late arrival at every flop and SRAM clock pin of a clock,
+# and the skew is the latest less the earliest. Routing moves each branch of the
+# tree a little from where the tree stage balanced it, so a branch can end early.
+# The earliest pin's clock path takes the next slower flavour in one of its cells
+# below the trunk: the highest cell whose loads all stay clear of the latest pin,
+# so that one swap lifts as many early pins as it can without touching the latest.
+# Flavours share footprint and pins, so the wires stay as routed, and the tree's
+# dont-touch mark, which keeps repair off its nets, is lifted for the swap alone. A swap
+# stays only if the clock's latest arrival does not rise, the pins' summed shortfall
+# below the window falls and the design's worst setup
+# slack at the slow corner stays positive. Hold misses that it causes are left to the
+# hold passes below. The arrivals are the worst over both corners, which are those of
+# the slow corner, where the skew and the insertion delay are largest. The fast corner
+# is not judged here; the clock check measures both corners from the final database.
+# The window keeps 4 ps of the 80 ps limit for the difference between this session's
+# timing of the merged flow constraints and the clock check's timing of each mode.
+# Run 13's routed database read 86.0 ps at the slow corner in the clock check.
+set skew_window 76.0
+
+proc sink_arrivals {} {
+  set result {}
+  foreach {pattern pin} {SDFH* CLK DFF* CLK fakeram* clk} {
+    set cells [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern" *]
+    if {[llength $cells] == 0} continue
+    foreach sink [get_pins -of_objects $cells -filter "name == $pin"] {
+      set arrival [get_property $sink arrival_max_rise]
+      if {![string is double -strict $arrival]} continue
+      set inst [[sta::sta_to_db_pin $sink] getInst]
+      foreach clock [get_property $sink clocks] {
+        dict set result [get_full_name $clock] [$inst getName] $arrival
+      }
+    }
+  }
+  return $result
+}
+
+proc is_sink {inst} {
+  return [regexp {^(SDFH|DFF|fakeram)} [[$inst getMaster] getName]]
+}
+
+# the flop and macro instances below the output of a clock cell
+proc loads_below {inst} {
+  if {[info exists ::loads_below($inst)]} {
+    return $::loads_below($inst)
+  }
+  set result {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set other [$load getInst]
+      if {[is_sink $other]} {
+        lappend result [$other getName]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} [[$other getMaster] getName]]} {
+        lappend result {*}[loads_below $other]
+      }
+    }
+  }
+  set ::loads_below($inst) $result
+  return $result
+}
+
+# the clock cells above a sink, nearest first, up to the trunk
+proc clock_path {sink} {
+  set cells {}
+  set inst [[ord::get_db_block] findInst $sink]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} {
+      set net [$iterm getNet]
+    }
+  }
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} break
+    lappend cells $driver
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+proc clock_skew {arrivals} {
+  set values [dict values $arrivals]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# how far the pins of a clock fall short of the window below its latest pin, summed,
+# so that a swap counts even where another pin shares the earliest arrival
+proc shortfall {arrivals} {
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set sum 0.0
+  foreach arrival [dict values $arrivals] {
+    set sum [expr {$sum + max(0.0, $latest - $::skew_window - $arrival)}]
+  }
+  return $sum
+}
+
+set skew_swaps 0
+set all_arrivals [sink_arrivals]
+foreach clock [lsort [dict keys $all_arrivals]] {
+  lassign [clock_skew [dict get $all_arrivals $clock]] earliest latest
+  utl::report [format "clock %s before the skew swaps: arrivals %.1f to %.1f ps, skew %.1f ps" \
+    $clock $earliest $latest [expr {$latest - $earliest}]]
+  set tried {}
+  for {set round 1} {$round <= 60} {incr round} {
+    set arrivals [dict get [sink_arrivals] $clock]
+    lassign [clock_skew $arrivals] earliest latest
+    if {$latest - $earliest <= $skew_window} break
+    set sink ""
+    dict for {name arrival} $arrivals {
+      if {$arrival == $earliest} {
+        set sink $name
+        break
+      }
+    }
+    set done 0
+    foreach inst [lreverse [clock_path $sink]] {
+      set new [slower [$inst getMaster]]
+      if {$new eq "" || [lsearch -exact $tried "[$inst getName] [$new getName]"] >= 0} continue
+      set highest [tcl::mathfunc::max {*}[lmap load [loads_below $inst] {
+        expr {[dict exists $arrivals $load] ? [dict get $arrivals $load] : 0.0}
+      }]]
+      if {$highest > $latest - 2.0} continue
+      lappend tried "[$inst getName] [$new getName]"
+      set old [$inst getMaster]
+      set untouchable [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $new
+      set new_arrivals [dict get [sink_arrivals] $clock]
+      lassign [clock_skew $new_arrivals] new_earliest new_latest
+      set setup_after [sta::worst_slack -max -corner slow]
+      if {$new_latest > $latest + 0.05 || [shortfall $new_arrivals] >= [shortfall $arrivals] - 0.05
+          || $setup_after < 0.0} {
+        $inst swapMaster $old
+        $inst setDoNotTouch $untouchable
+        utl::report [format "%s: %s kept, %s gave arrivals %.1f to %.1f ps and setup %.1f ps" \
+          [$inst getName] [$old getName] [$new getName] $new_earliest $new_latest $setup_after]
+        continue
+      }
+      $inst setDoNotTouch $untouchable
+      utl::report [format "%s: %s to %s for skew, %d pins below, arrivals %.1f to %.1f ps" \
+        [$inst getName] [$old getName] [$new getName] [llength [loads_below $inst]] \
+        $new_earliest $new_latest]
+      incr skew_swaps
+      set done 1
+      break
+    }
+    if {!$done} {
+      utl::report "no cell above $sink lifts it without passing the latest pin"
+      break
+    }
+  }
+  lassign [clock_skew [dict get [sink_arrivals] $clock]] earliest latest
+  utl::report [format "clock %s after the skew swaps: arrivals %.1f to %.1f ps, skew %.1f ps" \
+    $clock $earliest $latest [expr {$latest - $earliest}]]
+}
+utl::report "$skew_swaps clock cells swapped to a slower flavour for skew"
+report_slack "after the skew swaps"
+
 set swapped 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set misses [hold_misses]
