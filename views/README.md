@@ -6,10 +6,13 @@ by hand. `signoff run` compares them with the views of each full run (`[[rebuilt
 `signoff/interference_scanner.toml`), so they must be committed again whenever the
 layout changes.
 
-The files committed now were written from run 13's final database (RTL of commit
-3662fec, flow of commit ad3685f) by `make views` with the views script of commit
-ef25d3a, which takes the derated figures with the clock ports driven as the
-constraints drive them. The abstract is unchanged from run 12.
+The files committed now were written by `make views` (views script of commit ef25d3a)
+from the final database that the flow of commit 2443e14 makes on run 13's routed
+database (RTL of commit 3662fec): the swap stage of that commit lifts the clock
+branches that routing left early, so the arcs moved by up to a few tenths of a
+picosecond from run 13's. The closing run 14, a clean checkout of the commit that
+adds these files, rebuilds them, and its `rebuilt` check compares the two. The
+abstract is unchanged from run 12.
 
 | file | contents |
 |---|---|
