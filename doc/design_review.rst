@@ -11,16 +11,17 @@ survived or were caught late, and for L1 by comparing the model with exact
 arithmetic. L1, L5 and L6 are left as they are, for the reasons given. The T
 rows come from the review of the specification's Clock structure section, in
 which each case was worked through a trial of the clock-tree stage. T5 found no
-fault. T3, T4 and T6 are met in run 13, and T1 and T2 are open.
+fault. T2, T3, T4 and T6 are met in run 14, and T1 is open.
 
 Each status names the run or check that gives it. The bench check is the bench
-and mutants checks of run 13's sign-off, on the RTL of commit 3662fec (the
+and mutants checks of run 14's sign-off, on the RTL of commit 3662fec (the
 frozen RTL with the idle gates) with the testbench of commit 9a1058a. All 12
 runs pass in it, and the mutant draws catch 29 of 30 and 19 of 20. The
 gate-level runs are the gatesim check of the same sign-off, which ran each of
 the 12 runs on the synthesized and on the final netlist from three random
-start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
-``SIGNOFF PASS``. The model tests are ``make model-test``, which passes 27 of 27.
+start states and from all ones, and passed 24 of 24. Run 14's sign-off ended
+``SIGNOFF PASS`` with 31 checks passed. The model tests are ``make
+model-test``, which passes 27 of 27.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - ``agc_ready`` alone is not registered and drives the hold logic of the
        command register at the ``agc_*`` pins (491 ps budget).
      - ``+test=backpressure``, gate-level bench runs of sign-off
-     - passes in the bench check and in run 13's gate-level runs
+     - passes in the bench check and in run 14's gate-level runs
    * - R2
      - Twiddle writes are refused during a scan, but in idle all root gates
        were closed, so a table write reached the macro with no clock edge and
@@ -50,7 +51,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - high
      - A pending indirect access holds the root enable of its macro on.
      - ``+test=memories``
-     - passes in the bench check and in run 13's gate-level runs
+     - passes in the bench check and in run 14's gate-level runs
    * - R3
      - A root enable that powered up at 0 gave its flops no edge during the
        synchronous reset, and about one start in four left ``agc_valid`` at 1
@@ -61,10 +62,10 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
        length covers synchronizer depth, gate latency and two gated edges.
      - ``+test=resets``, four-state reset simulation, gate-level runs from
        random states in sign-off
-     - ``+test=resets`` passes in the bench check and in run 13's gate-level
+     - ``+test=resets`` passes in the bench check and in run 14's gate-level
        runs, which start from random states. The four-state simulation
-       (``make check-reset-xcheck``) passes in run 13's own checks and fails on
-       the lost-reset patch in the faults check of run 13's sign-off.
+       (``make check-reset-xcheck``) passes in run 14's own checks and fails on
+       the lost-reset patch in the faults check of run 14's sign-off.
    * - R4
      - A linear 16-bit map cannot hold a floor near 5 and an interferer near
        10^9 in re² + im². Either the floor reads 0 or interferers above about
@@ -72,7 +73,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - high
      - The fold converts power to a 16-bit log2 code (6.10) before averaging.
      - ``+test=levels``
-     - model tests, bench check and run 13's gate-level runs pass
+     - model tests, bench check and run 14's gate-level runs pass
    * - R5
      - A parity bank map is free of conflicts only for an even read-to-write
        distance L. With L = 7 and the map w[1:0], word 512 is written in cycle
@@ -86,7 +87,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - The bank-map check (``make bank-map-check``) passes at L = 12 and fails
        at 9 and 11. The macro check passes in the twelve runs of the bench
        check and failed on an extra clock edge within a cycle at each kind of
-       macro, and it held in run 13's gate-level runs. A read and a write that
+       macro, and it held in run 14's gate-level runs. A read and a write that
        meet at one sample macro reach its pins as a single write, so only the
        data checks see them. With the map w[1:0] in a copy of the RTL they met
        in all four chains, and ``+test=levels`` and ``+test=workload`` failed
@@ -111,7 +112,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - The table holds 0x7FFF there, k = 0, 256 and 512 need no table word, and
        the window is formed unsigned in 17 bits and clamped.
      - ``+test=fullscale``, ``model/test_model.py``
-     - model tests, bench check and run 13's gate-level runs pass
+     - model tests, bench check and run 14's gate-level runs pass
    * - R8
      - A toggle handshake reset at one end falls out of phase. After an odd
        number of transfers, a core reset alone repeated the last APB access,
@@ -121,7 +122,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - The reset of each domain also clears the far end of each handshake, and
        core-domain accesses during a core reset end with ``apb_pslverr``.
      - ``+test=resets``
-     - passes in the bench check and in run 13's gate-level runs
+     - passes in the bench check and in run 14's gate-level runs
    * - R9
      - The update map + ((p − map) >> w) truncates downwards. After a clear,
        with w = 4 and a constant p of 5, the map stays at 0, so the local floor
@@ -129,7 +130,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - medium
      - The update rounds, map + round((p − map) / 2^w).
      - ``model/test_model.py``, ``+test=average``
-     - model tests, bench check and run 13's gate-level runs pass
+     - model tests, bench check and run 14's gate-level runs pass
    * - R10
      - The window spreads the DC offset of each receiver into FFT bins 2,047, 0
        and 1. Bin 2,047 fell into bin 63 of the channel below, so a spur was
@@ -140,7 +141,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - ``+test=memories``, which runs the ``dc_offset`` case and checks that no
        spur or notch lands at DC, and ``test_r10_dc_offset`` of
        ``model/test_model.py``. There is no ``+test=dc_offset`` run.
-     - model tests, bench check and run 13's gate-level runs pass
+     - model tests, bench check and run 14's gate-level runs pass
    * - R11
      - The bit-reversed wiring puts bins c and c + 1024 in one word. A fold that
        took them for neighbours added 0 Hz and −80 MHz into one map bin.
@@ -148,7 +149,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - The word layout is specified, and the fold runs one accumulator for each
        half of the spectrum.
      - ``+test=halves``
-     - model tests, bench check and run 13's gate-level runs pass
+     - model tests, bench check and run 14's gate-level runs pass
    * - R12
      - Squaring 16 products a cycle in the fold plus the top-four selection
        need about 1,500 to 1,900 µm², but a 20 by 84 µm map channel offers
@@ -169,7 +170,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - The outline is sized from the area after the scan swap and taps on a
        trial floorplan.
      - floorplan check of utilization on the placed design in CI
-     - 54.10% on the final layout of run 13 (``make check-layout``), with the
+     - 54.10% on the final layout of run 14 (``make check-layout``), with the
        outline fixed at RTL freeze (53.92% in run 8). The floorplan check
        passed in the CI run recorded with run 8 (commit 6b103e3).
    * - R14
@@ -183,7 +184,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - 2.25% on VSS and 1.66% on VDD in the ir check of run 8's sign-off, each
        rail fed at 20 bump points 50 µm apart. With every SRAM charged its
        specification power and each bump taken as its pad,
-       the ir check of run 13's full sign-off reads 2.65% on VSS and 1.20% on
+       the ir check of run 14's full sign-off reads 2.65% on VSS and 1.20% on
        VDD.
    * - S1
      - After a clear the log-domain average starts from 0. With the reset
@@ -194,7 +195,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - The first fold of a channel after a clear stores the code directly, and
        each channel carries a measured mark.
      - ``+test=average``, ``model/test_model.py``
-     - model tests, bench check and run 13's gate-level runs pass
+     - model tests, bench check and run 14's gate-level runs pass
    * - S2
      - The maps hold band 1 and the MAC selects channel 5 of band 2 before any
        band-2 scan. The planner answers with the notches and backoff measured
@@ -203,7 +204,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - The select band is compared with the map band, and a mismatch returns a
        command with no data.
      - ``+test=band_change``
-     - model tests, bench check and run 13's gate-level runs pass
+     - model tests, bench check and run 14's gate-level runs pass
    * - S3
      - A core reset held for only three APB cycles ends before its reset state
        has reached the APB end and come back (17.8 ns). The cleared core end
@@ -214,7 +215,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
        domain has returned, and the minimum reset length (20 ns) covers that
        round trip.
      - ``+test=resets`` at 20 ns in each cycle of a crossing transfer
-     - passes in the bench check and in run 13's gate-level runs
+     - passes in the bench check and in run 14's gate-level runs
    * - S4
      - A core reset alone returns the core copy of the thresholds and weight to
        reset values while the APB registers still read what software wrote, so
@@ -224,7 +225,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
        whole configuration is sent again before a scan start or select uses
        it.
      - ``+test=resets``
-     - passes in the bench check and in run 13's gate-level runs
+     - passes in the bench check and in run 14's gate-level runs
    * - S5
      - A select that meets the first fold after a clear reads a channel in
        which some words are folded and the rest still hold 0, so the mean,
@@ -233,7 +234,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - A channel is marked measured only when its fold completes, and an
        unmeasured channel returns a command with no data.
      - ``+test=collisions``
-     - passes in the bench check and in run 13's gate-level runs
+     - passes in the bench check and in run 14's gate-level runs
    * - L1
      - The addition half floor((a + b + 1) / 2) of every stage adds a quarter
        of a code on average and piles up in the low bins. With noise at
@@ -263,7 +264,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
        core-domain access after an APB reset, and events within 16 core
        cycles of the fall of ``rst_apb_n`` may be lost.
      - ``+test=resets``
-     - passes in the bench check and in run 13's gate-level runs
+     - passes in the bench check and in run 14's gate-level runs
    * - L3
      - On the scan-swapped netlist every gate-level run of the testbench
        failed, each APB access taking one cycle more. The testbench writes
@@ -276,7 +277,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - The testbench's input variables are marked public for Verilator,
        which re-evaluates the logic behind them. The RTL is unchanged.
      - gate-level runs of ``signoff run`` on the final netlist
-     - 24 of 24 gate-level runs pass in run 13's sign-off, the twelve on the
+     - 24 of 24 gate-level runs pass in run 14's sign-off, the twelve on the
        final scan-swapped netlist among them
    * - L4
      - With bit 1 of its linger count inverted (mutant 7 of the sign-off
@@ -292,7 +293,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
        every macro kind); the check failed on the mutant in every run and on
        an expected count of 6
      - caught in the bench check (29 of 30 and 19 of 20). The edge count
-       holds in run 13's gate-level runs.
+       holds in run 14's gate-level runs.
    * - L5
      - Inverting bit 9 of the held upper result while the lower word is
        averaged (mutant 22) survives. The write of the upper word is granted
@@ -321,7 +322,8 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - None. No port or macro pin changes.
      - Traces of every map and spur-table access in four bench runs, with and
        without the mutant, match, as do the macro writes of all twelve runs.
-     - survives in the bench check, within the bar of 14 of 20
+     - survives in the bench check, within the bar of 14 of 20. Run 14's
+       draw numbers it 96.
    * - T1
      - Insertion at the slow corner does not fit 350 ps, and the port and trunk
        overrun their segments of the budget by themselves. In the tree-only
@@ -349,12 +351,15 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
        hang on the root gate's net directly. The latest path must lose at least
        31 ps at the slow corner, plus what routing moves.
      - clock report of ``make signoff``, insertion at each mode and corner
-     - open. ``make check-clock`` on run 13's final database reads 424.4 ps
+     - open. ``make check-clock`` on run 14's final database reads 424.3 ps
        at the slow corner and 308.1 ps at the fast corner. The trunk reaches
-       the root gates at 176.3 to 221.8 ps (clock report of run 13), so the
+       the root gates at 176.3 to 221.8 ps (clock report of run 14), so the
        port and trunk still overrun their 140 ps, and the two root gates
-       added for idle power load the trunk further. Run 12 read 411.4 ps and
-       run 8 393.1 ps.
+       added for idle power load the trunk further. The skew pass of the
+       swap stage (T2) lifts early branches only and leaves the latest flop
+       where it was, and it brings the latest flops of the fold's quarter-3
+       branch up to the same 424.3 ps as those of quarter 0. Run 13 read
+       424.4 ps, run 12 411.4 ps and run 8 393.1 ps.
    * - T2
      - The skew window can overflow. The macros are aimed 25 ps ahead of the
        mean flop arrival, and the macro loop leaves a macro up to 15 ps ahead
@@ -375,13 +380,21 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
        The section drops the claim that the mean lies in the upper half and
        states the rule.
      - clock report of ``make signoff``, skew over flops and SRAM clock pins
-     - open. ``make check-clock`` on run 13's final database reads 86.0 ps
-       at the slow corner and 73.2 ps at the fast corner over flops and SRAM
-       clock pins, so the slow corner misses 80 ps. The rule of aiming from
-       the window was not made, and the clock-tree stage did not fail at
-       79.3 ps after the join. The flops alone set the spread, from 338.3 to
-       424.4 ps, with the macros at 343.9 to 376.3 ps. Run 12 read 75.5 and
-       59.5 ps, run 8 99.9 and 83.6 ps.
+     - met in run 14, by the skew pass of the swap stage rather than by the
+       fix above. ``make check-clock`` on run 14's final database reads
+       75.1 ps at the slow corner and 66.5 ps at the fast corner over flops
+       and SRAM clock pins, in both modes. After routing, the pass takes the
+       earliest pin, swaps the highest cell on its clock path whose loads all
+       stay clear of the latest pin to the next slower threshold-voltage
+       flavour, and repeats until the slow corner is within 76 ps. In run 14
+       it made eight swaps on six root gates (``ICGx5`` from SLVT to LVT, two
+       of them on to RVT). The flops
+       set the spread, from 349.3 to 424.3 ps, with the macros at 350.2 to
+       376.3 ps. The rule of aiming from the window was not made, and the
+       clock-tree stage did not fail at 79.3 ps after the join. The lifted
+       branches take hold margin from paths that end in them (T3). Run 13
+       read 86.0 and 73.2 ps, run 12 75.5 and 59.5 ps, run 8 99.9 and
+       83.6 ps.
    * - T3
      - The macro lead is taken against the mean of all flops, but each macro's
        own input registers (enable, write, address and data in its bank) sit in
@@ -407,13 +420,15 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
        Timing budgets section places the 64-bit bank multiplexer behind the
        read register, where the RTL has it.
      - hold at the macro inputs in sign-off, hold-buffer share
-     - met by repair in run 13. Its sign-off passes hold at every endpoint in
-       both modes (+2.16 ps at the fast corner, between two flops of the
-       capture window, with paths at the macros as estimates, since their
-       timing views are typical only), with a hold-buffer share of 3.34%
-       (``make check-hold-buffers``). The macros are not aimed at their own
-       input registers, so the macro inputs are hold-buffered, and the margin
-       is thin.
+     - met by repair in run 14. Its sign-off passes hold at every endpoint in
+       both modes, with paths at the macros as estimates, since their timing
+       views are typical only. The worst slack is +1.39 ps at the slow
+       corner, from a capture-window flop to a scan input in chain 0's
+       butterfly unit, whose root gate the skew pass slowed, and +2.16 ps at
+       the fast corner, between two flops of the capture window. The
+       hold-buffer share is 3.34% (``make check-hold-buffers``). The macros
+       are not aimed at their own input registers, so the macro inputs are
+       hold-buffered, and the margin is thin.
    * - T4
      - The root gates are clocked at the end of the trunk (171.2 to 185.1 ps at
        the slow corner), while their enables start at ungated flops at the
@@ -441,7 +456,7 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
        restated.
      - setup at the gate enables after repair, gate-level bench runs (five
        edges after an indirect access)
-     - met by repair in run 13. Its sign-off passes setup in both modes (+20.9
+     - met by repair in run 14. Its sign-off passes setup in both modes (+21.2
        ps at the slow corner) with every root enable timed, including those of
        the two idle gates, and its gate-level runs (24 of 24, with the macro
        models' edge count) pass on the final netlist. The section on clocks,
@@ -459,10 +474,11 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
      - None needed beyond hold repair. The section can name the free tree as
        the one place where shift hold needs buffers.
      - scan shift simulation, hold in shift mode in sign-off
-     - no fault found in the trial. On run 13 ``make check-scan-shift``
+     - no fault found in the trial. On run 14 ``make check-scan-shift``
        shifted 256 bits through each of the eight chains with none broken,
-       and sign-off passed hold in shift mode (+2.16 ps at the fast corner).
-       Run 8 gave the same result at +0.08 ps.
+       and sign-off passed hold in shift mode (+1.39 ps at the slow corner
+       and +2.16 ps at the fast corner). Run 8 gave the same result at
+       +0.08 ps.
    * - T6
      - The ungated part of ``clk_core`` is as large as in run 8. In the trial
        it holds the 8 trunk inverters, 61 ``BUFx16f`` (the two taps and the
@@ -486,9 +502,10 @@ start states and from all ones, and passed 24 of 24. Run 13's sign-off ended
        every cell that runs in idle, with the root gates, and the table is
        corrected.
      - idle power ratio of ``make signoff`` from the workload run
-     - met in run 13. The free branches take ``BUFx4f`` where slew allows
+     - met in run 14. The free branches take ``BUFx4f`` where slew allows
        (commit bf60792), and the sequencer and the core end of the register
        block have idle gates (commit 3662fec), so 118 flops stay on the free
-       clock. ``make check-idle-power`` reads 6.37% on run 13's final database
-       (6.25% on run 12, 18.2% on run 8). The sample pin registers stay free-running and the
-       balancing still adds buffers on free branches.
+       clock. ``make check-idle-power`` reads 6.31% on run 14's final
+       database (6.37% on run 13, 6.25% on run 12, 18.2% on run 8). The
+       sample pin registers stay free-running and the balancing still adds
+       buffers on free branches.

@@ -9,18 +9,20 @@ and the AGC, and its north edge faces the MAC and the APB bus. The function,
 ports and registers are given in the specification and the interface document.
 These notes give what the chip needs to place, feed, clock and time the block.
 
-The figures here are from run 13, the closing run. A clean checkout of commit
-ef25d3a took the RTL of commit 3662fec from an empty build folder through
-synthesis, placement, the clock tree and routing. The swap stage and every stage
-after it were run again at commit ad3685f, and the sign-off with ``signoff run``
-and the project's own checks ran on that final database at commit 5b5afda. A
-figure that was not taken from run 13 names its run. The RTL is that of run 12,
-which puts the sequencer and the core end of the APB registers behind root clock
-gates of their own. Run 13's flow keeps every leaf clock net within 32 flops and
-a 36 µm half-perimeter, takes the timing views with the clock ports driven, and
-lets the swap stage change data-path cells as well as registers to mend hold.
-The block is not signed off. The open items that concern the chip are listed at
-the end.
+The figures here are from run 14, the closing run. A clean checkout of commit
+83a3ac5 ran ``make signoff`` from an empty build folder, which takes the RTL of
+commit 3662fec through synthesis, placement, the clock tree, routing, the swap
+stage, the final stage and the views, and then runs the sign-off with ``signoff
+run`` and the project's own checks on the final database. Synthesis, placement,
+the clock tree and routing reproduce run 13's. A figure that was not taken from
+run 14 names its run. The RTL is that of run 12, which puts the sequencer and
+the core end of the APB registers behind root clock gates of their own. The flow
+keeps every leaf clock net within 32 flops and a 36 µm half-perimeter, takes the
+timing views with the clock ports driven, and lets the swap stage change
+data-path cells as well as registers to mend hold. Since run 14 the swap stage
+also lifts the clock branches that routing left early (see `Clock entry`_). The
+block is not signed off. The open items that concern the chip are listed at the
+end.
 
 Outline and pins
 ----------------
@@ -85,8 +87,8 @@ origin. Each bus runs in bit order with bit 0 at the lowest coordinate.
 
 The west edge holds 163 pins, the north edge 102 and the south edge 17. The
 scan outputs are not in bit order, because the pin placer ordered them freely
-within their region. The positions are those of run 13's abstract, which is
-identical to run 12's.
+within their region. The positions are those of run 14's abstract, which is
+identical to those of runs 12 and 13.
 
 Power grid
 ----------
@@ -142,7 +144,7 @@ leaves of its budget.
      - 8.4 mV, 1.20%
      - leaves 1.80%
      - sample macro 3 of chain 1 at (246.5, 65.9) µm
-     - ``signoff`` power and ir, run 13
+     - ``signoff`` power and ir, run 14
    * - VSS
      - 18.6 mV, 2.65%
      - leaves 0.35%
@@ -165,42 +167,42 @@ idle run, in which scans are stopped and APB is quiet.
    :header-rows: 1
    :widths: 30 16 18 14 22
 
-   * - case, run 13
+   * - case
      - standard cells (mW)
      - macros (mW, estimate)
      - total (mW)
      - source
    * - workload
-     - 18.05
+     - 18.04
      - 85.30
      - 103.35 (estimate)
-     - ``signoff`` power
+     - ``signoff`` power, run 14
    * - workload
      - 15.70
      - 31.10
      - 46.80 (estimate)
-     - ``make check-idle-power``
+     - ``make check-idle-power``, run 14
    * - idle
-     - 1.00
+     - 0.99
      - 2.84
-     - 3.84 (estimate)
-     - ``make check-idle-power``
+     - 3.83 (estimate)
+     - ``make check-idle-power``, run 14
 
 The two workload rows are separate measurements with their own activity traces.
 The sign-off charges every SRAM at least its full-load power from the
 specification, as for the static drop, while the idle-power check takes the
 macros from their Liberty alone. In the sign-off row the clock network takes
-6.62 mW and leakage 3.13 mW, macros included. In idle the clock network takes
+6.61 mW and leakage 3.13 mW, macros included. In idle the clock network takes
 0.54 mW, the flops 0.28 mW and leakage about 0.35 mW. The idle standard-cell
-power is 6.37% of the workload's, within the specification's 15% (run 12 read
-6.25%).
+power is 6.31% of the workload's, within the specification's 15% (runs 12 and
+13 read 6.25% and 6.37%).
 
 In idle every root gate of ``clk_core`` is closed, those of the sequencer and of
 the core end of the APB registers included. The clock then reaches only the
 trunk, the root gates' clock pins, the free branches and the ``clk_apb`` domain.
 The free flops of ``clk_core`` are the 108 pin registers of the sample and
 sideband inputs and the 10 synchronizer flops, 118 in all (run 8 left 663 flops
-outside its root gates). The free branches hold 31 buffers in run 13, 30 of
+outside its root gates). The free branches hold 31 buffers in run 14, 30 of
 them ``BUFx4f_ASAP7_75t_SL`` and one ``BUFx10_ASAP7_75t_SL``, because they run
 at the full clock rate in idle and are sized only for their slew. The enables
 of the sequencer's and the registers' gates are ORs of registered terms, given
@@ -227,28 +229,35 @@ typical-only views, so their arcs are derated by 0.90 and 1.10. Setup
 uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both modes.
 
 ======================  ==========  ==========  ==========  ============================
-figure (ps), run 13     slow        typical     fast        source
+figure (ps), run 14     slow        typical     fast        source
 ======================  ==========  ==========  ==========  ============================
-setup slack, ``func``   +20.9       +196.4      +241.3      ``signoff`` slack
+setup slack, ``func``   +21.2       +195.2      +239.8      ``signoff`` slack
 setup slack, ``shift``  +352.9      +544.8      +645.7      ``signoff`` slack
-hold slack, both modes  +7.6        +8.1        +2.2        ``signoff`` slack
+hold slack, both modes  +1.39       +4.30       +2.16       ``signoff`` slack
 clock-pin slew          not judged  42.6        not judged  ``signoff`` clocks
 ======================  ==========  ==========  ==========  ============================
 
 The worst setup and hold endpoints are flops, not macro pins, but paths to and
-from the macros rest on their typical-only views. The fast-corner hold margin of
-2.2 ps lies inside the capture window (``capture_data[237]_reg`` to the D input
-of ``capture_data[205]_reg``), so the chip's extraction of the boundary nets does
-not change it. Run 13's routed database read -5.5 ps of hold at the fast
-corner, and the swap stage mended it by changing the threshold voltage of 12
-cells, the launching register of this path among them. The worst hold slack
-at an output port is +38.7 ps at the fast corner (``agc_data[1]``).
+from the macros rest on their typical-only views. The worst hold slack is now at
+the slow corner, +1.39 ps in both modes, from
+``u_capture_window/window_cosine_held[10]_reg`` to the scan input of
+``g_chain[0].u_butterfly_unit/operand_y[0][5]_reg``. The capturing flop hangs
+below ``g_chain[0].u_gate_chain/u_icg``, which the skew pass of the swap stage
+took from SLVT to LVT, and the swap stage judges hold at the fast corner only.
+Run 13 read +7.6 ps at the slow corner. At the fast corner the margin is
++2.16 ps inside the capture window (``capture_data[237]_reg`` to the D input of
+``capture_data[205]_reg``). Both paths lie inside the block, so the chip's
+extraction of the boundary nets does not change them. The routed database, the
+same in runs 13 and 14, read -5.5 ps of hold at the fast corner, and run 14's
+swap stage mended it by changing the threshold voltage of 10 cells, the
+launching register of the fast-corner path among them. The worst hold slack at
+an output port is +38.2 ps at the fast corner (``agc_data[1]``).
 
 The clock-pin slew at the typical corner is 42.6 ps against the sign-off's
 60 ps, and none of the 13,407 register clock pins is over. The clock-tree stage
 keeps every leaf net within 32 flops and a 36 µm half-perimeter, because run 12's
 leaf nets of up to 48 flops routed to 95.8 ps with 148 pins over. No signal pin
-of run 13 is over the slew or capacitance limits. The worst signal slew is
+of run 14 is over the slew or capacitance limits. The worst signal slew is
 296.7 ps at the slow corner against 320 ps, and the swap stage took the driver
 of ``mem_done[1]`` to SLVT for slew, as in run 12.
 
@@ -324,9 +333,9 @@ The inside budget is the period less the outside delay and the setup
 uncertainty. Every input but ``agc_ready`` is registered at its pin and every
 output comes from a register. ``agc_ready`` is not registered at its pin and
 drives the hold enables of the 65 flops of the command register within the
-same 491 ps. The registers on port paths sit within 24.3 ps of the mean latency
-of ``clk_core`` at the slow corner and within 25.4 ps at the fast corner
-(``signoff`` clocks, run 13).
+same 491 ps. The registers on port paths sit within 27.1 ps of the mean latency
+of ``clk_core`` at the slow corner and within 26.4 ps at the fast corner
+(``signoff`` clocks, run 14).
 
 The resets and ``scan_en`` have no outside budget. Both resets are asynchronous
 and bounded inside to 941 ps from the pin to their synchronizers, without a hold
@@ -397,10 +406,10 @@ chain  input           output           clock         flops  ``scan_out`` polari
 =====  ==============  ===============  ============  =====  ======================
 
 A chain's output is inverted when its length is odd, because each scan flop
-passes its QN output on. The lengths are run 13's stitching (the same as run
-12's), and a new layout can change them. The scan-shift check (``make
-check-scan-shift``) shifted 256 bits through each chain of run 13's final
-netlist, and none was broken.
+passes its QN output on. The lengths are run 14's stitching (the same as that
+of runs 12 and 13), and a new layout can change them. The scan-shift check
+(``make check-scan-shift``) shifted 256 bits through each chain of run 14's
+final netlist, and none was broken.
 
 Clock entry
 -----------
@@ -413,7 +422,7 @@ sequencer (``u_gate_sequencer``) and one for the core end of the APB registers
 (``u_gate_registers``). A root gate whose loads spread over the quarters of the
 core is copied for each quarter that holds enough of them, so 18 root gates
 stand at their loads, and their clock pins see 176.3 to 221.8 ps at the slow
-corner in run 13. ``clk_apb`` drives the root buffer of its tree about 45 µm
+corner in run 14. ``clk_apb`` drives the root buffer of its tree about 45 µm
 from the pin, so its port sees more wire. The block sets no source latency,
 and the constraints time both clocks from their ports.
 
@@ -429,29 +438,29 @@ functional mode.
    :header-rows: 1
    :widths: 30 17 17 17 19
 
-   * - figure, run 13
+   * - figure, run 14
      - ``clk_core``, slow
      - ``clk_core``, fast
      - ``clk_apb``, slow
      - ``clk_apb``, fast
    * - mean register latency (ps)
-     - 347.8
-     - 245.3
+     - 350.6
+     - 246.3
      - 125.1
      - 74.7
    * - earliest early arrival (ps)
-     - 275.0
-     - 190.3
+     - 285.7
+     - 198.1
      - 107.9
      - 62.8
    * - latest late arrival, the insertion delay (ps)
-     - 424.4
+     - 424.3
      - 308.1
      - 145.9
      - 90.8
    * - skew over flops and SRAM clock pins (ps)
-     - 86.0
-     - 73.2
+     - 75.1
+     - 66.5
      - 19.8
      - 17.9
    * - capacitance at the port (fF)
@@ -460,24 +469,43 @@ functional mode.
      - 7.23
      - 7.72
 
-At the typical corner the mean register latency is 278.6 ps for ``clk_core`` and
-91.7 ps for ``clk_apb`` (``signoff`` clocks, run 13). The capacitance is that of
+At the typical corner the mean register latency is 280.3 ps for ``clk_core`` and
+91.7 ps for ``clk_apb`` (``signoff`` clocks, run 14). The capacitance is that of
 the block alone, pin and wire, with the Liberty's maximum pin capacitance, and
 the pin inverter of the ``clk_core`` trunk gives most of it. The earliest
 arrivals and the skews are set by flops, and the SRAM clock pins lie inside the
-flops' window. The insertion delay of 424.4 ps at the slow corner misses the
-specification's 350 ps in both modes, which is open. The skew of 86.0 ps at the
-slow corner misses the specification's 80 ps in both modes as well. Its flops
-span 338.3 ps (behind ``u_gate_fold/u_icg_q3``) to 424.4 ps (behind
-``u_gate_fold/u_icg_q0``). Run 12 read 411.4 ps and 75.5 ps on the same RTL.
+flops' window (350.2 to 376.3 ps at the slow corner).
+
+The skew now meets the specification's 80 ps at both corners and in both modes,
+with 75.1 ps at the slow corner and 66.5 ps at the fast corner, because the swap
+stage lifts the branches that routing left early. Its skew pass takes the
+earliest flop or SRAM clock pin, swaps the highest cell on its clock path whose
+loads all stay clear of the latest pin to the next slower threshold-voltage
+flavour, and repeats until the skew at the slow corner is within 76 ps. The
+flavours share footprint and pins, so the routed wires stay as they are. In run
+14 it made eight swaps on six root gates, each ``ICGx5`` from SLVT to LVT and
+two of them (``u_gate_fold/u_icg_q3`` and ``u_gate_registers/u_icg_q3``) on to
+RVT. The earliest late arrival at the slow corner rose from 338.3 ps (run 13,
+behind ``u_gate_fold/u_icg_q3``) to 349.3 ps (behind ``u_gate_capture/u_icg``).
+The pass judges the slow corner alone, and the fast corner was measured by the
+clock check afterwards. Run 12 read 75.5 ps and run 13 86.0 ps at the slow
+corner.
+
+The insertion delay of 424.3 ps at the slow corner still misses the
+specification's 350 ps in both modes, which is open. The latest flops sit behind
+``u_gate_fold/u_icg_q0``, and after the skew pass the latest flops behind
+``u_gate_fold/u_icg_q3`` also reach 424.3 ps. Runs 12 and 13 read 411.4 and
+424.4 ps.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final database, each in an
 OpenROAD session of its own. The LEF abstract and the Liberty models are committed
-in ``views/``, written from run 13's final database, and ``signoff run`` compares
-them with the rebuilt ones at every full run. Run 13's abstract is identical to
+in ``views/``, and ``signoff run`` compares them with the rebuilt ones at every
+full run. The committed views were written from the final database that the swap
+stage of commit 2443e14 makes on run 13's routed database, and run 14's sign-off
+found the views that it rebuilt equal to them. Run 14's abstract is identical to
 run 12's.
 
 .. list-table::
@@ -510,7 +538,8 @@ run 12's.
 ``make check-views`` times the block as its LEF and Liberty in a wrapper at every
 mode and corner and holds each port's slack to the flat timing of the routed design
 within the larger of 1% of the period and 2 ps (9.41 ps). It passes on run 13's
-views. The worst difference in each view is:
+views, and run 14's check had not ended when these figures were taken. The worst
+difference in each view of run 13 is:
 
 =====  ==========  ===================  ==================  =======================
 mode   corner      slacks compared      worst difference    port
@@ -559,19 +588,24 @@ What the views do not cover:
 Open items
 ----------
 
-These items of run 13 concern the chip and stand open:
+This item of run 14 concerns the chip and stands open:
 
-- The ``clk_core`` insertion delay of 424.4 ps at the slow corner against the
-  specification's 350 ps, as given in `Clock entry`_. Run 12 read 411.4 ps.
-- The ``clk_core`` skew of 86.0 ps at the slow corner against the
-  specification's 80 ps, as given in `Clock entry`_. The latest flops sit
-  behind the root gate copy ``u_gate_fold/u_icg_q0``. Run 12 met the skew
-  with 75.5 ps, and the fast corner of run 13 meets it with 73.2 ps.
+- The ``clk_core`` insertion delay of 424.3 ps at the slow corner against the
+  specification's 350 ps, as given in `Clock entry`_. The fast corner meets it
+  with 308.1 ps. The latest flops sit behind the root gate copies
+  ``u_gate_fold/u_icg_q0`` and ``u_gate_fold/u_icg_q3``. Runs 12 and 13 read
+  411.4 and 424.4 ps.
 
-The full ``signoff run`` on run 13's final database ends ``SIGNOFF PASS`` with
-30 checks passed. The comparison of the RTL with the final netlist proves every
+The ``clk_core`` skew, which run 13 missed with 86.0 ps, meets the
+specification in run 14 with 75.1 ps at the slow corner and 66.5 ps at the fast
+corner.
+
+The full ``signoff run`` on run 14's final database ends ``SIGNOFF PASS`` with
+31 checks passed. The comparison of the RTL with the final netlist proves every
 register, output, clock, reset and macro input equal, every scan input has a
 buffer at its pin, and no signal or register clock pin is over the limits. Of
-the project's own checks on the same database, every one passes except ``make
-check-clock``, which misses on the two items above, so the block is not signed
-off.
+the project's own checks on the same database, the reset, threshold-voltage,
+hold-buffer, layout, scan-shift and idle-power checks pass, and ``make
+check-clock`` misses on the insertion delay, so the block is not signed off.
+The views check of run 14 had not ended when these figures were taken, and it
+passed on run 13's views.

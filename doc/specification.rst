@@ -363,7 +363,11 @@ corner. The SRAM clock pins are aimed 25 ps ahead of the mean flop arrival, and 
 that lands more than 15 ps early gets up to three more buffers. The lead eases hold
 at the macro inputs, which need 50 ps. The aim does not bound the window itself: the
 sum stays within 80 ps only while the mean flop lies within about 40 ps of the
-latest one (design review T2). Shift mode uses the same tree, since the
+latest one (design review T2). Routing moves the branches apart again, so after
+routing the early branches are lifted by taking cells on their clock paths, in
+practice their root gates, to slower threshold-voltage flavours until the spread
+at the slow corner is within 76 ps. The flavours share footprint and pins, so no
+wire changes. Shift mode uses the same tree, since the
 test enables only hold the gates open. Hold buffers must stay under 10% of the
 standard-cell area.
 
