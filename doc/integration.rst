@@ -537,18 +537,17 @@ run 12's.
 
 ``make check-views`` times the block as its LEF and Liberty in a wrapper at every
 mode and corner and holds each port's slack to the flat timing of the routed design
-within the larger of 1% of the period and 2 ps (9.41 ps). It passes on run 13's
-views, and run 14's check had not ended when these figures were taken. The worst
-difference in each view of run 13 is:
+within the larger of 1% of the period and 2 ps (9.41 ps). It passes on run 14's
+views. The worst difference in each view is:
 
 =====  ==========  ===================  ==================  =======================
 mode   corner      slacks compared      worst difference    port
 =====  ==========  ===================  ==================  =======================
-func   slow        504                  +0.51 ps            ``fe_data[73]``, setup
+func   slow        504                  +0.50 ps            ``fe_data[73]``, setup
 func   typical     504                  +0.51 ps            ``fe_data[73]``, setup
 func   fast        504                  +0.53 ps            ``fe_data[73]``, setup
 shift  slow        382                  +0.50 ps            ``fe_data[73]``, setup
-shift  typical     382                  +0.51 ps            ``fe_data[73]``, setup
+shift  typical     382                  +0.52 ps            ``fe_data[73]``, setup
 shift  fast        382                  +0.53 ps            ``fe_data[73]``, setup
 =====  ==========  ===================  ==================  =======================
 
@@ -601,11 +600,10 @@ specification in run 14 with 75.1 ps at the slow corner and 66.5 ps at the fast
 corner.
 
 The full ``signoff run`` on run 14's final database ends ``SIGNOFF PASS`` with
-31 checks passed. The comparison of the RTL with the final netlist proves every
+30 checks passed and the record renewed, and ``signoff run --release`` on the
+same database with 31 passed. The comparison of the RTL with the final netlist proves every
 register, output, clock, reset and macro input equal, every scan input has a
 buffer at its pin, and no signal or register clock pin is over the limits. Of
 the project's own checks on the same database, the reset, threshold-voltage,
-hold-buffer, layout, scan-shift and idle-power checks pass, and ``make
+hold-buffer, layout, scan-shift, idle-power and views checks pass, and ``make
 check-clock`` misses on the insertion delay, so the block is not signed off.
-The views check of run 14 had not ended when these figures were taken, and it
-passed on run 13's views.

@@ -139,3 +139,13 @@ before the clock tree the clocks are ideal.
      - 0
      - 15,698 standard cells
      - Run 13: the closing run from a clean checkout
+   * - 14
+     - 3662fec, flow of 83a3ac5 (clean clone, one ``make signoff``)
+     - GDS, full sign-off
+     - +21.2 signed off
+     - 0.0
+     - +2.2 signed off (+1.4 at SS)
+     - 0
+     - 0
+     - 15,698 standard cells
+     - Run 14: the closing run, with the skew swaps
