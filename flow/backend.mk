@@ -36,18 +36,25 @@ $(ROUTE_ODB): $(CTS_ODB) $(BUILD)/route/inputs.sha256
 # scripted ECO on the routed database
 # The round reads the swap stage's database and the SPEF that the swap stage extracted
 # from the same wires. One session a mode lists the hold endpoints under ECO_HOLD_MARGIN,
-# and the last session buffers them and the bare input ports, legalizes the new cells
-# alone, gives new wires only to the nets at them and routes. The margin covers the new
-# nets, which are timed before they have wires. The detailed route still takes the
-# memory of a full route, so the final stage reads the swap stage's database unless
-# FINAL_INPUT names the ECO's output.
+# and the next buffers them and the bare input ports, legalizes the new cells alone and
+# gives new guides only to the nets at them (eco.tcl). The margin covers the new nets,
+# which are timed before they have wires. eco_hide.py then hides every other routed
+# signal net from the detailed router as fixed special wires, except the nets that pass
+# within ECO_WINDOW um of a new cell on M1 or M2 and span at most ECO_SPAN um, and
+# eco_route.tcl routes the rest, restores the hidden nets and checks that they kept
+# their wires. The final stage reads the round's database.
 ECO_DIR := $(BUILD)/eco
 ECO_ODB := $(ECO_DIR)/interference_scanner.odb
 ECO_HOLD_MARGIN ?= 5
+ECO_WINDOW ?= 1
+ECO_SPAN ?= 10
 ECO_MODES := func shift
+ECO_LISTS = NEW_CELLS=$(ECO_DIR)/new_cells.txt TOUCHED_NETS=$(ECO_DIR)/touched_nets.txt \
+  HIDDEN_NETS=$(ECO_DIR)/hidden_nets.txt HIDDEN_PINS=$(ECO_DIR)/hidden_pins.txt \
+  DONT_TOUCH=$(ECO_DIR)/dont_touch.txt FREED_NETS=$(ECO_DIR)/freed_nets.txt
 
 $(ECO_DIR)/inputs.sha256: FORCE
-	$(call stamp,flow/scripts/eco.tcl $(BACKEND_CONSTRAINTS))
+	$(call stamp,flow/scripts/eco.tcl flow/scripts/eco_hide.py flow/scripts/eco_route.tcl $(BACKEND_CONSTRAINTS))
 
 eco: $(ECO_ODB)
 
@@ -60,9 +67,16 @@ $(ECO_ODB): $(SWAP_ODB) $(ECO_DIR)/inputs.sha256
 	  grep -E "^(routed database|[0-9]+ hold endpoints)" $(@D)/hold_$$mode.log; \
 	done
 	INPUT_DB=$(SWAP_ODB) INPUT_SPEF=$(SWAP_DIR)/routed.spef HOLD_LISTS="$(ECO_MODES:%=$(@D)/hold_%.txt)" \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
-	  $(call openroad,flow/scripts/eco.tcl,$(@D)/eco.log)
-	grep -E "^([0-9]+ (hold|input|nets)|hold (endpoint left|buffers )|buffers inserted|detailed route|extracted)" $(@D)/eco.log
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OUTPUT_DB=$(@D)/placed.odb SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
+	  $(ECO_LISTS) $(call openroad,flow/scripts/eco.tcl,$(@D)/eco.log)
+	grep -E "^([0-9]+ (hold|input|nets)|hold (endpoint left|buffers )|buffers inserted|nothing to mend)" $(@D)/eco.log
+	INPUT_DB=$(@D)/placed.odb OUTPUT_DB=$(@D)/hidden.odb ECO_WINDOW=$(ECO_WINDOW) ECO_SPAN=$(ECO_SPAN) $(ECO_LISTS) \
+	  openroad -python -exit -no_splash flow/scripts/eco_hide.py > $(@D)/hide.log 2>&1 \
+	  || { tail -n 30 $(@D)/hide.log; exit 1; }
+	grep -E "nets hidden" $(@D)/hide.log
+	INPUT_DB=$(@D)/hidden.odb OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) $(ECO_LISTS) \
+	  $(call openroad,flow/scripts/eco_route.tcl,$(@D)/route.log)
+	grep -E "^([0-9]+ nets to route|detailed route|hidden nets restored|Design area|extracted)" $(@D)/route.log
 
 # threshold-voltage swaps on the routed database
 # The clock branches that routing left early are lifted, and the last hold misses
@@ -86,7 +100,7 @@ $(SWAP_ODB): $(ROUTE_ODB) $(SWAP_DIR)/inputs.sha256
 # final database, DEF, netlist, SPEF and GDS
 # The GDS keeps every cell as an instance of the kit's layout. KLayout finds the LEFs of
 # its technology file relative to the DEF, so the file is made beside the DEF.
-FINAL_INPUT ?= $(SWAP_ODB)
+FINAL_INPUT ?= $(ECO_ODB)
 FINAL_DIR := $(BUILD)/final
 FINAL_ODB := $(FINAL_DIR)/interference_scanner.odb
 FINAL_DEF := $(FINAL_DIR)/interference_scanner.def

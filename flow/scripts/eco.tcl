@@ -143,8 +143,20 @@ foreach entry $short {
 }
 report_slack "buffers inserted, new nets unrouted"
 
+# Writes the lists that eco_hide.py reads: the new cells, and the nets that lost their
+# wires and are routed again. Names are written as the database holds them.
+proc write_names {path objects} {
+  set channel [open $path w]
+  foreach object $objects {
+    puts $channel [$object getName]
+  }
+  close $channel
+}
+
 if {[llength $buffers] == 0} {
   utl::report "nothing to mend, the database is written as it was read"
+  write_names $::env(NEW_CELLS) {}
+  write_names $::env(TOUCHED_NETS) {}
   write_db $::env(OUTPUT_DB)
   exit
 }
@@ -185,25 +197,6 @@ foreach net [dict keys $touched] {
 utl::report "[dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# detailed route
-# The router still works through every gcell of the design, and its memory grows as in a
-# full route. On run 8's database it held 20 GB at a tenth of its first pass with four
-# threads, whether the other nets kept their guides or not.
-detailed_route \
-  -droute_end_iter 30 \
-  -output_drc $reports/eco_route_drc.rpt \
-  -verbose 1
-utl::report "detailed route: [drt::detailed_route_num_drvs] violations"
-
-report_design_area
+write_names $::env(NEW_CELLS) $buffers
+write_names $::env(TOUCHED_NETS) [dict keys $touched]
 write_db $::env(OUTPUT_DB)
-
-# timing with extracted parasitics
-# The database is written first, since extraction drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $reports/eco.spef
-read_spef -corner slow $reports/eco.spef
-read_spef -corner fast $reports/eco.spef
-report_slack "extracted after the round"
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end > $reports/eco_hold_endpoints.rpt
