@@ -107,13 +107,17 @@ include flow/own_checks.mk
 FORCE:
 
 # full sign-off
-# Builds every result to the GDS and the views, runs the command with every check on
-# both modes, and then each of the project's own checks. An own check that misses is
-# open while signoff/pending has a row under its target's name, and a failure
-# otherwise. The last line says which.
+# Builds every result to the GDS and the views, then runs the command with every check
+# on both modes and the project's own checks side by side in three streams: the
+# command, the idle-power check (the longest), and the other own checks in turn. Each
+# writes its log under build/signoff_logs, and the logs are printed in the order of the
+# list when all are done. An own check that misses is open while signoff/pending has a
+# row under its target's name, and a failure otherwise. The last line says which.
 OWN_CHECKS := check-reset-xcheck check-slvt check-hold-buffers check-layout check-clock \
   check-scan-shift check-idle-power check-views
+SERIAL_CHECKS := $(filter-out check-idle-power,$(OWN_CHECKS))
 SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 .PHONY: signoff signoff-command
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -122,12 +126,24 @@ SIGNOFF_FLAGS ?=
 signoff-command: $(FINAL_GDS) $(FINAL_ODB) $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j 8 $(SIGNOFF_FLAGS)
 
+# Runs the target $(1) into its log and writes its exit status beside it.
+define logged_target
+( $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).rc )
+endef
+
 signoff: views
-	@status=0; failed=""; open=""; \
-	$(MAKE) --no-print-directory signoff-command || { status=1; failed="signoff"; }; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	$(call logged_target,signoff-command) & \
+	$(call logged_target,check-idle-power) & \
+	( for check in $(SERIAL_CHECKS); do $(call logged_target,$$check); done ) & \
+	wait; \
+	status=0; failed=""; open=""; \
+	cat $(SIGNOFF_LOGS)/signoff-command.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/signoff-command.rc 2>/dev/null)" = 0 ] || { status=1; failed="signoff"; }; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then :; \
+	  cat $(SIGNOFF_LOGS)/$$check.log; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$check.rc 2>/dev/null)" = 0 ]; then :; \
 	  elif grep -q "^$$check " signoff/pending 2>/dev/null; then open="$$open $$check"; \
 	  else status=1; failed="$$failed $$check"; fi; \
 	done; \
