@@ -33,6 +33,25 @@ $(ROUTE_ODB): $(CTS_ODB) $(BUILD)/route/inputs.sha256
 	  $(call openroad,flow/scripts/route.tcl,$(@D)/route.log)
 	grep -E "^(scan enable tree|global route|repaired at|Design area|detailed route|no antenna)|GRT-0096|^Total +[0-9]" $(@D)/route.log
 
+# threshold-voltage swaps on the routed database
+# The clock branches that routing left early are lifted, and the last hold misses
+# mended, by swapping cells between flavours of one footprint, which needs no new wires.
+SWAP_DIR := $(BUILD)/swap
+SWAP_ODB := $(SWAP_DIR)/interference_scanner.odb
+
+$(SWAP_DIR)/inputs.sha256: FORCE
+	$(call stamp,flow/scripts/eco_swap.tcl flow/scripts/apply_swaps.tcl $(BACKEND_CONSTRAINTS))
+
+swap: $(SWAP_ODB)
+
+$(SWAP_ODB): $(ROUTE_ODB) $(SWAP_DIR)/inputs.sha256
+	INPUT_DB=$(ROUTE_ODB) SWAP_LIST=$(@D)/swaps.txt SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
+	  $(call openroad,flow/scripts/eco_swap.tcl,$(@D)/swap.log)
+	grep -E "^(routed database|clock .* skew swaps|register pass|data path pass|after the (skew )?swaps|[0-9]+ (clock )?cells swapped)| to .*, hold | for skew, " $(@D)/swap.log
+	INPUT_DB=$(ROUTE_ODB) SWAP_LIST=$(@D)/swaps.txt OUTPUT_DB=$@ \
+	  $(call openroad,flow/scripts/apply_swaps.tcl,$(@D)/apply.log)
+	grep -E "swaps applied" $(@D)/apply.log
+
 # scripted ECO on the routed database
 # The round reads the swap stage's database and the SPEF that the swap stage extracted
 # from the same wires. One session a mode lists the hold endpoints under ECO_HOLD_MARGIN,
@@ -77,25 +96,6 @@ $(ECO_ODB): $(SWAP_ODB) $(ECO_DIR)/inputs.sha256
 	INPUT_DB=$(@D)/hidden.odb OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) $(ECO_LISTS) \
 	  $(call openroad,flow/scripts/eco_route.tcl,$(@D)/route.log)
 	grep -E "^([0-9]+ nets to route|detailed route|hidden nets restored|Design area|extracted)" $(@D)/route.log
-
-# threshold-voltage swaps on the routed database
-# The clock branches that routing left early are lifted, and the last hold misses
-# mended, by swapping cells between flavours of one footprint, which needs no new wires.
-SWAP_DIR := $(BUILD)/swap
-SWAP_ODB := $(SWAP_DIR)/interference_scanner.odb
-
-$(SWAP_DIR)/inputs.sha256: FORCE
-	$(call stamp,flow/scripts/eco_swap.tcl flow/scripts/apply_swaps.tcl $(BACKEND_CONSTRAINTS))
-
-swap: $(SWAP_ODB)
-
-$(SWAP_ODB): $(ROUTE_ODB) $(SWAP_DIR)/inputs.sha256
-	INPUT_DB=$(ROUTE_ODB) SWAP_LIST=$(@D)/swaps.txt SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
-	  $(call openroad,flow/scripts/eco_swap.tcl,$(@D)/swap.log)
-	grep -E "^(routed database|clock .* skew swaps|register pass|data path pass|after the (skew )?swaps|[0-9]+ (clock )?cells swapped)| to .*, hold | for skew, " $(@D)/swap.log
-	INPUT_DB=$(ROUTE_ODB) SWAP_LIST=$(@D)/swaps.txt OUTPUT_DB=$@ \
-	  $(call openroad,flow/scripts/apply_swaps.tcl,$(@D)/apply.log)
-	grep -E "swaps applied" $(@D)/apply.log
 
 # final database, DEF, netlist, SPEF and GDS
 # The GDS keeps every cell as an instance of the kit's layout. KLayout finds the LEFs of
