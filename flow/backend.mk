@@ -61,19 +61,25 @@ $(SWAP_ODB): $(ROUTE_ODB) $(SWAP_DIR)/inputs.sha256
 # signal net from the detailed router as fixed special wires, except the nets that pass
 # within ECO_WINDOW um of a new cell on M1 or M2 and span at most ECO_SPAN um, and
 # eco_route.tcl routes the rest, restores the hidden nets and checks that they kept
-# their wires. The final stage reads the round's database.
+# their wires. eco_check.py then runs the router's checker near the routed wires, which
+# sees the rules that the router does not hold against hidden nets (corner spacing);
+# the nets that a routed wire breaks a rule against are left to the router in the next
+# round, up to the last of ECO_ROUNDS. The final stage reads the round's database.
 ECO_DIR := $(BUILD)/eco
 ECO_ODB := $(ECO_DIR)/interference_scanner.odb
 ECO_HOLD_MARGIN ?= 5
 ECO_WINDOW ?= 1
 ECO_SPAN ?= 10
+ECO_ROUNDS := 1 2 3 4
 ECO_MODES := func shift
 ECO_LISTS = NEW_CELLS=$(ECO_DIR)/new_cells.txt TOUCHED_NETS=$(ECO_DIR)/touched_nets.txt \
   HIDDEN_NETS=$(ECO_DIR)/hidden_nets.txt HIDDEN_PINS=$(ECO_DIR)/hidden_pins.txt \
-  DONT_TOUCH=$(ECO_DIR)/dont_touch.txt FREED_NETS=$(ECO_DIR)/freed_nets.txt
+  DONT_TOUCH=$(ECO_DIR)/dont_touch.txt FREED_NETS=$(ECO_DIR)/freed_nets.txt \
+  EXTRA_FREED=$(ECO_DIR)/extra_freed.txt
 
 $(ECO_DIR)/inputs.sha256: FORCE
-	$(call stamp,flow/scripts/eco.tcl flow/scripts/eco_hide.py flow/scripts/eco_route.tcl $(BACKEND_CONSTRAINTS))
+	$(call stamp,flow/scripts/eco.tcl flow/scripts/eco_hide.py flow/scripts/eco_route.tcl \
+	  flow/scripts/eco_check.py $(BACKEND_CONSTRAINTS))
 
 eco: $(ECO_ODB)
 
@@ -89,13 +95,24 @@ $(ECO_ODB): $(SWAP_ODB) $(ECO_DIR)/inputs.sha256
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OUTPUT_DB=$(@D)/placed.odb SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
 	  $(ECO_LISTS) $(call openroad,flow/scripts/eco.tcl,$(@D)/eco.log)
 	grep -E "^([0-9]+ (hold|input|nets)|hold (endpoint left|buffers )|buffers inserted|nothing to mend)" $(@D)/eco.log
-	INPUT_DB=$(@D)/placed.odb OUTPUT_DB=$(@D)/hidden.odb ECO_WINDOW=$(ECO_WINDOW) ECO_SPAN=$(ECO_SPAN) $(ECO_LISTS) \
-	  openroad -python -exit -no_splash flow/scripts/eco_hide.py > $(@D)/hide.log 2>&1 \
-	  || { tail -n 30 $(@D)/hide.log; exit 1; }
-	grep -E "nets hidden" $(@D)/hide.log
-	INPUT_DB=$(@D)/hidden.odb OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) $(ECO_LISTS) \
-	  $(call openroad,flow/scripts/eco_route.tcl,$(@D)/route.log)
-	grep -E "^([0-9]+ nets to route|detailed route|hidden nets restored|Design area|extracted)" $(@D)/route.log
+	: > $(@D)/extra_freed.txt
+	for round in $(ECO_ROUNDS); do \
+	  INPUT_DB=$(@D)/placed.odb OUTPUT_DB=$(@D)/hidden.odb ECO_WINDOW=$(ECO_WINDOW) ECO_SPAN=$(ECO_SPAN) $(ECO_LISTS) \
+	    openroad -python -exit -no_splash flow/scripts/eco_hide.py > $(@D)/hide_$$round.log 2>&1 \
+	    || { tail -n 30 $(@D)/hide_$$round.log; exit 1; }; \
+	  grep -E "nets hidden" $(@D)/hide_$$round.log; \
+	  INPUT_DB=$(@D)/hidden.odb OUTPUT_DB=$(@D)/routed.odb SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) $(ECO_LISTS) \
+	    $(OPENROAD) -no_splash flow/scripts/eco_route.tcl > $(@D)/route_$$round.log 2>&1 \
+	    || { tail -n 30 $(@D)/route_$$round.log; exit 1; }; \
+	  grep -E "^([0-9]+ nets to route|detailed route|hidden nets restored|extracted)" $(@D)/route_$$round.log; \
+	  INPUT_DB=$(@D)/routed.odb REPORTS_DIR=$(@D) ECO_CHECK_PARTS=4 $(ECO_LISTS) \
+	    openroad -python -exit -no_splash flow/scripts/eco_check.py > $(@D)/check_$$round.log 2>&1; status=$$?; \
+	  grep -E "^(eco check|  [A-Z])|eco_check:" $(@D)/check_$$round.log; \
+	  if [ $$status = 0 ]; then break; fi; \
+	  if [ $$status != 3 ] || [ $$round = $(lastword $(ECO_ROUNDS)) ]; then \
+	    echo "round $$round of the ECO route left violations against other nets ($(@D)/eco_check.rpt)"; exit 1; fi; \
+	done
+	cp $(@D)/routed.odb $@
 
 # final database, DEF, netlist, SPEF and GDS
 # The GDS keeps every cell as an instance of the kit's layout. KLayout finds the LEFs of

@@ -14,10 +14,12 @@
 # wire, keeps its guides and is routed again, so that the router can move it off the new
 # pins. A longer net stays hidden, since rerouting it spreads the route over the die and
 # its memory with it (a probe that left nets of any span to the router held 20 GB at half
-# of its first pass). Clock nets and dont-touch nets are never left to it.
+# of its first pass). Clock nets and dont-touch nets are not left to it by this rule.
+# The nets in EXTRA_FREED, which eco_check.py lists after a round whose routes break a
+# rule against them, are left to the router whatever their kind or span.
 #
 # Inputs (environment): INPUT_DB, TOUCHED_NETS and NEW_CELLS (from eco.tcl), ECO_WINDOW,
-# ECO_SPAN.
+# ECO_SPAN, EXTRA_FREED.
 # Outputs: OUTPUT_DB, HIDDEN_NETS, HIDDEN_PINS, DONT_TOUCH, FREED_NETS.
 import os
 import sys
@@ -43,6 +45,10 @@ def fail(message):
 
 
 touched = set(names(os.environ["TOUCHED_NETS"]))
+extra = set(names(os.environ["EXTRA_FREED"])) if os.path.exists(os.environ["EXTRA_FREED"]) else set()
+for name in extra:
+    if block.findNet(name) is None:
+        fail(f"the net {name} to free is not in the database")
 for name in touched:
     if block.findNet(name) is None:
         fail(f"the touched net {name} is not in the database")
@@ -96,7 +102,7 @@ if touched:
                     shapes.append((item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(), item.yMax()))
                 if movable and level <= 2 and near(box):
                     close = True
-        if close and high_x - low_x <= span and high_y - low_y <= span:
+        if (close and high_x - low_x <= span and high_y - low_y <= span) or net.getName() in extra:
             odb.dbWire_destroy(wire)
             freed.append(net.getName())
             continue
@@ -133,4 +139,5 @@ write(os.environ["FREED_NETS"], freed)
 odb.write_db(db, os.environ["OUTPUT_DB"])
 print(f"{len(hidden)} nets hidden as special wires ({boxes} shapes, {len(pins)} pins), "
       f"{len(freed)} nets within {os.environ['ECO_WINDOW']} um of the {len(windows)} new cells "
-      f"routed again, {len(touched)} changed nets, {time.time() - start:.0f} s")
+      f"routed again ({len(extra)} of them named by the check), {len(touched)} changed nets, "
+      f"{time.time() - start:.0f} s")
