@@ -63,14 +63,16 @@ $(SWAP_ODB): $(ROUTE_ODB) $(SWAP_DIR)/inputs.sha256
 # eco_route.tcl routes the rest, restores the hidden nets and checks that they kept
 # their wires. eco_check.py then runs the router's checker near the routed wires, which
 # sees the rules that the router does not hold against hidden nets (corner spacing);
-# the nets that a routed wire breaks a rule against are left to the router in the next
-# round, up to the last of ECO_ROUNDS. The final stage reads the round's database.
+# the nets that a routed wire breaks a rule against, and their neighbours within
+# ECO_NEAR um, are left to the router in the next round, up to the last of ECO_ROUNDS.
+# eco_timing.tcl extracts and times the result. The final stage reads its database.
 ECO_DIR := $(BUILD)/eco
 ECO_ODB := $(ECO_DIR)/interference_scanner.odb
 ECO_HOLD_MARGIN ?= 5
 ECO_WINDOW ?= 1
 ECO_SPAN ?= 10
-ECO_ROUNDS := 1 2 3 4
+ECO_ROUNDS := 1 2 3 4 5 6 7 8
+ECO_NEAR ?= 0.5
 ECO_MODES := func shift
 ECO_LISTS = NEW_CELLS=$(ECO_DIR)/new_cells.txt TOUCHED_NETS=$(ECO_DIR)/touched_nets.txt \
   HIDDEN_NETS=$(ECO_DIR)/hidden_nets.txt HIDDEN_PINS=$(ECO_DIR)/hidden_pins.txt \
@@ -79,7 +81,7 @@ ECO_LISTS = NEW_CELLS=$(ECO_DIR)/new_cells.txt TOUCHED_NETS=$(ECO_DIR)/touched_n
 
 $(ECO_DIR)/inputs.sha256: FORCE
 	$(call stamp,flow/scripts/eco.tcl flow/scripts/eco_hide.py flow/scripts/eco_route.tcl \
-	  flow/scripts/eco_check.py $(BACKEND_CONSTRAINTS))
+	  flow/scripts/eco_check.py flow/scripts/eco_timing.tcl $(BACKEND_CONSTRAINTS))
 
 eco: $(ECO_ODB)
 
@@ -104,14 +106,17 @@ $(ECO_ODB): $(SWAP_ODB) $(ECO_DIR)/inputs.sha256
 	  INPUT_DB=$(@D)/hidden.odb OUTPUT_DB=$(@D)/routed.odb SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) $(ECO_LISTS) \
 	    $(OPENROAD) -no_splash flow/scripts/eco_route.tcl > $(@D)/route_$$round.log 2>&1 \
 	    || { tail -n 30 $(@D)/route_$$round.log; exit 1; }; \
-	  grep -E "^([0-9]+ nets to route|detailed route|hidden nets restored|extracted)" $(@D)/route_$$round.log; \
-	  INPUT_DB=$(@D)/routed.odb REPORTS_DIR=$(@D) ECO_CHECK_PARTS=4 $(ECO_LISTS) \
+	  grep -E "^([0-9]+ nets to route|detailed route|hidden nets restored)" $(@D)/route_$$round.log; \
+	  INPUT_DB=$(@D)/routed.odb REPORTS_DIR=$(@D) ECO_CHECK_PARTS=4 ECO_NEAR=$(ECO_NEAR) $(ECO_LISTS) \
 	    openroad -python -exit -no_splash flow/scripts/eco_check.py > $(@D)/check_$$round.log 2>&1; status=$$?; \
 	  grep -E "^(eco check|  [A-Z])|eco_check:" $(@D)/check_$$round.log; \
 	  if [ $$status = 0 ]; then break; fi; \
 	  if [ $$status != 3 ] || [ $$round = $(lastword $(ECO_ROUNDS)) ]; then \
 	    echo "round $$round of the ECO route left violations against other nets ($(@D)/eco_check.rpt)"; exit 1; fi; \
 	done
+	INPUT_DB=$(@D)/routed.odb SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
+	  $(call openroad,flow/scripts/eco_timing.tcl,$(@D)/timing.log)
+	grep -E "^extracted" $(@D)/timing.log
 	cp $(@D)/routed.odb $@
 
 # final database, DEF, netlist, SPEF and GDS

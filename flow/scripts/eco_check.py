@@ -7,14 +7,14 @@
 # the restored database every net is a regular net again, so the router's checker
 # (drt::check_drc) sees them all. It runs on boxes that cover every shape of the routed
 # nets with a margin, and a violation counts when it names two nets, one of them
-# routed. The other net of each such violation is added to EXTRA_FREED, so that the
-# next round leaves it to the router as well.
+# routed. The other net of each such violation, and the nets beside it, are added to
+# EXTRA_FREED, so that the next round leaves them to the router as well.
 #
 # The boxes are shared out among ECO_CHECK_PARTS sessions of this script that run side
 # by side, each with its own copy of the database (about 5 GB each).
 #
 # Inputs (environment): INPUT_DB, TOUCHED_NETS, FREED_NETS, EXTRA_FREED, REPORTS_DIR,
-# ECO_CHECK_PARTS. Exit status: 0 when no violation counts, 3 when the next round frees
+# ECO_CHECK_PARTS, ECO_NEAR. Exit status: 0 when no violation counts, 3 when the next round frees
 # more nets, 1 when a violation names no net that a next round could free or a part
 # fails.
 import os
@@ -127,7 +127,45 @@ for index in range(parts):
 with open(os.path.join(reports, "eco_check.rpt"), "w") as channel:
     for (kind, layer, low, high), nets in sorted(found.items()):
         channel.write(f"{kind} on {layer} at ({low}) - ({high}): {' '.join(nets)}\n")
-new = sorted({n for nets in found.values() for n in nets if n not in routed and n not in extra})
+named = {n for nets in found.values() for n in nets if n not in routed}
+# Each freed net is routed again and can break the same rule against its own hidden
+# neighbours, so the nets with a wire on the violation's layer within ECO_NEAR um of it
+# are freed with it, clock nets only when a violation names them.
+near = round(float(os.environ["ECO_NEAR"]) * units)
+areas = {}
+for (kind, layer, low, high) in found:
+    x1, y1 = (round(float(v) * units) for v in low.split(","))
+    x2, y2 = (round(float(v) * units) for v in high.split(","))
+    areas.setdefault(layer, []).append((x1 - near, y1 - near, x2 + near, y2 + near))
+neighbours = set()
+if areas:
+    for net in block.getNets():
+        name = net.getName()
+        if net.isSpecial() or name in routed or name in named or net.getSigType() == "CLOCK":
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        hit = False
+        while not hit and paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                item = shape.shape
+                if item.isVia():
+                    continue
+                box = item.getBox()
+                for a1, b1, a2, b2 in areas.get(item.getTechLayer().getName(), ()):
+                    if box.xMin() <= a2 and box.xMax() >= a1 and box.yMin() <= b2 and box.yMax() >= b1:
+                        hit = True
+                        break
+                if hit:
+                    break
+        if hit:
+            neighbours.add(name)
+new = sorted((named | neighbours) - set(extra))
 print(f"eco check: {len(boxes)} boxes over {len(marked)} cells of 4 um, "
       f"{len(found)} violations between a routed net and another, {len(new)} more nets to free")
 if not found:
