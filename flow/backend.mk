@@ -65,14 +65,18 @@ $(SWAP_ODB): $(ROUTE_ODB) $(SWAP_DIR)/inputs.sha256
 # sees the rules that the router does not hold against hidden nets (corner spacing);
 # the nets that a routed wire breaks a rule against, and their neighbours within
 # ECO_NEAR um, are left to the router in the next round, up to the last of ECO_ROUNDS.
-# eco_timing.tcl extracts and times the result. The final stage reads its database.
+# eco_timing.tcl extracts and times the result.
+# The round is not in the default flow: on run 15's database the rounds that free the
+# named nets alone read 28, 8 and 4 violations, and with neighbours within 0.5 um 28
+# and then 33 (record of run 15). The final stage reads the swap stage's database
+# unless FINAL_INPUT names the round's output.
 ECO_DIR := $(BUILD)/eco
 ECO_ODB := $(ECO_DIR)/interference_scanner.odb
 ECO_HOLD_MARGIN ?= 5
 ECO_WINDOW ?= 1
 ECO_SPAN ?= 10
 ECO_ROUNDS := 1 2 3 4 5 6 7 8
-ECO_NEAR ?= 0.5
+ECO_NEAR ?= 0
 ECO_MODES := func shift
 ECO_LISTS = NEW_CELLS=$(ECO_DIR)/new_cells.txt TOUCHED_NETS=$(ECO_DIR)/touched_nets.txt \
   HIDDEN_NETS=$(ECO_DIR)/hidden_nets.txt HIDDEN_PINS=$(ECO_DIR)/hidden_pins.txt \
@@ -122,7 +126,7 @@ $(ECO_ODB): $(SWAP_ODB) $(ECO_DIR)/inputs.sha256
 # final database, DEF, netlist, SPEF and GDS
 # The GDS keeps every cell as an instance of the kit's layout. KLayout finds the LEFs of
 # its technology file relative to the DEF, so the file is made beside the DEF.
-FINAL_INPUT ?= $(ECO_ODB)
+FINAL_INPUT ?= $(SWAP_ODB)
 FINAL_DIR := $(BUILD)/final
 FINAL_ODB := $(FINAL_DIR)/interference_scanner.odb
 FINAL_DEF := $(FINAL_DIR)/interference_scanner.def
