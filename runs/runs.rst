@@ -149,3 +149,13 @@ before the clock tree the clocks are ideal.
      - 0
      - 15,698 standard cells
      - Run 14: the closing run, with the skew swaps
+   * - 15
+     - 3662fec, flow of 161a957 to d951146 from the ECO round, on run 14's database through the swap stage
+     - GDS, full sign-off with the first form of the ECO round
+     - +21.2
+     - 0.0
+     - +5.0
+     - 0
+     - 28 corner-spacing violations (sign-off routing and drc fail)
+     - 15,700 standard cells
+     - Run 15: the ECO round on the routed database

@@ -84,26 +84,30 @@ FF; run 13 read 86.0 and 73.2 ps). The swap stage lifts the clock branches
 that routing left early by taking their root gates to slower flavours, which
 keeps every wire as routed (record of run 14).
 
-Open without a row, since no check stands for them:
+Open without a row, since no check stands for it:
 
-- `make eco` is not in the default flow. The round inserts and places hold
-  buffers alone and destroys only the wires of their nets, but OpenROAD's
-  detailed route still works through the whole die (20 to 22 GB before a
-  tenth of its first pass in every earlier trial). A probe on run 13's routed
-  database (7 hold buffers, 13 nets to route again) used the router's
-  single-step interface instead: its set-up took 7 minutes at 4 threads, and
-  its first step still walked every region of the die, holding 32 GB at a
-  fifth of the way, when it was stopped. The swap stage, which changes only
-  cells' threshold voltage and so keeps every wire, is the scripted ECO of
-  the default flow; it lifts early clock branches, mends hold misses and
-  mends data slew misses.
+- `make eco` is not in the default flow (record of run 15). Its memory is
+  solved: the round buffers the hold endpoints under 5 ps at either corner,
+  hides every other routed net from the detailed router as fixed special
+  wires, and routes only the nets at the new cells and the short nets beside
+  them, with a peak of 9.5 GB at 8 threads (the whole-design route of the old
+  round held 32 GB at a fifth of its first pass). Its routes are not clean:
+  the router does not hold them to the kit's corner spacing against the hidden
+  wires, and run 15's sign-off, with the round in the flow, failed routing and
+  drc on 28 such violations. The round now checks its routes with the
+  router's checker and frees the nets that they break the rule against, round
+  by round, but on run 15's database that did not converge (28, 8 and 4
+  violations when freeing the named nets; 28 and 33 when freeing their
+  neighbours too). The final stage therefore reads the swap stage's database,
+  as in run 14.
 
 Known weaknesses:
 
 - Hold margin is thin: 1.4 ps at SS and 2.2 ps at FF in run 14, reached by
   threshold-voltage swaps of 10 cells on the routed database. The swap stage
   judges hold at FF only; the skew swaps delayed some capture clocks, and the
-  worst hold slack moved to SS.
+  worst hold slack moved to SS. With the ECO round in the flow, run 15's
+  sign-off read +5.0 ps, but that round is not in the default flow.
 - Two mutants survive, one bit of the fold's upper-word result mux and the
   spur tracker's quarter-3 tag; no input was found that shows either at a port
   or in a stored word (review rows L5, L6).
@@ -187,9 +191,12 @@ its repair run in `make place`.
 views, runs `signoff run signoff/interference_scanner.toml` with every check,
 then the project's own checks. An own check that misses is reported open
 while `signoff/pending` has a row under its name, and fails otherwise.
-`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make eco`
-is the scripted ECO round on the routed database; it is not in the default
-flow (see the open items).
+The command, the idle-power check and the other own checks run side by side
+in three streams, each into its log under `build/signoff_logs`; the logs are
+printed in order when all are done. `make signoff SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv`. `make eco` is the scripted ECO round on the routed
+database; it is not in the default flow (see the open items), and
+`make final FINAL_INPUT=build/eco/interference_scanner.odb` builds on its result.
 
 `build/` may be a link to a folder elsewhere; it starts empty in CI.
 
