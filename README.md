@@ -255,3 +255,11 @@ database, and the miss stays in the pending list.
   commit 83a3ac5, whose clean-checkout `make signoff` was run 14; the commits
   between change only the README, the documents, the records in `runs/`, the
   pending row's text and the clock report.
+
+After release 1.0, the commits from 161a957 on rework `make eco` (hidden nets,
+its own rule check, rounds; still outside the default flow), make the sign-off
+command and the own checks run side by side, and add the record of run 15. The
+default flow's stage scripts and their inputs are those of run 14 (commit
+83a3ac5), since the final stage reads the swap stage's database again; no
+clean-checkout run has rebuilt them since run 14. The views in `views/` are run
+14's.
