@@ -205,6 +205,16 @@ prerequisite expanded to nothing; run 15 had the database already. Commit
 c01dbcd puts the swap section first, and ``make -p`` lists the swap database
 as the round's prerequisite.
 
+A third form was probed by hand on the database of the second form's second
+round (33 violations): keep every wire of that round, take the wires off the 63
+nets that its violations name, give them new guides with an incremental global
+route, hide everything else and route. It stopped on the stage's own check
+``FLW-0115`` twice: first on the clock-balancing net ``clkbal_net_9411723``,
+then, with the seven clock nets left out, on ``g_chain[0].u_butterfly_unit/_00412_``.
+Both had been hidden in that round, which clears a hidden net's guides, and the
+incremental global route gave them none, since their connections had not
+changed. That form needs the hidden nets' guides kept for a later round.
+
 Run 16 was started again from an empty build folder at commit c01dbcd and
 stopped during placement when the sign-off above failed, since its ECO round
 would have been the first form's.
