@@ -67,7 +67,7 @@ $(SWAP_ODB): $(ROUTE_ODB) $(SWAP_DIR)/inputs.sha256
 # ECO_NEAR um, are left to the router in the next round, up to the last of ECO_ROUNDS.
 # eco_timing.tcl extracts and times the result.
 # The round is not in the default flow: on run 15's database the rounds that free the
-# named nets alone read 28, 8 and 4 violations, and with neighbours within 0.5 um 28
+# named nets alone read 28, 8, 4, 4 and 5 violations, and with neighbours within 0.5 um 28
 # and then 33 (record of run 15). The final stage reads the swap stage's database
 # unless FINAL_INPUT names the round's output.
 ECO_DIR := $(BUILD)/eco

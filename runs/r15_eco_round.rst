@@ -176,9 +176,10 @@ check. The rounds then read:
    * - rounds
      - violations after each round
      - nets freed by the check
-   * - freeing the nets that a violation names (commit 67401cc)
-     - 28, 8, 4; stopped in the fourth round
-     - 27, 8, 3
+   * - freeing the nets that a violation names (commit 67401cc; repeated with
+       commit 16d06f0's ``make eco ECO_NEAR=0``, which gave the same first three)
+     - 28, 8, 4, 4, 5; stopped in the sixth round
+     - 27, 8, 3, 4, 5
    * - freeing those and every non-clock net with a wire on the layer within
        0.5 µm (commit d951146)
      - 28, 33; stopped

@@ -96,9 +96,9 @@ Open without a row, since no check stands for it:
   wires, and run 15's sign-off, with the round in the flow, failed routing and
   drc on 28 such violations. The round now checks its routes with the
   router's checker and frees the nets that they break the rule against, round
-  by round, but on run 15's database that did not converge (28, 8 and 4
-  violations when freeing the named nets; 28 and 33 when freeing their
-  neighbours too). The final stage therefore reads the swap stage's database,
+  by round, but on run 15's database that did not converge (28, 8, 4, 4 and 5
+  violations in five rounds when freeing the named nets; 28 and 33 when
+  freeing their neighbours too). The final stage therefore reads the swap stage's database,
   as in run 14.
 
 Known weaknesses:
