@@ -62,26 +62,27 @@ $(SWAP_ODB): $(ROUTE_ODB) $(SWAP_DIR)/inputs.sha256
 # within ECO_WINDOW um of a new cell on M1 or M2 and span at most ECO_SPAN um, and
 # eco_route.tcl routes the rest, restores the hidden nets and checks that they kept
 # their wires. eco_check.py then runs the router's checker near the routed wires, which
-# sees the rules that the router does not hold against hidden nets (corner spacing);
-# the nets that a routed wire breaks a rule against, and their neighbours within
-# ECO_NEAR um, are left to the router in the next round, up to the last of ECO_ROUNDS.
-# eco_timing.tcl extracts and times the result.
-# The round is not in the default flow: on run 15's database the rounds that free the
-# named nets alone read 28, 8, 4, 4 and 5 violations, and with neighbours within 0.5 um 28
-# and then 33 (record of run 15). The final stage reads the swap stage's database
-# unless FINAL_INPUT names the round's output.
+# sees the rule that the router does not hold against hidden nets (corner spacing); each
+# violation becomes a block, its box grown to ECO_BLOCK_MIN um, that the next round draws
+# into the hidden net's special wires so that the router moves its route off the spot,
+# up to the last of ECO_ROUNDS. A round whose router cannot clear a block (status 3 of
+# eco_route.tcl) has the check drop that block and leave its hidden net to the router in
+# the next round instead. eco_timing.tcl extracts and times the result.
+# The final stage reads the round's database (FINAL_INPUT). Run 15's rounds that freed
+# the named nets instead of drawing blocks did not converge (28, 8, 4, 4 and 5
+# violations; record of run 15); the blocks' rounds are in the record of run 17.
 ECO_DIR := $(BUILD)/eco
 ECO_ODB := $(ECO_DIR)/interference_scanner.odb
 ECO_HOLD_MARGIN ?= 5
 ECO_WINDOW ?= 1
 ECO_SPAN ?= 10
 ECO_ROUNDS := 1 2 3 4 5 6 7 8
-ECO_NEAR ?= 0
+ECO_BLOCK_MIN ?= 0.02
 ECO_MODES := func shift
 ECO_LISTS = NEW_CELLS=$(ECO_DIR)/new_cells.txt TOUCHED_NETS=$(ECO_DIR)/touched_nets.txt \
   HIDDEN_NETS=$(ECO_DIR)/hidden_nets.txt HIDDEN_PINS=$(ECO_DIR)/hidden_pins.txt \
   DONT_TOUCH=$(ECO_DIR)/dont_touch.txt FREED_NETS=$(ECO_DIR)/freed_nets.txt \
-  EXTRA_FREED=$(ECO_DIR)/extra_freed.txt
+  ECO_BLOCKS=$(ECO_DIR)/blocks.txt EXTRA_FREED=$(ECO_DIR)/extra_freed.txt
 
 $(ECO_DIR)/inputs.sha256: FORCE
 	$(call stamp,flow/scripts/eco.tcl flow/scripts/eco_hide.py flow/scripts/eco_route.tcl \
@@ -101,18 +102,23 @@ $(ECO_ODB): $(SWAP_ODB) $(ECO_DIR)/inputs.sha256
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OUTPUT_DB=$(@D)/placed.odb SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
 	  $(ECO_LISTS) $(call openroad,flow/scripts/eco.tcl,$(@D)/eco.log)
 	grep -E "^([0-9]+ (hold|input|nets)|hold (endpoint left|buffers )|buffers inserted|nothing to mend)" $(@D)/eco.log
-	: > $(@D)/extra_freed.txt
+	rm -f $(@D)/blocks.txt; : > $(@D)/extra_freed.txt
 	for round in $(ECO_ROUNDS); do \
 	  INPUT_DB=$(@D)/placed.odb OUTPUT_DB=$(@D)/hidden.odb ECO_WINDOW=$(ECO_WINDOW) ECO_SPAN=$(ECO_SPAN) $(ECO_LISTS) \
 	    openroad -python -exit -no_splash flow/scripts/eco_hide.py > $(@D)/hide_$$round.log 2>&1 \
 	    || { tail -n 30 $(@D)/hide_$$round.log; exit 1; }; \
 	  grep -E "nets hidden" $(@D)/hide_$$round.log; \
 	  INPUT_DB=$(@D)/hidden.odb OUTPUT_DB=$(@D)/routed.odb SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) $(ECO_LISTS) \
-	    $(OPENROAD) -no_splash flow/scripts/eco_route.tcl > $(@D)/route_$$round.log 2>&1 \
-	    || { tail -n 30 $(@D)/route_$$round.log; exit 1; }; \
+	    $(OPENROAD) -no_splash flow/scripts/eco_route.tcl > $(@D)/route_$$round.log 2>&1; status=$$?; \
 	  grep -E "^([0-9]+ nets to route|detailed route|hidden nets restored)" $(@D)/route_$$round.log; \
-	  INPUT_DB=$(@D)/routed.odb REPORTS_DIR=$(@D) ECO_CHECK_PARTS=4 ECO_NEAR=$(ECO_NEAR) $(ECO_LISTS) \
-	    openroad -python -exit -no_splash flow/scripts/eco_check.py > $(@D)/check_$$round.log 2>&1; status=$$?; \
+	  if [ $$status = 3 ]; then \
+	    ECO_ROUTER_REPORT=$(@D)/eco_route_drc.rpt $(ECO_LISTS) \
+	      openroad -python -exit -no_splash flow/scripts/eco_check.py > $(@D)/check_$$round.log 2>&1; status=$$?; \
+	  elif [ $$status != 0 ]; then tail -n 30 $(@D)/route_$$round.log; exit 1; \
+	  else \
+	    INPUT_DB=$(@D)/routed.odb REPORTS_DIR=$(@D) ECO_CHECK_PARTS=4 ECO_BLOCK_MIN=$(ECO_BLOCK_MIN) $(ECO_LISTS) \
+	      openroad -python -exit -no_splash flow/scripts/eco_check.py > $(@D)/check_$$round.log 2>&1; status=$$?; \
+	  fi; \
 	  grep -E "^(eco check|  [A-Z])|eco_check:" $(@D)/check_$$round.log; \
 	  if [ $$status = 0 ]; then break; fi; \
 	  if [ $$status != 3 ] || [ $$round = $(lastword $(ECO_ROUNDS)) ]; then \
@@ -126,7 +132,7 @@ $(ECO_ODB): $(SWAP_ODB) $(ECO_DIR)/inputs.sha256
 # final database, DEF, netlist, SPEF and GDS
 # The GDS keeps every cell as an instance of the kit's layout. KLayout finds the LEFs of
 # its technology file relative to the DEF, so the file is made beside the DEF.
-FINAL_INPUT ?= $(SWAP_ODB)
+FINAL_INPUT ?= $(ECO_ODB)
 FINAL_DIR := $(BUILD)/final
 FINAL_ODB := $(FINAL_DIR)/interference_scanner.odb
 FINAL_DEF := $(FINAL_DIR)/interference_scanner.def

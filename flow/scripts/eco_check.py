@@ -7,16 +7,19 @@
 # the restored database every net is a regular net again, so the router's checker
 # (drt::check_drc) sees them all. It runs on boxes that cover every shape of the routed
 # nets with a margin, and a violation counts when it names two nets, one of them
-# routed. The other net of each such violation, and the nets beside it, are added to
-# EXTRA_FREED, so that the next round leaves them to the router as well.
+# routed. Each such violation gets a block in ECO_BLOCKS, which the next round draws into
+# the hidden net's special wires (see eco_hide.py).
 #
 # The boxes are shared out among ECO_CHECK_PARTS sessions of this script that run side
 # by side, each with its own copy of the database (about 5 GB each).
 #
-# Inputs (environment): INPUT_DB, TOUCHED_NETS, FREED_NETS, EXTRA_FREED, REPORTS_DIR,
-# ECO_CHECK_PARTS, ECO_NEAR. Exit status: 0 when no violation counts, 3 when the next round frees
-# more nets, 1 when a violation names no net that a next round could free or a part
-# fails.
+# With ECO_ROUTER_REPORT set, the script reads the router's report of a round that it
+# could not clear instead, and trades blocks for freed nets (below).
+#
+# Inputs (environment): INPUT_DB, TOUCHED_NETS, FREED_NETS, ECO_BLOCKS, EXTRA_FREED, REPORTS_DIR,
+# ECO_CHECK_PARTS, ECO_BLOCK_MIN. Exit status: 0 when no violation counts, 3 when the next
+# round has new blocks, 1 when a violation names no hidden net, when every violation lies
+# on an earlier block, or when a part fails.
 import os
 import re
 import subprocess
@@ -34,6 +37,32 @@ def names(path):
         return [line.rstrip("\n") for line in channel if line.strip()]
 
 
+pattern = re.compile(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \((.*?)\) - \((.*?)\) on Layer (\S+)")
+
+if os.environ.get("ECO_ROUTER_REPORT"):
+    # The router could not clear its route in a round with blocks. Each hidden net that a
+    # violation of its report names loses its blocks and is left to the router in the
+    # next round (EXTRA_FREED), so that the router can move that net's wire instead of
+    # the routed one.
+    with open(os.environ["ECO_ROUTER_REPORT"]) as channel:
+        text = channel.read()
+    found = pattern.findall(text)
+    if not found or text.count("violation type") != len(found):
+        sys.exit("eco_check: the router's report lists no violation, or one that is not parsed")
+    routed = set(names(os.environ["TOUCHED_NETS"])) | set(names(os.environ["FREED_NETS"]))
+    freed = sorted({s[4:] for _, sources, _, _, _ in found for s in sources.split()
+                    if s.startswith("net:") and s[4:] not in routed})
+    print(f"eco check: the router left {len(found)} violations; {len(freed)} hidden nets that they "
+          f"name are freed: {' '.join(freed)}")
+    if not freed:
+        sys.exit("eco_check: the router's violations name no hidden net")
+    lines = names(os.environ["ECO_BLOCKS"])
+    with open(os.environ["ECO_BLOCKS"], "w") as channel:
+        channel.writelines(line + "\n" for line in lines if line.split(" ", 5)[5] not in freed)
+    with open(os.environ["EXTRA_FREED"], "a") as channel:
+        channel.writelines(name + "\n" for name in freed)
+    sys.exit(3)
+
 part = os.environ.get("ECO_CHECK_PART")
 if part is None:
     db = odb.dbDatabase.create()
@@ -48,7 +77,6 @@ else:
 units = block.getDbUnitsPerMicron()
 reports = os.environ["REPORTS_DIR"]
 routed = set(names(os.environ["TOUCHED_NETS"])) | set(names(os.environ["FREED_NETS"]))
-extra = names(os.environ["EXTRA_FREED"])
 
 # Grid cells of 4 um that a routed shape, grown by 0.5 um, touches. Each check has a
 # fixed cost of about 3.5 s and a cost by area (run 15: 8 s for 400 um2, 38 s for
@@ -82,7 +110,6 @@ for gx, gy in marked:
 boxes = [(x1 * cell, y1 * cell, (x2 + 1) * cell, (y2 + 1) * cell) for x1, y1, x2, y2 in
          (tiles[key] for key in sorted(tiles))]
 
-pattern = re.compile(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \((.*?)\) - \((.*?)\) on Layer (\S+)")
 parts = int(os.environ["ECO_CHECK_PARTS"])
 if part is not None:
     # one part: check every parts-th box and list what counts, one violation a line
@@ -127,53 +154,39 @@ for index in range(parts):
 with open(os.path.join(reports, "eco_check.rpt"), "w") as channel:
     for (kind, layer, low, high), nets in sorted(found.items()):
         channel.write(f"{kind} on {layer} at ({low}) - ({high}): {' '.join(nets)}\n")
-named = {n for nets in found.values() for n in nets if n not in routed}
-# Each freed net is routed again and can break the same rule against its own hidden
-# neighbours, so the nets with a wire on the violation's layer within ECO_NEAR um of it
-# are freed with it, clock nets only when a violation names them.
-near = round(float(os.environ["ECO_NEAR"]) * units)
-areas = {}
-for (kind, layer, low, high) in found:
+# Each violation gets a block, its box grown to ECO_BLOCK_MIN um in each direction about
+# its centre, on the hidden net that it names; eco_hide.py draws the block into that
+# net's special wires in the next round. The block covers the corner gap that the rule
+# needs, so that the router cannot leave its route's corner there.
+size = round(float(os.environ["ECO_BLOCK_MIN"]) * units)
+existing = set(names(os.environ["ECO_BLOCKS"]))
+new, unfixable = [], []
+for (kind, layer, low, high), nets in sorted(found.items()):
+    hidden = [n for n in nets if n not in routed]
+    if not hidden:
+        unfixable.append(f"{kind} on {layer} at ({low})")
+        continue
     x1, y1 = (round(float(v) * units) for v in low.split(","))
     x2, y2 = (round(float(v) * units) for v in high.split(","))
-    areas.setdefault(layer, []).append((x1 - near, y1 - near, x2 + near, y2 + near))
-neighbours = set()
-if areas:
-    for net in block.getNets():
-        name = net.getName()
-        if net.isSpecial() or name in routed or name in named or net.getSigType() == "CLOCK":
-            continue
-        wire = net.getWire()
-        if wire is None:
-            continue
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        hit = False
-        while not hit and paths.getNextPath(path):
-            while paths.getNextShape(shape):
-                item = shape.shape
-                if item.isVia():
-                    continue
-                box = item.getBox()
-                for a1, b1, a2, b2 in areas.get(item.getTechLayer().getName(), ()):
-                    if box.xMin() <= a2 and box.xMax() >= a1 and box.yMin() <= b2 and box.yMax() >= b1:
-                        hit = True
-                        break
-                if hit:
-                    break
-        if hit:
-            neighbours.add(name)
-new = sorted((named | neighbours) - set(extra))
+    if x2 - x1 < size:
+        x1, x2 = (x1 + x2 - size) // 2, (x1 + x2 - size) // 2 + size
+    if y2 - y1 < size:
+        y1, y2 = (y1 + y2 - size) // 2, (y1 + y2 - size) // 2 + size
+    line = f"{layer} {x1} {y1} {x2} {y2} {hidden[0]}"
+    if line not in existing and line not in new:
+        new.append(line)
 print(f"eco check: {len(boxes)} boxes over {len(marked)} cells of 4 um, "
-      f"{len(found)} violations between a routed net and another, {len(new)} more nets to free")
+      f"{len(found)} violations between a routed net and another, {len(new)} new blocks")
 if not found:
     sys.exit(0)
 for (kind, layer, low, high), nets in sorted(found.items()):
     print(f"  {kind} on {layer} at ({low}): {' '.join(nets)}")
-if not new:
+if unfixable:
+    print(f"eco_check: violations between routed nets alone, which no block can clear: {', '.join(unfixable)}")
     sys.exit(1)
-with open(os.environ["EXTRA_FREED"], "a") as channel:
-    channel.writelines(name + "\n" for name in new)
+if not new:
+    print("eco_check: every violation lies on a block of an earlier round")
+    sys.exit(1)
+with open(os.environ["ECO_BLOCKS"], "a") as channel:
+    channel.writelines(line + "\n" for line in new)
 sys.exit(3)

@@ -15,11 +15,22 @@
 # pins. A longer net stays hidden, since rerouting it spreads the route over the die and
 # its memory with it (a probe that left nets of any span to the router held 20 GB at half
 # of its first pass). Clock nets and dont-touch nets are not left to it by this rule.
-# The nets in EXTRA_FREED, which eco_check.py lists after a round whose routes break a
-# rule against them, are left to the router whatever their kind or span.
+#
+# The router holds its routes to the spacing rules against the special wires, but not to
+# the kit's corner spacing (LEF58 CORNERSPACING, 0.02 um on M2 and M3): run 15's first
+# round left 28 such violations between new wires and hidden nets. eco_check.py finds
+# them on the restored database and lists, for each, a block: the violation's box, grown
+# to the rule's size, on the layer of the violation. The next round draws each block
+# into the special wires of the hidden net that the violation names, so that the router
+# sees metal where the real corner needs room and moves its route from that spot; the
+# block exists only in the router's session, since the hidden net gets back its own
+# wire afterwards. The blocks of every earlier round are kept. Where the router cannot
+# clear a block (the routed net's only way to its pin passes there), eco_check.py drops
+# the block and names the hidden net in EXTRA_FREED instead, and the next round leaves
+# that net to the router whatever its kind or span.
 #
 # Inputs (environment): INPUT_DB, TOUCHED_NETS and NEW_CELLS (from eco.tcl), ECO_WINDOW,
-# ECO_SPAN, EXTRA_FREED.
+# ECO_SPAN, ECO_BLOCKS and EXTRA_FREED (from eco_check.py; absent in the first round).
 # Outputs: OUTPUT_DB, HIDDEN_NETS, HIDDEN_PINS, DONT_TOUCH, FREED_NETS.
 import os
 import sys
@@ -49,6 +60,14 @@ extra = set(names(os.environ["EXTRA_FREED"])) if os.path.exists(os.environ["EXTR
 for name in extra:
     if block.findNet(name) is None:
         fail(f"the net {name} to free is not in the database")
+blocks = {}
+if os.path.exists(os.environ["ECO_BLOCKS"]):
+    for line in names(os.environ["ECO_BLOCKS"]):
+        layer_name, x1, y1, x2, y2, name = line.split(" ", 5)
+        layer = db.getTech().findLayer(layer_name)
+        if layer is None or block.findNet(name) is None:
+            fail(f"the block '{line}' names a layer or net that the database lacks")
+        blocks.setdefault(name, []).append((layer, int(x1), int(y1), int(x2), int(y2)))
 for name in touched:
     if block.findNet(name) is None:
         fail(f"the touched net {name} is not in the database")
@@ -103,11 +122,13 @@ if touched:
                 if movable and level <= 2 and near(box):
                     close = True
         if (close and high_x - low_x <= span and high_y - low_y <= span) or net.getName() in extra:
+            if net.getName() in blocks:
+                fail(f"the net {net.getName()} has blocks and is left to the router")
             odb.dbWire_destroy(wire)
             freed.append(net.getName())
             continue
         swire = odb.dbSWire_create(net, "ROUTED")
-        for entry in shapes:
+        for entry in shapes + blocks.pop(net.getName(), []):
             odb.dbSBox_create(swire, *entry, "NONE")
         boxes += len(shapes)
         net.clearGuides()
@@ -126,6 +147,10 @@ if touched:
         wire.detach()
 
 
+if blocks:
+    fail(f"the blocks name nets that are not hidden: {' '.join(sorted(blocks))}")
+
+
 def write(path, lines):
     with open(path, "w") as channel:
         channel.writelines(line + "\n" for line in lines)
@@ -140,4 +165,5 @@ odb.write_db(db, os.environ["OUTPUT_DB"])
 print(f"{len(hidden)} nets hidden as special wires ({boxes} shapes, {len(pins)} pins), "
       f"{len(freed)} nets within {os.environ['ECO_WINDOW']} um of the {len(windows)} new cells "
       f"routed again ({len(extra)} of them named by the check), {len(touched)} changed nets, "
+      f"{sum(1 for _ in names(os.environ['ECO_BLOCKS'])) if os.path.exists(os.environ['ECO_BLOCKS']) else 0} blocks, "
       f"{time.time() - start:.0f} s")

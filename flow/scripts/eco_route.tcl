@@ -51,6 +51,13 @@ if {[llength $routed] > 0} {
   set violations [drt::detailed_route_num_drvs]
   utl::report "detailed route: $violations violations in [expr {[clock seconds] - $start}] s"
   if {$violations > 0} {
+    # With blocks from an earlier round the router may be unable to clear one; the
+    # check then trades such blocks for freed nets (eco_check.py), so the round ends
+    # with status 3 and writes nothing.
+    if {[file exists $::env(ECO_BLOCKS)] && [file size $::env(ECO_BLOCKS)] > 0} {
+      utl::warn FLW 117 "the ECO route left $violations violations with blocks drawn, listed in $reports/eco_route_drc.rpt"
+      exit 3
+    }
     utl::error FLW 111 "the ECO route left $violations violations, listed in $reports/eco_route_drc.rpt"
   }
 }
