@@ -76,7 +76,7 @@ ECO_ODB := $(ECO_DIR)/interference_scanner.odb
 ECO_HOLD_MARGIN ?= 5
 ECO_WINDOW ?= 1
 ECO_SPAN ?= 10
-ECO_ROUNDS := 1 2 3 4 5 6 7 8
+ECO_ROUNDS := 1 2 3 4 5 6 7 8 9 10 11 12
 ECO_BLOCK_MIN ?= 0.02
 ECO_MODES := func shift
 ECO_LISTS = NEW_CELLS=$(ECO_DIR)/new_cells.txt TOUCHED_NETS=$(ECO_DIR)/touched_nets.txt \
