@@ -7,12 +7,12 @@ by hand. `signoff run` compares them with the views of each full run (`[[rebuilt
 layout changes.
 
 The files committed now were written by `make views` (views script of commit ef25d3a)
-from the final database that the flow of commit 2443e14 makes on run 13's routed
-database (RTL of commit 3662fec): the swap stage of that commit lifts the clock
-branches that routing left early, so the arcs moved by up to a few tenths of a
-picosecond from run 13's. The closing run 14, a clean checkout of the commit that
-adds these files, rebuilds them, and its `rebuilt` check compares the two. The
-abstract is unchanged from run 12.
+from the final database that the flow of commit b52ef2d makes on run 14's routed
+database (RTL of commit 3662fec): that flow ends with the ECO round, which buffers 24
+hold endpoints and routes only the nets at the new cells, in seven passes of route and
+check, so the arcs moved by a few thousandths of a picosecond from run 14's. Run 17, a
+clean checkout that reproduced run 14 up to the swap stage, rebuilds them with the same
+flow, and its `rebuilt` check compares the two. The abstract is unchanged from run 12.
 
 | file | contents |
 |---|---|
