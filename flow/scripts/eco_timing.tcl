@@ -2,6 +2,7 @@
 # Extraction rewrites the wires of the database in memory, so this session writes no
 # database.
 read_db $::env(INPUT_DB)
+set reports $::env(REPORTS_DIR)
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
