@@ -23,6 +23,14 @@ start states and from all ones, and passed 24 of 24. Run 14's sign-off ended
 ``SIGNOFF PASS`` with 31 checks passed. The model tests are ``make
 model-test``, which passes 27 of 27.
 
+Run 17, the later closing run, adds the ECO round to the flow on the same RTL
+and testbench. Its sign-off repeated the bench, mutants and gatesim checks with
+the same outcome (all 12 runs pass, 29 of 30 and 19 of 20 mutants caught with
+the same two survivors, 24 of 24 gate-level runs) and ended ``SIGNOFF PASS``
+with 30 checks passed; its own checks read the figures of run 14 that the rows
+below name, but for the hold-buffer share (3.35% against 3.34%). The rows'
+references to run 14 therefore stand.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 28 16 10

@@ -24,6 +24,16 @@ also lifts the clock branches that routing left early (see `Clock entry`_). The
 block is not signed off. The open items that concern the chip are listed at the
 end.
 
+Run 17 is the later closing run, with the ECO round in the flow: it buffers 24
+hold endpoints with 28 cells after the swap stage and routes only the nets at
+them. Its sign-off moves five of run 14's recorded figures: hold slack
++5.0 ps at FF and +12.3 ps at SS (run 14: +2.2 and +1.4 ps), setup slack
++21.235 ps (+21.228), cell area 15,699.6 µm² (15,697.6), power 103.346 mW
+(103.345) and wire length 725,286 µm (725,272). The committed views are run
+17's; their arcs and the clock report's arrivals moved by less than a
+picosecond. Every other figure below is run 14's and equals run 17's where
+run 17's sign-off and own checks give it.
+
 Outline and pins
 ----------------
 
@@ -229,29 +239,27 @@ typical-only views, so their arcs are derated by 0.90 and 1.10. Setup
 uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both modes.
 
 ======================  ==========  ==========  ==========  ============================
-figure (ps), run 14     slow        typical     fast        source
+figure (ps), run 17     slow        typical     fast        source
 ======================  ==========  ==========  ==========  ============================
 setup slack, ``func``   +21.2       +195.2      +239.8      ``signoff`` slack
 setup slack, ``shift``  +352.9      +544.8      +645.7      ``signoff`` slack
-hold slack, both modes  +1.39       +4.30       +2.16       ``signoff`` slack
+hold slack, both modes  +12.3       +7.1        +5.0        ``signoff`` slack
 clock-pin slew          not judged  42.6        not judged  ``signoff`` clocks
 ======================  ==========  ==========  ==========  ============================
 
 The worst setup and hold endpoints are flops, not macro pins, but paths to and
-from the macros rest on their typical-only views. The worst hold slack is now at
-the slow corner, +1.39 ps in both modes, from
-``u_capture_window/window_cosine_held[10]_reg`` to the scan input of
-``g_chain[0].u_butterfly_unit/operand_y[0][5]_reg``. The capturing flop hangs
-below ``g_chain[0].u_gate_chain/u_icg``, which the skew pass of the swap stage
-took from SLVT to LVT, and the swap stage judges hold at the fast corner only.
-Run 13 read +7.6 ps at the slow corner. At the fast corner the margin is
-+2.16 ps inside the capture window (``capture_data[237]_reg`` to the D input of
-``capture_data[205]_reg``). Both paths lie inside the block, so the chip's
-extraction of the boundary nets does not change them. The routed database, the
-same in runs 13 and 14, read -5.5 ps of hold at the fast corner, and run 14's
-swap stage mended it by changing the threshold voltage of 10 cells, the
-launching register of the fast-corner path among them. The worst hold slack at
-an output port is +38.2 ps at the fast corner (``agc_data[1]``).
+from the macros rest on their typical-only views. In run 17 the worst hold slack
+is at the fast corner, +5.0 ps in both modes, from
+``u_capture_window/done_delay[1]_reg`` to ``u_apb_registers/mem_macro[4]_reg``;
+it equals the ECO round's margin, since the round buffers every endpoint under
+5 ps at either corner and no further. At the slow corner it is +12.3 ps, from
+``u_transform_control/power_drain[6]_reg`` to ``u_power_fold/sum_bin[6]_reg``.
+Both paths lie inside the block, so the chip's extraction of the boundary nets
+does not change them. Before the round, run 14's swap stage had left +1.39 ps
+at the slow corner and +2.16 ps at the fast corner, after changing the
+threshold voltage of 10 cells on the routed database (-5.5 ps at the fast
+corner before the swaps). The worst hold slack at an output port was +38.2 ps
+at the fast corner in run 14 (``agc_data[1]``); run 17's was not read.
 
 The clock-pin slew at the typical corner is 42.6 ps against the sign-off's
 60 ps, and none of the 13,407 register clock pins is over. The clock-tree stage

@@ -159,3 +159,13 @@ before the clock tree the clocks are ideal.
      - 28 corner-spacing violations (sign-off routing and drc fail)
      - 15,700 standard cells
      - Run 15: the ECO round on the routed database
+   * - 17
+     - 3662fec, flow of d229e9f through the swap stage and of b019564 from the ECO round (clean clone, in parts)
+     - GDS, full sign-off with the ECO round
+     - +21.2 signed off
+     - 0.0
+     - +5.0 signed off (+12.3 at SS)
+     - 0
+     - 0
+     - 15,700 standard cells
+     - Run 17: the closing run, with the ECO round in the flow

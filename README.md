@@ -6,30 +6,34 @@ from each of four receive chains, windows and transforms them, and folds the
 power spectrum into interferer maps of 64 channels by 64 bins. When the MAC
 names the receive channel, it returns a gain backoff and up to four notch
 positions to the AGC within 24 cycles. It is a flat ASAP7 block at 1.0625 GHz
-with 22 SRAM macros and about 113,000 standard cells after routing (run 14).
+with 22 SRAM macros and about 113,000 standard cells after routing (run 17).
 
-![routed layout of run 14](runs/final.png)
+![routed layout of run 17](runs/final.png)
 
-The design is **not signed off**. Run 14, the closing run, is one
-`make signoff` from a clean checkout of commit 83a3ac5 (RTL of commit 3662fec)
-with an empty build folder and 8 threads. Its `signoff run` ends
-`SIGNOFF PASS` in both modes (30 checks passed, the record renewed), as does
-`signoff run --release` on the same database (31 passed). Every own check
-passes but one: `make check-clock` reads a `clk_core` insertion delay of 424.3 ps at SS
-against 350 ps. That miss has its row in `signoff/pending`, with its cause and
-the four attempts that have missed it.
+The design is **not signed off**. Run 17, the closing run, is run 14's RTL
+(commit 3662fec) through the flow with the ECO round (commit b019564), with
+8 threads in one clean clone whose build folder started empty. It did not run
+as one command: the clone first ran `make signoff` with commit d229e9f, which
+reproduced run 14 through the views, was stopped before the checks, took the
+ECO commits and rebuilt the round, the final stage and the views, and the
+round's timing session and last copy were run by hand after a fault in that
+script (the record of run 17 in `runs/`). Its `signoff run` ends
+`SIGNOFF PASS` in both modes (30 checks passed, the record renewed).
+Every own check passes but one: `make check-clock` reads a `clk_core`
+insertion delay of 424.3 ps at SS against 350 ps. That miss has its row in
+`signoff/pending`, with its cause and the four attempts that have missed it.
 
 ## Targets
 
-The figures are run 14's (see the opening paragraph for its commits), checked
+The figures are run 17's (see the opening paragraph for its commits), checked
 by `signoff run` with every check in both modes and by the own checks on the
-same final database (the record of run 14 in `runs/`). Slow is SS, 0.63 V,
+same final database (the record of run 17 in `runs/`). Slow is SS, 0.63 V,
 100 C; fast is FF.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
 | clock period | 0.941 ns (1.0625 GHz) | setup slack +21.2 ps at SS (func), +352.9 ps (shift) | `signoff` slack | met |
-| hold | 0 ps | +1.4 ps at SS and +2.2 ps at FF, in both modes | `signoff` slack | met |
+| hold | 0 ps | +12.3 ps at SS, +7.1 ps at TT and +5.0 ps at FF, in both modes | `signoff` slack | met |
 | transform time a chain | 11,500 cycles | 11,279 | `+test=workload`, `FIGURE fft_cycles` | met |
 | select to command | 24 cycles | 16, also for selects in the cycles in which the idle gates close | `+test=workload`, `+test=idle` | met |
 | clock skew, flops and SRAM clock pins | 80 ps | 75.1 ps slow, 66.5 ps fast | `make check-clock` | met |
@@ -38,7 +42,7 @@ same final database (the record of run 14 in `runs/`). Slow is SS, 0.63 V,
 | static IR drop | 3% per rail | 2.65% VSS, 1.20% VDD, every SRAM at its specification power, each bump taken as its pad | `signoff` ir | met |
 | power, workload | none | 103.3 mW at TT, 85.3 mW of it in the SRAMs at their specification power | `signoff` power | recorded |
 | idle power, standard cells | 15% of the workload's | 6.31% (0.99 against 15.70 mW at TT) | `make check-idle-power` | met |
-| hold buffers | 10% of cell area | 3.34% | `make check-hold-buffers` | met |
+| hold buffers | 10% of cell area | 3.35% | `make check-hold-buffers` | met |
 | SLVT share | 25% of cells | 9.01% | `make check-slvt` | met |
 | starting utilization | 54% | 54.10% | `make check-layout` | met |
 | die area | 55,800 µm² | 55,798.2 µm² | `signoff` goals | met |
@@ -84,30 +88,31 @@ FF; run 13 read 86.0 and 73.2 ps). The swap stage lifts the clock branches
 that routing left early by taking their root gates to slower flavours, which
 keeps every wire as routed (record of run 14).
 
-Open without a row, since no check stands for it:
-
-- `make eco` is not in the default flow (record of run 15). Its memory is
-  solved: the round buffers the hold endpoints under 5 ps at either corner,
-  hides every other routed net from the detailed router as fixed special
-  wires, and routes only the nets at the new cells and the short nets beside
-  them, with a peak of 9.5 GB at 8 threads (the whole-design route of the old
-  round held 32 GB at a fifth of its first pass). Its routes are not clean:
-  the router does not hold them to the kit's corner spacing against the hidden
-  wires, and run 15's sign-off, with the round in the flow, failed routing and
-  drc on 28 such violations. The round now checks its routes with the
-  router's checker and frees the nets that they break the rule against, round
-  by round, but on run 15's database that did not converge (28, 8, 4, 4 and 5
-  violations in five rounds when freeing the named nets; 28 and 33 when
-  freeing their neighbours too). The final stage therefore reads the swap stage's database,
-  as in run 14.
+`make eco` is now in the default flow (records of runs 15 and 17). The round
+buffers the hold endpoints under 5 ps at either corner (28 buffers at 24
+endpoints in run 17), hides every other routed net from the detailed router as
+fixed special wires, and routes only the nets at the new cells and the short
+nets beside them, with a peak of 11.2 GB at 8 threads (the whole-design route
+of the old round held 32 GB at a fifth of its first pass). The router does not
+hold its routes to the kit's corner spacing against the hidden wires, so the
+round checks them with the router's checker and draws each violation into the
+hidden net as a block for the next pass; in run 17 the passes read 28, 7, 5, 2
+and 0 violations, with two more passes in which the router could not clear a
+block and freed 3 and 1 hidden nets instead. The final stage reads the round's
+database.
 
 Known weaknesses:
 
-- Hold margin is thin: 1.4 ps at SS and 2.2 ps at FF in run 14, reached by
-  threshold-voltage swaps of 10 cells on the routed database. The swap stage
-  judges hold at FF only; the skew swaps delayed some capture clocks, and the
-  worst hold slack moved to SS. With the ECO round in the flow, run 15's
-  sign-off read +5.0 ps, but that round is not in the default flow.
+- Hold margin is 5.0 ps at FF in run 17, the ECO round's margin; before the
+  round the swap stage left 1.4 ps at SS and 2.2 ps at FF (run 14).
+- The ECO round takes about an hour (65 minutes in run 17), since every pass
+  routes all of its nets again and checks them. Its blocks stand in for a rule
+  that the router does not hold against special wires; the round's own check
+  near the new wires and sign-off's routing check over the die are what show
+  the routes clean, and sign-off's drc deck runs on a sample of windows. Its
+  timing session had never run before run 17 and failed there on an undefined
+  variable, so run 17's round was finished by hand after the fix.
+- Run 17 is not one command from an empty folder (see the opening paragraph).
 - Two mutants survive, one bit of the fold's upper-word result mux and the
   spur tracker's quarter-3 tag; no input was found that shows either at a port
   or in a stored word (review rows L5, L6).
@@ -140,7 +145,7 @@ they equal the rebuilt ones. The rest stays in `build/views`.
 | netlist | `build/views/interference_scanner.v` |
 | parasitics per corner | `build/views/interference_scanner_CORNER.spef` |
 | constraints of each mode as the block uses them | `build/views/func.sdc`, `shift.sdc` |
-| clock report for integration | Clock report of interference_scanner in `doc/`, from `make check-clock` on run 14's final database |
+| clock report for integration | Clock report of interference_scanner in `doc/`, from `make check-clock` on run 17's final database |
 
 `make check-views` times the block as its LEF and Liberty in a wrapper at
 every mode and corner, and holds each port's slack to the flat timing of the
@@ -173,7 +178,7 @@ after the scan swap and taps, and is a locked goal (`die_area_um2` at most
 
     make synth          # OpenROAD-flow-scripts synthesis into build/synth
     make place          # floorplan, power grid, scan swap, placement
-    make final          # scan stitching, clock tree, routing, swaps, fill, GDS
+    make final          # scan stitching, clock tree, routing, swaps, ECO round, fill, GDS
     make views          # LEF, Liberty per mode and corner, SPEF, netlist and SDC
     make signoff        # all of the above, signoff run, and the own checks
     make picture        # the final layout; runs/final.png is a copy of its image
@@ -195,8 +200,8 @@ The command, the idle-power check and the other own checks run side by side
 in three streams, each into its log under `build/signoff_logs`; the logs are
 printed in order when all are done. `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv`. `make eco` is the scripted ECO round on the routed
-database; it is not in the default flow (see the open items), and
-`make final FINAL_INPUT=build/eco/interference_scanner.odb` builds on its result.
+database, and the final stage reads its result;
+`make final FINAL_INPUT=build/swap/interference_scanner.odb` leaves it out.
 
 `build/` may be a link to a folder elsewhere; it starts empty in CI.
 
@@ -257,9 +262,8 @@ database, and the miss stays in the pending list.
   pending row's text and the clock report.
 
 After release 1.0, the commits from 161a957 on rework `make eco` (hidden nets,
-its own rule check, rounds; still outside the default flow), make the sign-off
-command and the own checks run side by side, and add the record of run 15. The
-default flow's stage scripts and their inputs are those of run 14 (commit
-83a3ac5), since the final stage reads the swap stage's database again; no
-clean-checkout run has rebuilt them since run 14. The views in `views/` are run
-14's.
+its own rule check, blocks) and put it back in the default flow (commit
+b52ef2d), make the sign-off command and the own checks run side by side, and
+add the records of runs 15 and 17. The views in `views/` are those of the flow
+with the round (commit 985140a), and run 17 rebuilt them. No release has been
+tagged since 1.0.
