@@ -245,7 +245,7 @@ returned 0. The insertion delay is unchanged at 424.3 ps, since the round's
 buffers are on data paths; its row stays in the pending list with its four
 attempts. The clock report in ``doc/`` is that of ``make check-clock`` run
 again in the clone after the sign-off with the run's name given; its arrivals
-differ from run 14's by at most 0.6 ps.
+differ from run 14's by at most 0.8 ps.
 
 CI on a clean clone of commit b019564 with an empty HOME printed "7 passed, 0
 failed" in 638 s, beside run 17's final stage and views.
