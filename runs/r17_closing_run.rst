@@ -11,8 +11,8 @@ blocks. It ran in one clone, in parts, with 8 threads:
   22,857 violations and the last 0, as in run 14, and the twelve Liberty models
   and the LEF equal run 14's committed views byte for byte. This make was
   stopped at 17:51, when the sign-off recipe had started and before any check
-  had run, since the ECO round had by then cleared its violations in a probe
-  (below).
+  had run, since the ECO round's probe (below) was by then down to 2
+  violations; it cleared them in its next pass, at 17:58.
 - The clone then took commit b52ef2d, which puts the round back in the default
   flow, and ran ``make -j2 views``. The ECO round ran from run 17's own swap
   stage, cleared its routes in seven passes, and then stopped in its timing
@@ -28,7 +28,8 @@ blocks. It ran in one clone, in parts, with 8 threads:
 So no single command ran from the empty folder to the last check. The part
 from the swap stage on ran twice, first with the swap stage's database as the
 final stage's input (commit d229e9f) and then with the ECO round's, and the
-round's last two steps were made by hand.
+round's last steps (its timing session, its stamp and the copy of its
+database) were made by hand.
 
 Stage times of the first part were synthesis 4 minutes, floorplan 2,
 placement 29, scan stitching 3, the clock tree 19, routing 67, the swap stage
@@ -44,7 +45,7 @@ spacing rules against them, but not to the kit's corner spacing (LEF58
 CORNERSPACING, 0.02 µm on M2 and M3), so run 15's first round left 28
 corner-spacing violations between new wires and hidden nets, which sign-off's
 routing and drc checks found. The markers of sign-off's routing check on that
-database measure 3, 8, 14 and 17 nm along the tracks and 18 nm across them:
+database measure 0 to 17 nm along the tracks and 18 nm across them:
 the rule's box is square, not a radius, so a route that ends on the next track
 within 0.02 µm of a hidden wire's end breaks it.
 
@@ -102,9 +103,11 @@ The round in run 17
 
 The pass lines are condensed from the log's lines (``nets hidden``,
 ``detailed route`` and ``eco check``), which are in the clone's make log. The
-router's peak was 11.2 GB. The passes equal those of the probe that ran the same
-commit's scripts on run 15's placed database, and the round's database equals
-the probe's byte for byte, so the views that commit 985140a adds, which were
+router's peak was 11.2 GB. The passes' figures equal those of the probe on run 15's
+placed database. The probe ran commit c02da87's scripts, but for its first two
+passes, which ran drafts of them that differ in the printed lines and in the
+second pass's freeing step; that step was run again with the committed script
+before the third pass. The round's database equals the probe's byte for byte, so the views that commit 985140a adds, which were
 made from the probe's database, are those of the run. Every violation of the
 passes lay on M2 or M3. The 28 of the first pass were all corner spacing
 between a new wire and a hidden net; the fifth pass's five were two corner
