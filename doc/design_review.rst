@@ -29,7 +29,9 @@ the same outcome (all 12 runs pass, 29 of 30 and 19 of 20 mutants caught with
 the same two survivors, 24 of 24 gate-level runs) and ended ``SIGNOFF PASS``
 with 30 checks passed; its own checks read the figures of run 14 that the rows
 below name, but for the hold-buffer share (3.35% against 3.34%). The rows'
-references to run 14 therefore stand.
+references to run 14 therefore stand. Run 18 repeated run 17 as one ``make
+signoff`` from a clean checkout, with the same databases from scan stitching
+on and the same sign-off and own-check figures.
 
 .. list-table::
    :header-rows: 1

@@ -32,7 +32,9 @@ them. Its sign-off moves five of run 14's recorded figures: hold slack
 (103.345) and wire length 725,286 µm (725,272). The committed views are run
 17's; their arcs and the clock report's arrivals moved by less than a
 picosecond. Every other figure below is run 14's and equals run 17's where
-run 17's sign-off and own checks give it.
+run 17's sign-off and own checks give it. Run 18 repeated run 17 as one
+``make signoff`` from a clean checkout: its databases from scan stitching on
+and its views equal run 17's, and so do its sign-off and own-check figures.
 
 Outline and pins
 ----------------

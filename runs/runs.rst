@@ -169,3 +169,13 @@ before the clock tree the clocks are ideal.
      - 0
      - 15,700 standard cells
      - Run 17: the closing run, with the ECO round in the flow
+   * - 18
+     - 3662fec, flow of b019564 (clean clone of 92a77df, one ``make signoff``)
+     - GDS, full sign-off with the ECO round
+     - +21.2 signed off
+     - 0.0
+     - +5.0 signed off (+12.3 at SS)
+     - 0
+     - 0
+     - 15,700 standard cells
+     - Run 18: the closing run in one command from an empty folder

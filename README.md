@@ -6,28 +6,26 @@ from each of four receive chains, windows and transforms them, and folds the
 power spectrum into interferer maps of 64 channels by 64 bins. When the MAC
 names the receive channel, it returns a gain backoff and up to four notch
 positions to the AGC within 24 cycles. It is a flat ASAP7 block at 1.0625 GHz
-with 22 SRAM macros and about 113,000 standard cells after routing (run 17).
+with 22 SRAM macros and about 113,000 standard cells after routing (run 18).
 
-![routed layout of run 17](runs/final.png)
+![routed layout of run 18](runs/final.png)
 
-The design is **not signed off**. Run 17, the closing run, is run 14's RTL
-(commit 3662fec) through the flow with the ECO round (commit b019564), with
-8 threads in one clean clone whose build folder started empty. It did not run
-as one command: the clone first ran `make signoff` with commit d229e9f, which
-reproduced run 14 through the views, was stopped before the checks, took the
-ECO commits and rebuilt the round, the final stage and the views, and the
-round's timing session and last copy were run by hand after a fault in that
-script (the record of run 17 in `runs/`). Its `signoff run` ends
-`SIGNOFF PASS` in both modes (30 checks passed, the record renewed).
-Every own check passes but one: `make check-clock` reads a `clk_core`
-insertion delay of 424.3 ps at SS against 350 ps. That miss has its row in
-`signoff/pending`, with its cause and the four attempts that have missed it.
+The design is **not signed off**. Run 18, the closing run, is run 14's RTL
+(commit 3662fec) through the flow with the ECO round (commit b019564): one
+`make -j2 signoff SIGNOFF_FLAGS=--record` with 8 threads in a fresh clone of
+commit 92a77df whose build folder started empty, with no step by hand (the
+record of run 18 in `runs/`). Its `signoff run` ends `SIGNOFF PASS` in both
+modes (30 checks passed, the record renewed). Every own check passes but one:
+`make check-clock` reads a `clk_core` insertion delay of 424.3 ps at SS
+against 350 ps. That miss has its row in `signoff/pending`, with its cause and
+the four attempts that have missed it. From scan stitching on, run 18's
+databases equal those of run 17, which ran the same flow in parts.
 
 ## Targets
 
-The figures are run 17's (see the opening paragraph for its commits), checked
+The figures are run 18's (see the opening paragraph for its commits), checked
 by `signoff run` with every check in both modes and by the own checks on the
-same final database (the record of run 17 in `runs/`). Slow is SS, 0.63 V,
+same final database (the record of run 18 in `runs/`). Slow is SS, 0.63 V,
 100 C; fast is FF.
 
 | target | limit | measured | source | status |
@@ -88,31 +86,34 @@ FF; run 13 read 86.0 and 73.2 ps). The swap stage lifts the clock branches
 that routing left early by taking their root gates to slower flavours, which
 keeps every wire as routed (record of run 14).
 
-`make eco` is now in the default flow (records of runs 15 and 17). The round
-buffers the hold endpoints under 5 ps at either corner (28 buffers at 24
-endpoints in run 17), hides every other routed net from the detailed router as
+`make eco` is now in the default flow (records of runs 15, 17 and 18). The
+round buffers the hold endpoints under 5 ps at either corner (28 buffers at 24
+endpoints in runs 17 and 18), hides every other routed net from the detailed router as
 fixed special wires, and routes only the nets at the new cells and the short
 nets beside them, with a peak of 11.2 GB at 8 threads (the whole-design route
 of the old round held 32 GB at a fifth of its first pass). The router does not
 hold its routes to the kit's corner spacing against the hidden wires, so the
 round checks them with the router's checker and draws each violation into the
-hidden net as a block for the next pass; in run 17 the passes read 28, 7, 5, 2
-and 0 violations, with two more passes in which the router could not clear a
+hidden net as a block for the next pass; in runs 17 and 18 the passes read 28,
+7, 5, 2 and 0 violations, with two more passes in which the router could not clear a
 block and freed 3 and 1 hidden nets instead. The final stage reads the round's
 database.
 
 Known weaknesses:
 
-- Hold margin is 5.0 ps at FF in run 17, the ECO round's margin; before the
+- Hold margin is 5.0 ps at FF in run 18, the ECO round's margin; before the
   round the swap stage left 1.4 ps at SS and 2.2 ps at FF (run 14).
-- The ECO round takes about an hour (65 minutes in run 17), since every pass
-  routes all of its nets again and checks them. Its blocks stand in for a rule
+- The ECO round takes an hour or more (65 minutes in run 17, 93 in run 18 on
+  the same databases, whose router passes ran about 1.4 times slower), since
+  every pass routes all of its nets again and checks them. Its blocks stand in for a rule
   that the router does not hold against special wires; the round's own check
   near the new wires and sign-off's routing check over the die are what show
-  the routes clean, and sign-off's drc deck runs on a sample of windows. Its
-  timing session had never run before run 17 and failed there on an undefined
-  variable, so run 17's round was finished by hand after the fix.
-- Run 17 is not one command from an empty folder (see the opening paragraph).
+  the routes clean, and sign-off's drc deck runs on a sample of windows.
+- Placement does not repeat exactly at a fixed thread count: in run 18 one
+  inverter took a different orientation in `optimize_mirroring` than in runs
+  14 and 17, with the same wire length. Scan stitching's detailed placement
+  put it back, so the later stages were equal byte for byte; a tie elsewhere
+  might not be undone.
 - Two mutants survive, one bit of the fold's upper-word result mux and the
   spur tracker's quarter-3 tag; no input was found that shows either at a port
   or in a stored word (review rows L5, L6).
@@ -145,7 +146,7 @@ they equal the rebuilt ones. The rest stays in `build/views`.
 | netlist | `build/views/interference_scanner.v` |
 | parasitics per corner | `build/views/interference_scanner_CORNER.spef` |
 | constraints of each mode as the block uses them | `build/views/func.sdc`, `shift.sdc` |
-| clock report for integration | Clock report of interference_scanner in `doc/`, from `make check-clock` on run 17's final database |
+| clock report for integration | Clock report of interference_scanner in `doc/`, from `make check-clock` on run 17's final database, which equals run 18's |
 
 `make check-views` times the block as its LEF and Liberty in a wrapper at
 every mode and corner, and holds each port's slack to the flat timing of the
@@ -264,6 +265,6 @@ database, and the miss stays in the pending list.
 After release 1.0, the commits from 161a957 on rework `make eco` (hidden nets,
 its own rule check, blocks) and put it back in the default flow (commit
 b52ef2d), make the sign-off command and the own checks run side by side, and
-add the records of runs 15 and 17. The views in `views/` are those of the flow
-with the round (commit 985140a), and run 17 rebuilt them. No release has been
-tagged since 1.0.
+add the records of runs 15, 17 and 18. The views in `views/` are those of the
+flow with the round (commit 985140a), and runs 17 and 18 rebuilt them. No
+release has been tagged since 1.0.
