@@ -26,9 +26,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_in*]
 
 # electrical
+# The chip's clock tree ends in a buffer beside each clock port. It is modelled as the
+# SLVT clock buffer of the block's own tree at drive 8, the strongest that a port may
+# assume, and the integration notes make it a hand-off requirement.
 set_load 4 [all_outputs]
 set_load 4 [all_inputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_SL -pin Y [get_ports {clk_core clk_apb}]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

@@ -255,7 +255,9 @@ handshake round trip              17.8 ns           17.8 ns
 The synchronizer flops hold random values at power-up and must fill with the reset
 value. The root enables are registers in the sequencer, so forcing them on costs one
 core cycle, and the APB domain has no root gate. Two gated edges are counted because
-a leaf can sit behind a root gate and an enable gate in series. Three cycles of the
+the RTL puts a leaf behind a root gate and an enable gate in series. The clock-tree
+stage merges the two into one gate, which passes the same edges, so the count is an
+upper bound. Three cycles of the
 slower clock let the other domain sample the reset state at least twice at any
 phase. The round trip is three cycles of each clock (one of phase and two of
 synchronizer), 15 ns + 2.8 ns. Rounded up, each reset must be held low for at least
@@ -302,60 +304,83 @@ gate, so APB can load the twiddle table and read any macro while the block is id
 Such an enable also stays on for three cycles after the last cycle in which its
 units have work, so that they clear their last valid flags before the clock stops.
 An indirect access from idle ends two cycles after its macro access, so the macro
-then receives exactly five more clock edges. Synthesis adds enable gates, so a leaf
-can sit behind two gates in series.
+then receives exactly five more clock edges.
 
-The clock enters at the middle of the north edge. A trunk built by the clock-tree
-script carries it to the gates as an H-tree of ``INVx13`` SLVT inverters, one at the
-pin, one at the middle of the core, one in each half and one in each quarter. Four
-inverters keep the sense of the clock. The trunk nets are routed at twice the
-spacing. A gate whose loads fall in more than one quarter of the core is copied
-once for each quarter that holds at least a tenth of them, and an enable gate is
-copied in the same way under the copies of its parent. Every copy has the enable of
-its original and stands at the centroid of what it gates, and each root gate joins
-the trunk inverter of its quarter, so that all root gates see nearly the same
-arrival. The ungated flops hang in the same way on one buffer for each quarter that
-holds eight of them or more.
+Synthesis adds an enable gate for each register with a load enable, 100 in all, each
+behind one of the root gates. The clock-tree stage merges every such gate with its
+root gate. The enable gate then takes the ungated clock, and its enable becomes the
+AND of the root enable and its own, formed by an ``AND2x2`` placed beside it. Both
+gates hold their test enable on ``scan_en``. Since (root or ``scan_en``) and (own or
+``scan_en``) equals (root and own) or ``scan_en``, the merged gate passes exactly the
+rising edges that the two gates in series passed, and every leaf sits behind one
+gate. The ungated tree above the merged gates runs while the block is idle, and the
+idle power figure includes it.
 
-Below the gates, the tree builder makes a tree for each gated net. A register of at
-most 192 flops within 80 µm is instead split in halves until each part has at most
-48 flops, and each part gets one buffer at its centroid. A register of at most 12
-flops within 15 µm is driven by its gate. Branches that arrive early are delayed by
-buffers placed below the gates or below the buffers of the ungated flops, never on
-the trunk. Each SRAM
-clock pin is driven by a buffer of its own, fed from the inner net of its gated
-branch that brings it nearest to its target, at the level of the flop leaves.
+Each gate, a root gate or a merged one, is copied once for each quarter of the core
+that holds at least a tenth of its loads, and then once for each cluster of at most
+128 flops within 60 µm. A gate drives at most four leaf buffers and is copied for
+each further set of four. Every copy has the enables of its original and stands at
+the centroid of the flops that it gates. Below each copy, a register is split in
+halves until each part has at most 32 flops within a half-perimeter of 36 µm, and
+each part gets one ``BUFx16f`` at its centroid. A part of at most 12 flops within
+15 µm is driven by its gate. The ungated flops listed under Power hang on one buffer
+for each quarter that holds eight of them or more.
+
+The tree builder makes one tree from the ``clk_core`` port to the clock pins of all
+gate copies and ungated taps, with buffers at most 60 µm apart and every path
+through the same number of levels. The block has no trunk of its own. The trunk of
+four ``INVx13`` inverters used up to run 18 took 138 ps to reach the quarters and
+left the root gates 45 ps apart.
+
+Branches that arrive early are delayed by buffers. The walk starts at the port. A
+node whose whole fan-out lies inside the skew window is left alone. A node with early
+flops takes a buffer after its output when its latest flop then stays 30 ps short of
+the latest flop of the clock, and otherwise the walk goes on to the nodes that it
+drives. Routing moved whole branches by up to 33 ps against each other in runs 13 to
+18, so no balancing buffer sits on a path to a flop within that drift of the latest
+one, and the insertion delay is set by the tree before balancing. Each SRAM clock pin
+is driven by a buffer of its own, fed from the inner net of its gated branch that
+brings it nearest to its target, at the level of the flop leaves.
+
+The chip's clock tree must drive each clock port from a buffer beside it, at least
+as strong as the ``BUFx8`` SLVT clock buffer that the constraints assume there. The
+sign-off allows no stronger driver at a port. The ``BUFx2`` of the data ports, which
+runs 1 to 18 also assumed at the clock ports, took 41.9 ps to drive the first stage.
 
 Insertion delay must stay within 350 ps and skew across flops and SRAM clock pins
-within 80 ps, in both modes at both corners. The budget at the slow corner is given
-by segment below. The figures of the latest path of the closing run come from the
-clock-tree stage, with placement parasitics and clock wires at the resistance of M5,
-which reads higher than extraction after routing.
+within 80 ps, in both modes at both corners. Both are read from the late arrival of
+the rising edge at each clock pin, with the late derate of 5%. Sign-off times every
+path with that derate, and integration must budget the latest clock that the block
+can present. The early arrival is reported beside it. It is about 0.82 of the late
+one rather than 0.95/1.05, because OpenSTA takes the low end of each input pin's
+capacitance range in early analysis, so the early slews and delays are smaller at
+every stage.
 
-================================  ======  ====================  ====================
-segment                           budget  chain 0, two gates    capture, one gate
-================================  ======  ====================  ====================
-port to the pin inverter              40  42.5                  42.5
-trunk to the root gate               130  131.4                 132.7
-root gate                             30  25.8                  52.3
-balancing below the root gate          0  49.7                  0
-tree to the enable gate               40  47.5                  none
-enable gate                           25  22.9                  none
-leaf buffers and wire                 60  78.6                  181.5
-margin                                25
-total                                350  398.4                 409.0
-================================  ======  ====================  ====================
+The budget at the slow corner is given by segment below, for the latest gated flop
+and the latest ungated one. The tree-stage figures come from placement parasitics
+with clock wires at the resistance of M5, which read about 5% above extraction after
+routing (run 18: 446.0 ps at the tree stage, 424.3 ps at sign-off). The margin covers
+that difference and the routing drift.
 
-The budget is the plan. The two columns beside it are the latest flops of two
-branches in run 10, at the slow corner with placement parasitics and clock wires at
-the resistance of M5, which reads about 5% higher than extraction after routing (run
-8: 413.4 ps at the tree stage, 393.1 ps extracted). The capture gate sets the
-insertion delay. Of the 1,329 flops that it gates, 1,122 lie in the south-west
-quarter and 130 in the south-east one, just under a tenth, so it has no copy, and
-its tree reaches the 31 in the north-west quarter through five levels. Every other
-branch is balanced up to it, chain 0 by the three buffers after its root gate.
-Without them chain 0's latest flop would arrive at 348.7 ps, inside the budget. The
-budget is not met in run 10.
+=====================================  ======  ==========  ==========  ==========
+segment                                budget  gated       ungated     run 18
+=====================================  ======  ==========  ==========  ==========
+port to the builder's first buffer         65  63.7        63.7        41.9
+tree to the gate or tap                   155  153.1       149.8       208.3
+gate or tap and the tree below it          85  74.5        85.9        109.4
+balancing on the path                       0  0           0           62.0
+margin                                     45
+total                                     350  291.3       299.4       421.6
+=====================================  ======  ==========  ==========  ==========
+
+The gated and ungated columns are the latest flops of the clock-tree trial of run 19
+(``u_capture_window/delay_data[3][67]_reg`` and ``fe_data_pin[80]_reg``). The run 18
+column is the path to ``u_spur_tracker/pair_code[0]_reg`` behind the enable gate
+``u_spur_tracker/_6457_``, read from run 18's final database with its SPEF. There the
+first segment ends at the pin inverter, the tree holds the trunk and the builder's
+three levels, and the gate segment holds the root gate, the enable gate and the leaf.
+The clock report's latest flop of run 18 (424.3 ps) sits behind
+``u_gate_fold/u_icg_q3``.
 
 The skew window is shared between the flops' spread and the lead of the SRAM clock
 pins. The balancing holds the flops within 74 ps of the latest one at the slow
@@ -364,8 +389,8 @@ that lands more than 15 ps early gets up to three more buffers. The lead eases h
 at the macro inputs, which need 50 ps. The aim does not bound the window itself: the
 sum stays within 80 ps only while the mean flop lies within about 40 ps of the
 latest one (design review T2). Routing moves the branches apart again, so after
-routing the early branches are lifted by taking cells on their clock paths, in
-practice their root gates, to slower threshold-voltage flavours until the spread
+routing the early branches are lifted by taking cells on their clock paths to
+slower threshold-voltage flavours until the spread
 at the slow corner is within 76 ps. The flavours share footprint and pins, so no
 wire changes. Shift mode uses the same tree, since the
 test enables only hold the gates open. Hold buffers must stay under 10% of the
@@ -375,9 +400,9 @@ Power
 -----
 
 With scans stopped and APB quiet, the standard-cell power must stay at or below 15%
-of full load. All root gates are then closed, and the clock reaches only the trunk,
-the root gates, the buffers of the ungated flops and the APB domain. These flops of
-``clk_core`` stay clocked:
+of full load. All root enables are then low, so every gate is closed, and the clock
+reaches only the port's tree up to the clock pins of the gates, the buffers of the
+ungated flops and the APB domain. These flops of ``clk_core`` stay clocked:
 
 =============================  =====  ==========================================
 flops                          count  reason
@@ -389,7 +414,7 @@ synchronizers                  10     two stages for each of the four crossings
                                       into the core and two for the core reset
 =============================  =====  ==========================================
 
-The trunk, the root gates' clock pins, the tree of these flops and the flops
+The port's tree, the gates' clock pins, the tree of these flops and the flops
 themselves run at the full clock rate in idle. The buffers below the free taps
 therefore take the smallest size that keeps their own slew and their flops' clock
 slew within 70 ps at the slow corner, since the builder's ``BUFx12f`` and ``BUFx16f``

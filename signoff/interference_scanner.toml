@@ -15,10 +15,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# clock and reset pins, driven and loaded as every other pin
+# clock pins, driven by the chip's clock buffer, and reset pins, driven and loaded as
+# every other pin
 [[timing.port]]
 name = "clk_*"
-driver = "BUFx2_ASAP7_75t_R"
+driver = "BUFx8_ASAP7_75t_SL"
 load_ff = 4
 
 [[timing.port]]

@@ -2,10 +2,12 @@
 #
 # Sourced by cts.tcl once the tree is built. The tree builder balances the branches
 # behind the clock gates coarsely, and leaves some flops over 80 ps ahead of the
-# latest one. Each node of the tree below the trunk, a clock gate or a buffer, whose
-# whole fan-out arrives ahead of the window gets a buffer after its output, as long as
-# its latest flop stays inside the window. Nodes are taken from the top, so that one
-# buffer delays a whole early branch, and the passes repeat until no node takes another.
+# latest one. The walk starts at the clock port. A node whose whole
+# fan-out arrives inside the window is left alone. A node with early flops gets a buffer
+# after its output when its latest flop then stays drift short of the latest one of the
+# clock, and otherwise the walk goes on to the gates and buffers that it drives. The
+# passes repeat until no node takes another. Balancing so never delays a branch that
+# holds the latest flops, which would make the insertion delay follow the balancing.
 #
 # Needs the proc arrival of cts.tcl, and the tree's clocks propagated.
 
@@ -14,6 +16,11 @@ namespace eval clock_balance {
   # The window is set 6 ps inside the specification's 80 ps, for the change that
   # legalization and repair bring.
   variable window 74.0
+  # Routing moved whole branches by up to 33 ps against each other in runs 13 to 17,
+  # so no balancing buffer goes on a path to a flop within drift of the latest one.
+  variable drift 30.0
+  # delay of one balancing buffer, about
+  variable step 22.0
 }
 
 # Loads of a clock net: flops' clock pins, gates and buffers. Returns a list of
@@ -109,48 +116,58 @@ proc clock_balance::span {flops} {
 proc clock_balance::run {port} {
   variable buffer_master
   variable window
+  variable drift
+  variable step
   set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
   set root [[$block findBTerm $port] getNet]
   set added 0
-  for {set pass 1} {$pass <= 6} {incr pass} {
+  for {set pass 1} {$pass <= 8} {incr pass} {
     estimate_parasitics -placement
     set gates {}
     set flops {}
     walk $root 0 gates flops
     lassign [span $flops] low high
     set floor [expr {$high - $window}]
+    set ceiling [expr {$high - $drift}]
     set moved 0
-    set covered {}
-    foreach entry [lsort -integer -increasing -index 1 $gates] {
-      lassign $entry gate depth
-      if {[string match clk_*_trunk_* [$gate getName]] || [dict exists $covered $gate]} continue
+
+    set stack {}
+    foreach load [loads $root] {
+      lassign $load kind iterm
+      if {$kind in {gate buffer}} {
+        lappend stack [$iterm getInst]
+      }
+    }
+
+    while {[llength $stack] > 0} {
+      set gate [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
       set net [output_net $gate]
       lassign [span [fanout_flops $net]] branch_low branch_high
       if {$branch_low >= $floor || $branch_low > 1e8} continue
-      # A buffer adds about 15 to 25 ps; the branch takes one only if its latest flop
-      # stays 25 ps inside the window.
-      if {$branch_high + 25.0 > $high} continue
-      set below {}
-      set ignored {}
-      walk $net 0 below ignored
-      foreach node $below {
-        dict set covered [lindex $node 0] 1
+      if {$branch_high + $step <= $ceiling} {
+        set box [$gate getBBox]
+        set units [$block getDbUnitsPerMicron]
+        set x [expr {double([$box xMax]) / $units}]
+        set y [expr {double([$box yMin]) / $units}]
+        set load_pins {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend load_pins [sta_pin $iterm]
+          }
+        }
+        insert_buffer -load_pins $load_pins -buffer_cell $buffer_master -location [list $x $y] \
+          -buffer_name clkbal_$added -net_name clkbal_net_$added
+        incr added
+        incr moved
+        continue
       }
-      set box [$gate getBBox]
-      set x [expr {double([$box xMax]) / $units}]
-      set y [expr {double([$box yMin]) / $units}]
-      # Given the loads, the buffer goes in even where the driver is dont_touch.
-      set load_pins {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend load_pins [sta_pin $iterm]
+      foreach load [loads $net] {
+        lassign $load kind iterm
+        if {$kind in {gate buffer}} {
+          lappend stack [$iterm getInst]
         }
       }
-      insert_buffer -load_pins $load_pins -buffer_cell $buffer_master -location [list $x $y] \
-        -buffer_name clkbal_$added -net_name clkbal_net_$added
-      incr added
-      incr moved
     }
     utl::report [format "clock balance pass %d on %s: flops %.1f to %.1f ps, %d branches delayed" \
       $pass $port $low $high $moved]

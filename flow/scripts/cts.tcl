@@ -108,10 +108,67 @@ foreach inst [$block getInsts] {
   }
 }
 
+# enable gates merged with their root gate
+# A leaf behind an enable gate had the root gate, the builder's levels between the two
+# and the enable gate on its clock path. Each enable gate instead takes the ungated
+# clock and the AND of both enables, so that every leaf passes one gate. Both gates
+# hold their test enable on scan_en, and (root | scan_en) & (local | scan_en) equals
+# (root & local) | scan_en, so the gated clock has the same edges. The tree above a
+# merged gate runs while the block is idle.
+proc scan_source {net} {
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set merged 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  set parent ""
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent eq ""} continue
+  foreach gate [list $inst $parent] {
+    if {[scan_source [[$gate findITerm SE] getNet]] ne "scan_en"} {
+      utl::error FLW 62 "test enable of [$gate getName] is not scan_en"
+    }
+  }
+  set and [odb::dbInst_create $block $and_master "[$inst getName]_enable"]
+  set enable_net [odb::dbNet_create $block "[$inst getName]_enable"]
+  [$and findITerm A] connect [[$parent findITerm ENA] getNet]
+  [$and findITerm B] connect [[$inst findITerm ENA] getNet]
+  [$and findITerm Y] connect $enable_net
+  [$inst findITerm ENA] disconnect
+  [$inst findITerm ENA] connect $enable_net
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect [[$parent findITerm CLK] getNet]
+  set box [$inst getBBox]
+  $and setLocation [$box xMin] [$box yMin]
+  $and setPlacementStatus PLACED
+  incr merged
+}
+utl::report "$merged enable gates merged with their root gate"
+
 # root gates at their loads
 # Each root gate stands at the centroid of the flops and macros that it gates, so that
-# its branch is no longer than its unit. The trunk brings the clock to every gate at
-# nearly the same time, and all balancing goes below the gates.
+# its branch is no longer than its unit.
 set clock_core [[$block findBTerm clk_core] getNet]
 set root_gates {}
 foreach iterm [$clock_core getITerms] {
@@ -250,6 +307,84 @@ foreach gate $all_gates {
 set root_gates $root_copies
 utl::report "$split_count gate copies for loads in other quarters"
 
+# root gates split by cluster
+# The capture gate and each chain gate drive around a thousand flops of their quarter,
+# and the builder gave such a branch five levels. A gate whose loads count more than
+# cluster_limit sinks or spread over more than cluster_span um is copied once for each
+# cluster of its loads, split in halves along the longer side at the weighted median,
+# so that every copy drives one small register.
+set cluster_limit 128
+set cluster_span 60.0
+
+proc weighted_groups {points limit {span 1e12}} {
+  set total 0
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach point $points {
+    lassign $point iterm x y weight
+    incr total $weight
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  if {($total <= $limit && max($x1 - $x0, $y1 - $y0) <= $span) || [llength $points] <= 1} {
+    return [list $points]
+  }
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set sum 0
+  set cut 0
+  foreach point $sorted {
+    incr sum [lindex $point 3]
+    incr cut
+    if {2 * $sum >= $total} break
+  }
+  set cut [expr {min(max($cut, 1), [llength $sorted] - 1)}]
+  return [concat [weighted_groups [lrange $sorted 0 $cut-1] $limit $span] \
+    [weighted_groups [lrange $sorted $cut end] $limit $span]]
+}
+
+proc cluster_split {gate limit span} {
+  set block [ord::get_db_block]
+  set net [output_of $gate]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [load_point $iterm] x y weight
+    lappend points [list $iterm $x $y $weight]
+  }
+  set groups [weighted_groups $points $limit $span]
+  set gates [list $gate]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_c$index"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [clock_net "[$net getName]_c$index"]
+    [$copy findITerm GCLK] connect $copy_net
+    $copy setPlacementStatus PLACED
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lappend gates $copy
+    incr index
+  }
+  return $gates
+}
+
+set cluster_copies {}
+foreach gate $root_gates {
+  lappend cluster_copies {*}[cluster_split $gate $cluster_limit [expr {$cluster_span * $units}]]
+}
+utl::report "[expr {[llength $cluster_copies] - [llength $root_gates]}] root gate copies for clusters of at most $cluster_limit sinks"
+set root_gates $cluster_copies
+
 # nested gates at their loads
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $root_gates $inst] >= 0} continue
@@ -268,7 +403,7 @@ foreach gate $root_gates {
 
 # free flops on taps of their own
 # The flops that clk_core reaches without a gate hang on one buffer in each quarter,
-# so that the trunk drives only gates and these taps.
+# so that the port's tree drives only gates and these taps.
 set free_groups {}
 set free_count 0
 foreach iterm [$clock_core getITerms] {
@@ -288,7 +423,6 @@ dict for {quarter pins} $free_groups {
     dict unset free_groups $quarter
   }
 }
-set trunk_loads [lmap gate $root_gates {$gate findITerm CLK}]
 set free_nets {}
 dict for {quarter pins} $free_groups {
   lassign [centroid $pins] x y
@@ -302,7 +436,6 @@ dict for {quarter pins} $free_groups {
   [$tap findITerm Y] connect $free_net
   $tap setLocation $x $y
   $tap setPlacementStatus PLACED
-  lappend trunk_loads [$tap findITerm A]
   lappend free_nets $free_net
 }
 utl::report "[llength $root_gates] root clock gates placed at their loads, $free_count free flops on [llength $free_nets] taps, $gate_count gates sized to [$gate_master getName]"
@@ -322,90 +455,9 @@ foreach inst [$block getInsts] {
 }
 utl::report "[llength $macro_clocks] macro clock pins taken off the tree"
 
-# trunk
-# An H-tree of large inverters from the clock pin: one at the pin, one at the middle
-# of the core, one in each half and one in each quarter. Four inverters keep the
-# clock's sense, and each is about 8 ps faster than a buffer of the same drive. Each
-# trunk load joins the inverter of its quarter, so every path from the pin is about
-# as long as the Manhattan distance to the farthest quarter.
-set trunk_master [[ord::get_db] findMaster INVx13_ASAP7_75t_SL]
-set core [$block getCoreArea]
-set x0 [$core xMin]
-set y0 [$core yMin]
-set width [$core dx]
-set height [$core dy]
-set clock_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set pin_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
-set site [[lindex [$block getRows] 0] getSite]
-set row_height [$site getHeight]
-
-proc trunk_buffer {name x y input_net} {
-  global trunk_master
-  set inst [odb::dbInst_create [ord::get_db_block] $trunk_master $name]
-  set net [clock_net ${name}_net]
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-foreach iterm $trunk_loads {
-  $iterm disconnect
-}
-set pin_net [trunk_buffer clk_core_trunk_pin $pin_x [expr {[$core yMax] - 2 * $row_height}] $clock_core]
-set middle_net [trunk_buffer clk_core_trunk_middle [expr {$x0 + $width / 2}] [expr {$y0 + $height / 2}] $pin_net]
-set quarters {}
-foreach side {0 1} {
-  set half_x [expr {$x0 + $width * (1 + 2 * $side) / 4}]
-  set half_net [trunk_buffer clk_core_trunk_half$side $half_x [expr {$y0 + $height / 2}] $middle_net]
-  foreach level {0 1} {
-    set quarter_y [expr {$y0 + $height * (1 + 2 * $level) / 4}]
-    lappend quarters [list $half_x $quarter_y $half_net clk_core_trunk_quarter$side$level]
-  }
-}
-set quarter_loads {}
-foreach iterm $trunk_loads {
-  lassign [centroid [list $iterm]] x y
-  set best 0
-  set best_distance 1e18
-  foreach quarter $quarters index {0 1 2 3} {
-    lassign $quarter qx qy
-    set distance [expr {abs($x - $qx) + abs($y - $qy)}]
-    if {$distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-  }
-  dict lappend quarter_loads $best $iterm
-}
-set trunk_nets [list $clock_core $pin_net $middle_net]
-dict for {index loads} $quarter_loads {
-  lassign [lindex $quarters $index] qx qy half_net name
-  set net [trunk_buffer $name $qx $qy $half_net]
-  lappend trunk_nets $net
-  foreach iterm $loads {
-    $iterm connect $net
-  }
-  utl::report "$name: [llength $loads] trunk loads"
-}
-foreach inst [$block getInsts] {
-  if {[string match clk_core_trunk_* [$inst getName]] || [string match clk_core_free_tap* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 detailed_placement
 foreach gate $root_gates {
   $gate setPlacementStatus FIRM
-}
-
-# trunk wires at double spacing
-# Run 10 doubled the width as well and its router kept 45 rect-only faults on M5 and
-# 3 on M4 through its last passes. Wide wires are their likely source, since M4 and M5
-# allow only rectangles, so the trunk keeps the default width.
-create_ndr -name clock_trunk -spacing *2
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # small enable branches
@@ -434,8 +486,10 @@ proc leaf_groups {iterms {count 32} {perimeter 36.0}} {
 
 set small_nets {}
 set leaf_count 0
+set gate_leaves 4
+set gate_copies 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $root_gates $inst] >= 0} continue
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [output_of $inst]
   set flops {}
   set other 0
@@ -453,32 +507,71 @@ foreach inst [$block getInsts] {
   if {$span > 80.0} continue
   dict set small_nets [$net getName] 1
   if {[llength $flops] <= 12 && $span <= 15.0} continue
+  set groups [leaf_groups $flops]
+
+  # A gate on the ungated clock drives at most gate_leaves leaf buffers. It is copied for
+  # each set of leaf groups, and each copy stands at the centroid of its set, since in a
+  # trial of run 19's tree one gate took 116 ps to drive fourteen leaf buffers across 80 um.
+  set gate_sets [list $groups]
+  set ungated [expr {[[$inst findITerm CLK] getNet] eq $clock_core}]
+  if {$ungated && [llength $groups] > $gate_leaves} {
+    set points [lmap group $groups {concat [list $group] [centroid $group] 1}]
+    set gate_sets [lmap part [weighted_groups $points $gate_leaves] {lmap point $part {lindex $point 0}}]
+  }
   set index 0
-  foreach group [leaf_groups $flops] {
-    lassign [centroid $group] x y
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] "[$inst getName]_leaf$index"]
-    set leaf_net [clock_net "[$net getName]_leaf$index"]
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $leaf_net
+  set set_index 0
+  foreach gate_set $gate_sets {
+    set gate $inst
+    set gate_net $net
+    if {$set_index > 0} {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_g$set_index"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set gate_net [clock_net "[$net getName]_g$set_index"]
+      [$gate findITerm GCLK] connect $gate_net
+      dict set small_nets [$gate_net getName] 1
+      incr gate_copies
     }
-    [$leaf findITerm A] connect $net
-    [$leaf findITerm Y] connect $leaf_net
-    $leaf setLocation $x $y
-    $leaf setPlacementStatus PLACED
-    incr index
-    incr leaf_count
+    if {$ungated} {
+      lassign [centroid [concat {*}$gate_set]] x y
+      $gate setPlacementStatus PLACED
+      $gate setLocation $x $y
+    }
+    foreach group $gate_set {
+      lassign [centroid $group] x y
+      set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] "[$inst getName]_leaf$index"]
+      set leaf_net [clock_net "[$net getName]_leaf$index"]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      [$leaf findITerm A] connect $gate_net
+      [$leaf findITerm Y] connect $leaf_net
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus PLACED
+      incr index
+      incr leaf_count
+    }
+    incr set_index
   }
 }
 detailed_placement
+utl::report "$gate_copies gate copies for at most $gate_leaves leaf buffers each"
 utl::report "[dict size $small_nets] small enable branches built with $leaf_count leaf buffers"
 
-# trees below the trunk
-# Only the gated nets, the free taps' nets and clk_apb's nets are built, so the trunk
-# stays as it is and the builder adds no delay ahead of the gates.
+# trees
+# The builder makes one tree from the clk_core port to the clock pins of every gate and
+# free tap, so that each gate sees the clock through the same number of levels, and a
+# tree below each gate or tap whose register is not small. A trunk of four INVx13
+# inverters, which runs 1 to 18 used, took 138 ps to reach the quarters and left the root
+# gates 45 ps apart in run 18. With buffers at most 60 um apart, the latest flop of a
+# trial came 19 ps earlier than with the builder's own spacing.
 set branch_nets {}
 foreach root [concat $free_nets [lmap gate $root_gates {output_of $gate}]] {
-  lappend branch_nets [$root getName]
+  if {![dict exists $small_nets [$root getName]]} {
+    lappend branch_nets [$root getName]
+  }
   lassign [clock_fanout $root] sinks gates
   foreach gate $gates {
     set name [[output_of $gate] getName]
@@ -487,6 +580,7 @@ foreach root [concat $free_nets [lmap gate $root_gates {output_of $gate}]] {
     }
   }
 }
+lappend branch_nets [$clock_core getName]
 set clock_apb [[$block findBTerm clk_apb] getNet]
 lappend branch_nets [$clock_apb getName]
 lassign [clock_fanout $clock_apb] sinks gates
@@ -505,8 +599,14 @@ clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable \
+  -distance_between_buffers 60 \
   -repair_clock_nets \
   -dont_use_dummy_load
+foreach inst [$block getInsts] {
+  if {[string match clk_core_free_tap* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -769,6 +869,7 @@ report_arrivals "free branches sized" clk_core
 set macro_lead 25.0
 set macro_buffer_master BUFx12f_ASAP7_75t_SL
 set macro_buffer_offset [expr {5.0 * $units}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc branch_nets {net} {
   set nets [list $net]

@@ -96,11 +96,12 @@ set sdc [file normalize $::env(VIEW_SDC_DIR)/$mode.sdc]
 set channel [open $sdc]
 set constraints [string map [list {[file dirname [info script]]} [file dirname $sdc]] [read $channel]]
 close $channel
-set driven [regexp -all -line {^\s*set_driving_cell .*\[all_inputs\][ \t]*$} $constraints]
-if {$driven != 1} {
-  utl::error FLW 92 "the $mode constraints need one set_driving_cell on \[all_inputs\], not $driven"
+set clock_drive_line {^\s*set_driving_cell (.*)\[get_ports \{clk_core clk_apb\}\][ \t]*$}
+if {[regexp -all -line {^\s*set_driving_cell .*\[all_inputs -no_clocks\][ \t]*$} $constraints] != 1 ||
+    ![regexp -line $clock_drive_line $constraints -> clock_drive]} {
+  utl::error FLW 92 "the $mode constraints need one set_driving_cell on the data inputs and one on the clock ports"
 }
-set constraints [regsub -line {^(\s*set_driving_cell .*)\[all_inputs\][ \t]*$} $constraints {\1[all_inputs -no_clocks]}]
+set constraints [regsub -line $clock_drive_line $constraints {}]
 set session_sdc $views/${name}_session.sdc
 set channel [open $session_sdc w]
 puts -nonewline $channel $constraints
@@ -124,9 +125,8 @@ write_timing_model -library_name $name -cell_name $design $views/$name.lib
 # database. The derated figures are therefore taken with the clock ports driven as the
 # mode drives them, the references are chosen again, and every figure counts from the
 # arrival at the clock pin.
-if {![regexp -line {^\s*set_load\s+([0-9.]+)\s+\[all_inputs\]\s*$} $constraints -> input_load] ||
-    ![regexp -line {^\s*set_driving_cell (.*)\[all_inputs -no_clocks\]} $constraints -> drive]} {
-  utl::error FLW 99 "the $mode constraints set no load or no driving cell on \[all_inputs\]"
+if {![regexp -line {^\s*set_load\s+([0-9.]+)\s+\[all_inputs\]\s*$} $constraints -> input_load]} {
+  utl::error FLW 99 "the $mode constraints set no load on \[all_inputs\]"
 }
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -135,7 +135,7 @@ foreach clock [all_clocks] {
   }
 }
 set_load $input_load [all_inputs]
-set_driving_cell {*}$drive [get_ports $clock_ports]
+set_driving_cell {*}$clock_drive [get_ports $clock_ports]
 read_spef $views/${design}_$corner.spef
 array unset ::clock_arrival::chosen
 foreach clock [all_clocks] {

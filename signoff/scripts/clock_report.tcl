@@ -103,7 +103,7 @@ proc clock_branch {net} {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
     lassign [clock_branch [[$inst findITerm CLK] getNet]] root depth
-    if {[regexp {(^|\W)u_gate_\w+\W+u_icg(_q\d+)?$} [$inst getName]]} {
+    if {[regexp {(^|\W)u_gate_\w+\W+u_icg(_q\d+)?(_c\d+)?$} [$inst getName]]} {
       set root [$inst getName]
     }
     set branches($name) [list $root [expr {$depth + 1}]]
@@ -148,7 +148,7 @@ foreach {kind pattern pin} {flop SDFH* CLK flop DFF* CLK macro fakeram* clk gate
     set iterm [sta::sta_to_db_pin $sink]
     lassign [clock_branch [$iterm getNet]] root depth
     set inst [[$iterm getInst] getName]
-    set is_root [expr {$kind eq "gate" && [regexp {(^|\W)u_gate_\w+\W+u_icg(_q\d+)?$} $inst]}]
+    set is_root [expr {$kind eq "gate" && [regexp {(^|\W)u_gate_\w+\W+u_icg(_q\d+)?(_c\d+)?$} $inst]}]
     if {$is_root} {
       set root $inst
     }
