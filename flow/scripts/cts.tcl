@@ -150,7 +150,7 @@ foreach inst [$block getInsts] {
       utl::error FLW 62 "test enable of [$gate getName] is not scan_en"
     }
   }
-  set and [odb::dbInst_create $block $and_master "[$inst getName]_enable"]
+  set and [odb::dbInst_create $block $and_master "[$inst getName]_and"]
   set enable_net [odb::dbNet_create $block "[$inst getName]_enable"]
   [$and findITerm A] connect [[$parent findITerm ENA] getNet]
   [$and findITerm B] connect [[$inst findITerm ENA] getNet]
