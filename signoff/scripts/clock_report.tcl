@@ -53,9 +53,12 @@ if {$routed} {
   read_spef $spef
   set parasitics "extracted parasitics"
 } else {
+  # The clock-tree stage estimates clock wires on M5, the middle of the layers that
+  # routes them, where the platform's default stands for M2.
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "parasitics estimated from placement"
+  set parasitics "parasitics estimated from placement, clock wires on M5"
 }
 
 set ::clock_tree_built 1
@@ -76,9 +79,9 @@ if {$tree == 0} {
 sta::worst_slack -max
 
 # branch of a clock net
-# The walk goes up through buffers and inverters to the nearest root gate and
-# counts the clock gates in series on the way. A net that the walk follows up
-# to a port is on the ungated trunk.
+# The walk goes up through buffers and inverters to the port and counts the clock
+# gates in series on the way. The gate nearest the port is the branch's root gate.
+# A net that the walk follows up to the port without a gate is ungated.
 proc clock_branch {net} {
   global branches
   set name [$net getName]
@@ -103,7 +106,7 @@ proc clock_branch {net} {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
     lassign [clock_branch [[$inst findITerm CLK] getNet]] root depth
-    if {[regexp {(^|\W)u_gate_\w+\W+u_icg(_q\d+)?(_c\d+)?$} [$inst getName]]} {
+    if {$root eq ""} {
       set root [$inst getName]
     }
     set branches($name) [list $root [expr {$depth + 1}]]
@@ -148,7 +151,7 @@ foreach {kind pattern pin} {flop SDFH* CLK flop DFF* CLK macro fakeram* clk gate
     set iterm [sta::sta_to_db_pin $sink]
     lassign [clock_branch [$iterm getNet]] root depth
     set inst [[$iterm getInst] getName]
-    set is_root [expr {$kind eq "gate" && [regexp {(^|\W)u_gate_\w+\W+u_icg(_q\d+)?(_c\d+)?$} $inst]}]
+    set is_root [expr {$kind eq "gate" && $root eq ""}]
     if {$is_root} {
       set root $inst
     }
@@ -286,7 +289,7 @@ foreach clock $clocks {
 }
 
 # root gates and their branches
-# Every sink belongs to the nearest root gate above it, or to the trunk.
+# Every sink belongs to the root gate above it, or to no gate.
 set branch_rows {}
 set enable_rows {}
 foreach clock $clocks {
