@@ -519,3 +519,89 @@ on and the same sign-off and own-check figures.
        database (6.37% on run 13, 6.25% on run 12, 18.2% on run 8). The
        sample pin registers stay free-running and the balancing still adds
        buffers on free branches.
+   * - T7
+     - Second review of the Clock structure section, for the structure of run
+       19 (merged enable gates, gates per cluster, one builder tree from the
+       port, balancing short of the latest flop, BUFx8 at the clock ports).
+       On the repaired tree-stage database of run 19's trial (placement
+       parasitics, clock wires on M5), insertion is 299.4 ps at SS and
+       214.6 ps at FF, skew 71.3 ps and 56.2 ps, with the same figures in
+       shift mode. The segments add up to the budget's columns, but the
+       ungated column's gate-or-tap segment is 85.9 ps against 85.
+     - low
+     - None beyond the margin; the segment is read again after routing.
+     - ``make check-clock`` on the tree-stage database and on run 19's final
+       database
+     - met at the tree stage; the routed figure is run 19's record
+   * - T8
+     - The text says that the first segment of run 18 and of the new tree
+       are alike. Run 18's 41.9 ps ends at the pin inverter's input, while the
+       new 63.7 ps holds the port driver (31.3 ps) and the builder's root
+       buffer, so the port model gains about 10.6 ps, not 22. The early-to-late
+       ratio reads 0.85 on the trial, not the 0.82 of run 18's routed database.
+     - low
+     - The section says where each first segment ends and gives both ratios.
+     - reading of the section
+     - fixed in the specification
+   * - T9
+     - The SRAM clock pins miss their aim of 25 ps ahead of the mean flop
+       arrival by 21.8 to 60.0 ps, and 20 of 22 arrive after the mean flop. Each
+       macro buffer hangs on its gate's output, the earliest net of its branch,
+       so the aim cannot be reached. The macros stay inside the flops' window.
+       Had they reached the aim less the accepted 15 ps, the skew would read
+       82.7 ps, since the mean flop lies 42.7 ps below the latest. A macro
+       joined below a balancing buffer (``g_map[2]``) lies 22.9 ps short of the
+       latest sink, inside the 30 ps that the balancing keeps for flops.
+     - medium
+     - The section states that the macros land after the aim, inside the
+       window, and that hold at the macro inputs rests on hold buffers. Hold at
+       the macro outputs holds (+168.6 ps at FF); at the macro inputs +9.1 ps
+       after repair, with hold buffers at 2.64% of the cell area.
+     - sign-off slack at FF; ``make check-clock``; ``make check-hold-buffers``
+     - text fixed; the routed figures are run 19's record
+   * - T10
+     - The idle tree grows. With every root enable low, 86 ``BUFx16f`` of the
+       builder, 4 balancing ``BUFx12f`` and 320 gate clock pins still toggle,
+       against 18 root-gate pins on run 18's trunk, and the section named
+       neither the balancing buffers above the gates nor a count.
+     - medium
+     - The Power section names the cells and their count. The idle ratio is
+       measured on the tree-stage database and on run 19's final database.
+     - ``make check-idle-power``
+     - text fixed; the measured ratio is run 19's record
+   * - T11
+     - Enable timing of the merged gates misses at the tree stage. Four ENA
+       pins miss setup at SS by up to 3.6 ps, all on paths from the
+       synchronized reset through the root-enable logic and the merge
+       ``AND2x2`` (63.7 ps at RVT), to gates whose clock arrives at about
+       165 ps. Root gates without the AND keep +50.4 ps. The netlist is as
+       specified: every gate's test enable comes from ``scan_en`` through
+       buffers only, and every AND takes its root gate's enable and the gate's
+       own.
+     - medium
+     - Timing repair at routing and the ECO round; sign-off's slack covers
+       the gating checks. ``signoff``'s equiv, rtl and structure checks pass
+       on the trial's netlist.
+     - sign-off slack (gating) in both modes
+     - open at the tree stage; the routed figure is run 19's record
+   * - T12
+     - The text says that the root enables are registers in the sequencer.
+       Each is an OR of terms formed from registers, the synchronized reset
+       among them (``enable_chain[3]`` is driven by an ``OR3x4`` six cells
+       from ``u_core_reset/rst_reg``). The reset-length table also counts two
+       gated edges for ``clk_apb``, which has no gate, and the sentence that
+       called the count an upper bound did not follow. The 20 ns minimum
+       stands either way.
+     - low
+     - The sentences are corrected; the count is unchanged by the merge.
+     - reading of the section
+     - fixed in the specification
+   * - T13
+     - The clock ports are now modelled as driven by ``BUFx8`` SLVT, the
+       strongest driver that sign-off accepts at a port, while the integration
+       notes still gave the ``BUFx2`` of the data ports and the trunk.
+     - low
+     - The integration notes state the driver as a hand-off requirement and
+       describe the new tree.
+     - reading of the notes
+     - fixed in the integration notes

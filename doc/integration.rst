@@ -209,9 +209,10 @@ macros from their Liberty alone. In the sign-off row the clock network takes
 power is 6.31% of the workload's, within the specification's 15% (runs 12 and
 13 read 6.25% and 6.37%).
 
-In idle every root gate of ``clk_core`` is closed, those of the sequencer and of
-the core end of the APB registers included. The clock then reaches only the
-trunk, the root gates' clock pins, the free branches and the ``clk_apb`` domain.
+In idle every root enable of ``clk_core`` is low, those of the sequencer and of
+the core end of the APB registers included, so every gate is closed, the merged
+ones too. The clock then reaches only the builder's tree above the gates, the
+gates' clock pins, the free branches and the ``clk_apb`` domain.
 The free flops of ``clk_core`` are the 108 pin registers of the sample and
 sideband inputs and the 10 synchronizer flops, 118 in all (run 8 left 663 flops
 outside its root gates). The free branches hold 31 buffers in run 14, 30 of
@@ -281,9 +282,10 @@ from that edge. For an input it is the latest arrival at the pin. For an output
 it is the chip's path from the pin to its capturing register, setup included.
 The minimum of 0 ps means that a chip input may change right at that edge and
 the block holds it, and that for an output the chip's path to its register must
-be at least as long as that register's hold time. Every input was timed as
-driven by a ``BUFx2_ASAP7_75t_R`` and every pin with a load of 4 fF. A weaker
-driver or a larger load must be timed again.
+be at least as long as that register's hold time. Every data input was timed as
+driven by a ``BUFx2_ASAP7_75t_R``, each clock port as driven by a
+``BUFx8_ASAP7_75t_SL``, and every pin with a load of 4 fF. A weaker driver or a
+larger load must be timed again.
 
 .. list-table::
    :header-rows: 1
@@ -424,17 +426,20 @@ final netlist, and none was broken.
 Clock entry
 -----------
 
-Both clocks enter at the middle of the north edge on M5. ``clk_core`` drives a
-single ``INVx13_ASAP7_75t_SL`` under its pin, the first of the eight inverters of
-a trunk that carries the clock as an H-tree to the root clock gates and to the
-two taps of the free flops. There are ten root gates, one of them for the
-sequencer (``u_gate_sequencer``) and one for the core end of the APB registers
-(``u_gate_registers``). A root gate whose loads spread over the quarters of the
-core is copied for each quarter that holds enough of them, so 18 root gates
-stand at their loads, and their clock pins see 176.3 to 221.8 ps at the slow
-corner in run 14. ``clk_apb`` drives the root buffer of its tree about 45 µm
-from the pin, so its port sees more wire. The block sets no source latency,
-and the constraints time both clocks from their ports.
+Both clocks enter at the middle of the north edge on M5. The chip must drive each
+clock port from a buffer beside it, at least as strong as a ``BUFx8_ASAP7_75t_SL``,
+which is what the constraints, the sign-off configuration and the timing views
+assume. ``clk_core`` drives the root buffer of one tree that the builder makes to
+the clock pins of every clock gate and of the two taps of the free flops. There
+are ten root gates in the RTL, one of them for the sequencer
+(``u_gate_sequencer``) and one for the core end of the APB registers
+(``u_gate_registers``), and synthesis adds 100 enable gates behind them. The
+clock-tree stage merges each enable gate with its root gate, so that its enable is
+the AND of both, and copies every gate per quarter and per cluster of at most 128
+flops, which gives @@GATES@@ gates at their registers. Their clock pins see
+@@GATEPINS@@ at the slow corner in run 19. ``clk_apb`` drives the root buffer of
+its tree about 45 µm from the pin, so its port sees more wire. The block sets no
+source latency, and the constraints time both clocks from their ports.
 
 The chip's clock tree should balance the block against its mean register
 latency: the chip's clock must reach the block's port that much ahead of the
@@ -569,10 +574,10 @@ spread between the reference register and the capturing register. The views
 stage now takes every derated figure with the clock ports driven as the
 constraints drive them.
 
-The arcs of the models hold for that clock drive, a ``BUFx2_ASAP7_75t_R`` at each
-clock port with a load of 4 fF. With a faster drive the setup arcs read up to
-about 8.5 ps optimistic at the slow corner (measured on run 12's database), and
-with a slower one the hold arcs read optimistic. A chip that drives the clock
+The arcs of the models hold for that clock drive, a ``BUFx8_ASAP7_75t_SL`` at each
+clock port with a load of 4 fF. With a faster drive the setup arcs read optimistic
+(up to about 8.5 ps at the slow corner between ``BUFx2`` and a faster drive, measured
+on run 12's database), and with a slower one the hold arcs read optimistic. A chip that drives the clock
 ports differently must time the block flat or take that margin off.
 
 What the views do not cover:

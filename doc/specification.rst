@@ -253,11 +253,10 @@ handshake round trip              17.8 ns           17.8 ns
 ================================  ================  ================
 
 The synchronizer flops hold random values at power-up and must fill with the reset
-value. The root enables are registers in the sequencer, so forcing them on costs one
-core cycle, and the APB domain has no root gate. Two gated edges are counted because
-the RTL puts a leaf behind a root gate and an enable gate in series. The clock-tree
-stage merges the two into one gate, which passes the same edges, so the count is an
-upper bound. Three cycles of the
+value. Each root enable is formed from registers, the synchronized reset among them,
+so forcing it on costs one core cycle, and the APB domain has no root gate. Two gated edges are counted because
+the RTL puts a leaf behind a root gate and an enable gate in series. The merged gates
+of the clock tree pass the same edges, so the count is unchanged. Three cycles of the
 slower clock let the other domain sample the reset state at least twice at any
 phase. The round trip is three cycles of each clock (one of phase and two of
 synchronizer), 15 ns + 2.8 ns. Rounded up, each reset must be held low for at least
@@ -351,16 +350,17 @@ Insertion delay must stay within 350 ps and skew across flops and SRAM clock pin
 within 80 ps, in both modes at both corners. Both are read from the late arrival of
 the rising edge at each clock pin, with the late derate of 5%. Sign-off times every
 path with that derate, and integration must budget the latest clock that the block
-can present. The early arrival is reported beside it. It is about 0.82 of the late
-one rather than 0.95/1.05, because OpenSTA takes the low end of each input pin's
-capacitance range in early analysis, so the early slews and delays are smaller at
-every stage.
+can present. The early arrival is reported beside it. It is 0.82 of the late one on
+run 18's routed database and 0.85 on run 19's tree trial, rather than 0.95/1.05,
+because OpenSTA takes the low end of each input pin's capacitance range in early
+analysis, so the early slews and delays are smaller at every stage.
 
 The budget at the slow corner is given by segment below, for the latest gated flop
 and the latest ungated one. The tree-stage figures come from placement parasitics
 with clock wires at the resistance of M5, which read about 5% above extraction after
 routing (run 18: 446.0 ps at the tree stage, 424.3 ps at sign-off). The margin covers
-that difference and the routing drift.
+the routing drift of up to 33 ps between branches and the change that repair and
+legalization bring.
 
 =====================================  ======  ==========  ==========  ==========
 segment                                budget  gated       ungated     run 18
@@ -377,21 +377,24 @@ The gated and ungated columns are the latest flops of the clock-tree trial of ru
 (``u_capture_window/delay_data[3][67]_reg`` and ``fe_data_pin[80]_reg``). The run 18
 column is the path to ``u_spur_tracker/pair_code[0]_reg`` behind the enable gate
 ``u_spur_tracker/_6457_``, read from run 18's final database with its SPEF. There the
-first segment ends at the pin inverter, the tree holds the trunk and the builder's
-three levels, and the gate segment holds the root gate, the enable gate and the leaf.
+first segment ends at the pin inverter's input, the tree holds the trunk and the
+builder's three levels, and the gate segment holds the root gate, the enable gate and
+the leaf. In run 19's trial the port driver takes 31.3 ps of the first segment and
+the builder's root buffer the rest.
 The clock report's latest flop of run 18 (424.3 ps) sits behind
 ``u_gate_fold/u_icg_q3``.
 
-The skew window is shared between the flops' spread and the lead of the SRAM clock
-pins. The balancing holds the flops within 74 ps of the latest one at the slow
-corner. The SRAM clock pins are aimed 25 ps ahead of the mean flop arrival, and one
-that lands more than 15 ps early gets up to three more buffers. The lead eases hold
-at the macro inputs, which need 50 ps. The aim does not bound the window itself: the
-sum stays within 80 ps only while the mean flop lies within about 40 ps of the
-latest one (design review T2). Routing moves the branches apart again, so after
-routing the early branches are lifted by taking cells on their clock paths to
-slower threshold-voltage flavours until the spread
-at the slow corner is within 76 ps. The flavours share footprint and pins, so no
+The balancing holds the flops within 74 ps of the latest one at the slow corner. The
+SRAM clock pins are joined after the balancing and must lie inside the same window.
+Each macro buffer is aimed 25 ps ahead of the mean flop arrival and takes up to
+three more buffers when it lands more than 15 ps early. With the gates copied down
+to their registers, the gate output is the earliest net of a macro's branch, so the
+macros land 22 to 60 ps after that aim, inside the flops' window (run 19's tree
+trial, design review T9). Hold at the macro inputs, which need 50 ps, is met by hold
+buffers instead of a lead. A macro joined below a balancing buffer can lie within
+30 ps of the latest flop. Routing moves the branches apart again, so after routing
+the early branches are lifted by taking cells on their clock paths to slower
+threshold-voltage flavours until the spread at the slow corner is within 76 ps. The flavours share footprint and pins, so no
 wire changes. Shift mode uses the same tree, since the
 test enables only hold the gates open. Hold buffers must stay under 10% of the
 standard-cell area.
@@ -415,7 +418,10 @@ synchronizers                  10     two stages for each of the four crossings
 =============================  =====  ==========================================
 
 The port's tree, the gates' clock pins, the tree of these flops and the flops
-themselves run at the full clock rate in idle. The buffers below the free taps
+themselves run at the full clock rate in idle. In run 19's tree trial that is 86
+``BUFx16f`` of the builder and 4 balancing ``BUFx12f`` above 320 gate clock pins, and
+20 buffers below the two taps of the 118 ungated flops, against 18 root-gate clock
+pins on the trunk of run 18. The buffers below the free taps
 therefore take the smallest size that keeps their own slew and their flops' clock
 slew within 70 ps at the slow corner, since the builder's ``BUFx12f`` and ``BUFx16f``
 there drew half of the idle standard-cell power. Most of the remaining power is
