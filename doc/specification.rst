@@ -327,7 +327,12 @@ for each quarter that holds eight of them or more.
 
 The tree builder makes one tree from the ``clk_core`` port to the clock pins of all
 gate copies and ungated taps, with buffers at most 60 µm apart and every path
-through the same number of levels. The block has no trunk of its own. The trunk of
+through the same number of levels. Its buffers run while the block is idle, so each
+is sized down, from the port downwards, as far as its slew stays within 55 ps at
+the slow corner (70 ps below the ungated taps) and the latest flop below it stays at
+or before the latest flop of the clock as balanced. A buffer on the clock path of a
+flop that then lies past that latest arrival is sized up again. The block has no
+trunk of its own. The trunk of
 four ``INVx13`` inverters used up to run 18 took 138 ps to reach the quarters and
 left the root gates 45 ps apart.
 

@@ -81,6 +81,10 @@ proc span_of {iterms} {
   return [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
 
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -443,17 +447,63 @@ utl::report "[llength $root_gates] root clock gates placed at their loads, $free
 # macro clock pins off the tree
 # The tree builder gives macros a tree of their own and clocks them far ahead of the
 # flops. Their clock pins are taken off before the build and joined to the register
-# tree after it.
+# tree after it. In run 19's tree trial a macro joined to the branch of its gate's
+# copy, which drives its flops' leaf buffers, arrived 22 to 60 ps after its aim and up
+# to 16 ps after the latest flop. So each macro gets a copy of its gate of its own,
+# beside its clock pin, with the gate's clock and enables; the builder's tree reaches
+# that copy as it reaches the other gates, and the macro joins its output.
 set macro_clocks {}
+set macro_gates 0
+set macro_sources {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
-    lappend macro_clocks [list $iterm [$iterm getNet]]
+    set net [$iterm getNet]
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
     $iterm disconnect
+    if {$gate ne ""} {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_m$macro_gates"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [clock_net "[$net getName]_m$macro_gates"]
+      [$copy findITerm GCLK] connect $net
+      lassign [centre [$iterm getBBox]] x y
+      lassign [centre [$inst getBBox]] macro_x macro_y
+      set x [expr {$x < $macro_x ? $x - 10 * $units : $x + 10 * $units}]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr macro_gates
+      if {[lsearch -exact $macro_sources $gate] < 0} {
+        lappend macro_sources $gate
+      }
+    }
+    lappend macro_clocks [list $iterm $net]
   }
 }
-utl::report "[llength $macro_clocks] macro clock pins taken off the tree"
+# a gate left with no loads goes, since its copies do its work
+set emptied 0
+foreach gate $macro_sources {
+  set net [output_of $gate]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0} continue
+  set root_gates [lsearch -all -inline -not -exact $root_gates $gate]
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $net
+  incr emptied
+}
+utl::report "[llength $macro_clocks] macro clock pins taken off the tree, $macro_gates gate copies beside them, $emptied gates left without loads removed"
 
 detailed_placement
 foreach gate $root_gates {
@@ -812,6 +862,26 @@ while {[llength $stack] > 0} {
   }
 }
 
+# The builder's tree above the gates runs in idle as well. In run 19's tree trial its 86
+# BUFx16f and their wires drew 2.9 mW in idle, 18% of the workload's standard-cell
+# power with everything else, so its buffers are sized in the same way within tree_slew,
+# which is tighter to keep the insertion delay.
+set tree_slew 55.0
+set tree_buffers {}
+set stack [list $clock_core]
+while {[llength $stack] > 0} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [lsearch -exact $free_buffers $inst] < 0} {
+      lappend tree_buffers $inst
+      lappend stack [output_of $inst]
+    }
+  }
+}
+
 proc set_buffer_size {inst size} {
   set touch [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -833,28 +903,187 @@ proc free_slew_exceeded {inst limit} {
   return 0
 }
 
-foreach inst $free_buffers {
-  set_buffer_size $inst [lindex $free_sizes 0]
+# A smaller buffer is slower, and sized all the way down within tree_slew the tree of
+# trial t brought the latest flop from 302.8 to 311.1 ps. So every buffer, taken from
+# the port downwards, steps down one size at a time only while its slew stays within
+# its limit and the latest flop below it stays at or before the latest flop of the
+# clock as balanced. The change is measured at the outputs of the stage that the
+# buffer drives, and what a buffer gives up is charged to every buffer below it.
+set sized [concat [lmap inst $tree_buffers {list $inst $tree_slew}] \
+  [lmap inst $free_buffers {list $inst $free_slew}]]
+
+# latest flop clock pin arrival below each net, as a dict of net names
+proc latest_below {net latest_name} {
+  upvar 1 $latest_name latest
+  set value -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      set arrival [arrival [sta_pin $iterm]]
+      if {$arrival ne ""} {
+        set value [expr {max($value, $arrival)}]
+      }
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]
+              || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+      set output [output_of $inst]
+      if {$output ne "NULL"} {
+        set value [expr {max($value, [latest_below $output latest])}]
+      }
+    }
+  }
+  dict set latest [$net getName] $value
+  return $value
 }
-for {set pass 0} {$pass < 6} {incr pass} {
+
+# latest arrival at the outputs of the stage that a buffer drives
+proc stage_arrival {inst} {
+  set value -1e9
+  foreach iterm [[output_of $inst] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      set pin [sta_pin $iterm]
+    } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+      set pin ""
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set pin [sta_pin $output]
+        }
+      }
+      if {$pin eq ""} continue
+    } else {
+      continue
+    }
+    set arrival [arrival $pin]
+    if {$arrival ne ""} {
+      set value [expr {max($value, $arrival)}]
+    }
+  }
+  return $value
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+estimate_parasitics -placement
+set size_aim -1e9
+foreach sink [clock_sinks clk_core] {
+  set value [arrival [lindex $sink 1]]
+  if {$value ne ""} {
+    set size_aim [expr {max($size_aim, $value)}]
+  }
+}
+set size_steps 0
+for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
-  set upsized 0
-  foreach inst $free_buffers {
-    if {![free_slew_exceeded $inst $free_slew]} continue
+  set latest {}
+  latest_below $clock_core latest
+  set shift {}
+  set stepped 0
+  foreach entry $sized {
+    lassign $entry inst limit
+    set output [output_of $inst]
+    set input [[$inst findITerm A] getNet]
+    set inherited [expr {[dict exists $shift [$input getName]] ? [dict get $shift [$input getName]] : 0.0}]
+    set below [dict get $latest [$output getName]]
+    set given 0.0
+    while {1} {
+      regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {} size
+      set index [lsearch -exact $free_sizes $size]
+      if {$index <= 0} break
+      set before [stage_arrival $inst]
+      set_buffer_size $inst [lindex $free_sizes [expr {$index - 1}]]
+      set change [expr {[stage_arrival $inst] - $before}]
+      if {[free_slew_exceeded $inst $limit]
+          || $below + $inherited + $given + $change > $size_aim} {
+        set_buffer_size $inst $size
+        break
+      }
+      set given [expr {$given + max($change, 0.0)}]
+      incr stepped
+    }
+    dict set shift [$output getName] [expr {$inherited + $given}]
+  }
+  incr size_steps $stepped
+  if {$stepped == 0} break
+}
+utl::report [format "clock buffers sized down by %d steps against the latest flop at %.1f ps" \
+  $size_steps $size_aim]
+
+# The stage measure misses what a smaller buffer's slower edge does further down, and
+# in trial w the latest flop came 7.7 ps after the aim once legalized. Every sized
+# buffer on the clock path of a flop past the aim then steps up one size, until no
+# flop is past it.
+set sized_set {}
+foreach entry $sized {
+  dict set sized_set [[lindex $entry 0] getName] 1
+}
+proc clock_path_buffers {iterm sized_set} {
+  set buffers {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        set driver [$it getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[dict exists $sized_set [$driver getName]]} {
+      lappend buffers $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $buffers
+}
+detailed_placement
+set restored 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  estimate_parasitics -placement
+  set late {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set value [arrival [sta_pin $iterm]]
+    if {$value eq "" || $value <= $size_aim} continue
+    set clocks [get_property [sta_pin $iterm] clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
+    foreach buffer [clock_path_buffers $iterm $sized_set] {
+      dict set late [$buffer getName] $buffer
+    }
+  }
+  set stepped 0
+  dict for {name inst} $late {
     regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {} size
     set index [lsearch -exact $free_sizes $size]
     if {$index >= 0 && $index < [llength $free_sizes] - 1} {
       set_buffer_size $inst [lindex $free_sizes [expr {$index + 1}]]
-      incr upsized
+      incr stepped
     }
   }
-  if {$upsized == 0} break
+  incr restored $stepped
+  if {$stepped == 0} break
 }
+utl::report "clock buffers sized up again by $restored steps for flops past the aim"
 set free_count {}
 foreach inst $free_buffers {
   dict incr free_count [[$inst getMaster] getName]
 }
 utl::report "free branches: [llength $free_buffers] buffers on [llength $free_flops] flops sized to $free_count"
+set tree_count {}
+foreach inst $tree_buffers {
+  dict incr tree_count [[$inst getMaster] getName]
+}
+utl::report "tree above the gates: [llength $tree_buffers] buffers sized to $tree_count"
 detailed_placement
 estimate_parasitics -placement
 report_arrivals "free branches sized" clk_core
@@ -888,10 +1117,6 @@ proc branch_nets {net} {
   return $nets
 }
 
-proc sta_pin {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
 proc driver_arrival {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -901,9 +1126,6 @@ proc driver_arrival {net} {
   return ""
 }
 
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 set flop_arrivals {}
 foreach sink [clock_sinks clk_core] {
