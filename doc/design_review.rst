@@ -532,7 +532,10 @@ on and the same sign-off and own-check figures.
      - None beyond the margin; the segment is read again after routing.
      - ``make check-clock`` on the tree-stage database and on run 19's final
        database
-     - met at the tree stage; the routed figure is run 19's record
+     - met. Run 19's final database reads 277.9 ps at SS and 201.3 ps at FF,
+       skew 66.2 ps and 55.3 ps, in both modes. Trial y, the structure that
+       followed, reads 294.1 ps and 204.2 ps at the tree stage, skew 58.6 ps
+       and 44.6 ps.
    * - T8
      - The text says that the first segment of run 18 and of the new tree
        are alike. Run 18's 41.9 ps ends at the pin inverter's input, while the
@@ -558,7 +561,11 @@ on and the same sign-off and own-check figures.
        the macro outputs holds (+168.6 ps at FF); at the macro inputs +9.1 ps
        after repair, with hold buffers at 2.64% of the cell area.
      - sign-off slack at FF; ``make check-clock``; ``make check-hold-buffers``
-     - text fixed; the routed figures are run 19's record
+     - fixed by a gate copy for each macro. On run 19's final database the
+       latest clock pin of all was a macro's (277.9 ps, against 277.3 ps for
+       the latest flop). Trial y gives each macro a copy of its gate beside
+       its pin, and the macros land at 254.1 to 274.8 ps inside flops of
+       239.0 to 297.6 ps (clock-tree log).
    * - T10
      - The idle tree grows. With every root enable low, 86 ``BUFx16f`` of the
        builder, 4 balancing ``BUFx12f`` and 320 gate clock pins still toggle,
@@ -568,7 +575,10 @@ on and the same sign-off and own-check figures.
      - The Power section names the cells and their count. The idle ratio is
        measured on the tree-stage database and on run 19's final database.
      - ``make check-idle-power``
-     - text fixed; the measured ratio is run 19's record
+     - met in trial y, missed in run 19. ``make check-idle-power`` read
+       18.12% on run 19's tree-stage database and 17.42% on its final
+       database. With the tree above the gates sized down, trial y reads
+       13.64% on its tree-stage database.
    * - T11
      - Enable timing of the merged gates misses at the tree stage. Four ENA
        pins miss setup at SS by up to 3.6 ps, all on paths from the
@@ -583,7 +593,9 @@ on and the same sign-off and own-check figures.
        the gating checks. ``signoff``'s equiv, rtl and structure checks pass
        on the trial's netlist.
      - sign-off slack (gating) in both modes
-     - open at the tree stage; the routed figure is run 19's record
+     - met in run 19. Timing repair at routing and the ECO round closed the
+       gating checks, and sign-off reads +14.1 ps of setup slack at SS, the worse of
+       the two modes, on the final database.
    * - T12
      - The text says that the root enables are registers in the sequencer.
        Each is an OR of terms formed from registers, the synchronized reset

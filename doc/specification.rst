@@ -343,8 +343,10 @@ the latest flop of the clock, and otherwise the walk goes on to the nodes that i
 drives. Routing moved whole branches by up to 33 ps against each other in runs 13 to
 18, so no balancing buffer sits on a path to a flop within that drift of the latest
 one, and the insertion delay is set by the tree before balancing. Each SRAM clock pin
-is driven by a buffer of its own, fed from the inner net of its gated branch that
-brings it nearest to its target, at the level of the flop leaves.
+has a copy of its gate of its own, 10 µm beside the pin, with the gate's clock and
+enables, and a buffer between that copy and the pin. The builder's tree reaches the
+copy as it reaches the other gates, so a macro passes as many levels as a flop
+behind a gate and its leaf buffer.
 
 The chip's clock tree must drive each clock port from a buffer beside it, at least
 as strong as the ``BUFx8`` SLVT clock buffer that the constraints assume there. The
@@ -362,42 +364,45 @@ analysis, so the early slews and delays are smaller at every stage.
 
 The budget at the slow corner is given by segment below, for the latest gated flop
 and the latest ungated one. The tree-stage figures come from placement parasitics
-with clock wires at the resistance of M5, which read about 5% above extraction after
-routing (run 18: 446.0 ps at the tree stage, 424.3 ps at sign-off). The margin covers
-the routing drift of up to 33 ps between branches and the change that repair and
-legalization bring.
+with clock wires at the resistance of M5, which read above extraction after routing
+(run 18: 446.0 ps at the tree stage and 424.3 ps at sign-off, run 19: 299.4 ps and
+277.9 ps). The margin covers the routing drift of up to 33 ps between branches and
+the change that repair and legalization bring.
 
 =====================================  ======  ==========  ==========  ==========
 segment                                budget  gated       ungated     run 18
 =====================================  ======  ==========  ==========  ==========
-port to the builder's first buffer         65  63.7        63.7        41.9
-tree to the gate or tap                   155  153.1       149.8       208.3
-gate or tap and the tree below it          85  74.5        85.9        109.4
+port to the builder's first buffer         65  66.8        66.8        41.9
+tree to the gate or tap                   155  145.4       145.2       208.3
+gate or tap and the tree below it          85  81.9        77.1        109.4
 balancing on the path                       0  0           0           62.0
 margin                                     45
-total                                     350  291.3       299.4       421.6
+total                                     350  294.1       289.1       421.6
 =====================================  ======  ==========  ==========  ==========
 
-The gated and ungated columns are the latest flops of the clock-tree trial of run 19
-(``u_capture_window/delay_data[3][67]_reg`` and ``fe_data_pin[80]_reg``). The run 18
-column is the path to ``u_spur_tracker/pair_code[0]_reg`` behind the enable gate
-``u_spur_tracker/_6457_``, read from run 18's final database with its SPEF. There the
-first segment ends at the pin inverter's input, the tree holds the trunk and the
-builder's three levels, and the gate segment holds the root gate, the enable gate and
-the leaf. In run 19's trial the port driver takes 31.3 ps of the first segment and
-the builder's root buffer the rest.
-The clock report's latest flop of run 18 (424.3 ps) sits behind
-``u_gate_fold/u_icg_q3``.
+The gated and ungated columns are the latest flops of trial y on the repaired
+tree-stage database (``u_capture_window/capture_data[251]_reg`` behind a copy of the
+capture gate, and ``fe_data_pin[88]_reg`` below the first free tap). The first
+segment there runs 1.8 ps over its budget, since the builder's root buffer is sized
+down to ``BUFx10`` for idle power, and the tree segment stays 9.6 ps inside its own.
+The run 18 column is the path to ``u_spur_tracker/pair_code[0]_reg`` behind the
+enable gate ``u_spur_tracker/_6457_``, read from run 18's final database with its
+SPEF. There the first segment ends at the pin inverter's input, the tree holds the
+trunk and the builder's three levels, and the gate segment holds the root gate, the
+enable gate and the leaf. The clock report's latest flop of run 18 (424.3 ps) sits
+behind ``u_gate_fold/u_icg_q3``.
 
 The balancing holds the flops within 74 ps of the latest one at the slow corner. The
 SRAM clock pins are joined after the balancing and must lie inside the same window.
 Each macro buffer is aimed 25 ps ahead of the mean flop arrival and takes up to
-three more buffers when it lands more than 15 ps early. With the gates copied down
-to their registers, the gate output is the earliest net of a macro's branch, so the
-macros land 22 to 60 ps after that aim, inside the flops' window (run 19's tree
-trial, design review T9). Hold at the macro inputs, which need 50 ps, is met by hold
-buffers instead of a lead. A macro joined below a balancing buffer can lie within
-30 ps of the latest flop. Routing moves the branches apart again, so after routing
+three more buffers when it lands more than 15 ps early. In run 19, where a macro's
+buffer hung on the output of the gate copy that also drove its flops' leaf buffers,
+the macros landed 22 to 60 ps after that aim (design review T9), and in trial v,
+with the tree above the gates sized, up to 15.6 ps after the latest flop. With a gate copy of their
+own they land 7 to 28 ps after the aim and inside the flops' window (trial y: 254.1
+to 274.8 ps against flops of 239.0 to 297.6 ps), so none takes a delay buffer. Hold
+at the macro inputs, which need 50 ps, is met by hold buffers instead of a lead.
+Routing moves the branches apart again, so after routing
 the early branches are lifted by taking cells on their clock paths to slower
 threshold-voltage flavours until the spread at the slow corner is within 76 ps. The flavours share footprint and pins, so no
 wire changes. Shift mode uses the same tree, since the
@@ -423,13 +428,13 @@ synchronizers                  10     two stages for each of the four crossings
 =============================  =====  ==========================================
 
 The port's tree, the gates' clock pins, the tree of these flops and the flops
-themselves run at the full clock rate in idle. In run 19's tree trial that is 86
-``BUFx16f`` of the builder and 4 balancing ``BUFx12f`` above 320 gate clock pins, and
-20 buffers below the two taps of the 118 ungated flops, against 18 root-gate clock
-pins on the trunk of run 18. The buffers below the free taps
-therefore take the smallest size that keeps their own slew and their flops' clock
-slew within 70 ps at the slow corner, since the builder's ``BUFx12f`` and ``BUFx16f``
-there drew half of the idle standard-cell power. Most of the remaining power is
+themselves run at the full clock rate in idle. In trial y that is 92 buffers of the
+builder and the balancing above 341 gate clock pins, and 20 buffers below the two
+taps of the 118 ungated flops, against 18 root-gate clock pins on the trunk of run
+18. Each of these buffers is sized down as the Clock structure section describes
+(72 of the 92 end as ``BUFx4f``), since the builder's ``BUFx12f`` and ``BUFx16f``
+drew most of the idle standard-cell power in run 19 (17.42% of the workload's).
+Most of the remaining power is
 leakage, so SLVT cells (at most 25% of cells) are used only on paths that need
 them. The ratio is taken from the scan and idle intervals of the workload run.
 

@@ -179,3 +179,13 @@ before the clock tree the clocks are ideal.
      - 0
      - 15,700 standard cells
      - Run 18: the closing run in one command from an empty folder
+   * - 19
+     - 3662fec, flow of af569e0 (clean clone of 2aa14e7, one ``make signoff``, advanced before its clock-tree stage)
+     - GDS, full sign-off with the fifth clock-tree structure
+     - +14.1
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 15,602 standard cells
+     - Run 19: the fifth insertion-delay attempt

@@ -10,16 +10,27 @@ with 22 SRAM macros and about 113,000 standard cells after routing (run 18).
 
 ![routed layout of run 18](runs/final.png)
 
-The design is **not signed off**. Run 18, the closing run, is run 14's RTL
-(commit 3662fec) through the flow with the ECO round (commit b019564): one
-`make -j2 signoff SIGNOFF_FLAGS=--record` with 8 threads in a fresh clone of
-commit 92a77df whose build folder started empty, with no step by hand (the
-record of run 18 in `runs/`). Its `signoff run` ends `SIGNOFF PASS` in both
-modes (30 checks passed, the record renewed). Every own check passes but one:
-`make check-clock` reads a `clk_core` insertion delay of 424.3 ps at SS
-against 350 ps. That miss has its row in `signoff/pending`, with its cause and
-the four attempts that have missed it. From scan stitching on, run 18's
-databases equal those of run 17, which ran the same flow in parts.
+The design is **not signed off**. Run 18, the closing run of release 1.0, is
+run 14's RTL (commit 3662fec) through the flow with the ECO round (commit
+b019564): one `make -j2 signoff SIGNOFF_FLAGS=--record` with 8 threads in a
+fresh clone of commit 92a77df whose build folder started empty, with no step by
+hand (the record of run 18 in `runs/`). Its `signoff run` ends `SIGNOFF PASS`
+in both modes (30 checks passed, the record renewed). Every own check passes
+but one: `make check-clock` reads a `clk_core` insertion delay of 424.3 ps at
+SS against 350 ps.
+
+Since then the clock-tree stage has a new structure, the fifth attempt at the
+insertion delay (the record of run 19 in `runs/`). Run 19, one `make signoff`
+from an empty build folder with an earlier form of it, met the insertion delay
+after routing (277.9 ps at SS, skew 66.2 ps) and every check of `signoff run`
+but `rebuilt`, and missed the idle power (17.42% against 15%). The committed
+flow (commit 6495f4e, trial y of that record) sizes the ungated tree down and
+gives each SRAM a gate copy of its own. At the clock-tree stage it reads 294.1
+ps of insertion at SS, 58.6 ps of skew and 13.64% idle power. Its closing run,
+run 20, has not finished at this commit, so the table below still gives run
+18's figures, the committed views are run 18's (so `signoff run` fails
+`rebuilt` until they are renewed), and `signoff/pending` lists the insertion
+delay and the idle power.
 
 ## Targets
 
@@ -68,18 +79,17 @@ hand-off views (`flow/`); the own checks.
 
 Open, with its row in `signoff/pending`:
 
-- Clock insertion delay at SS: 424.3 ps against 350 (FF: 308.1 ps, met).
-  The latest flops sit on the fold's quarter-0 branch, which the balancing
-  delayed by four `BUFx12f` at the tree stage to lift its early flops. The
-  trunk, an H-tree of inverters from the north pin, reaches the root gates'
-  clock pins about 150 ps after the edge (tree stage, early delays), which
-  leaves the branches below, with an enable gate in series, about 200 ps.
-  Four attempts have missed the target; the fourth, tree-stage probes that
-  copy busy enable gates and take out the builder's root buffers, reached
-  430.8 ps against 446.0 at the tree stage and was not routed (record of
-  run 13). A fifth would have to take a level out of the gating itself, for
-  example by merging each enable gate with its root gate, which the
-  specification's idle-power budget would then have to absorb.
+- Clock insertion delay at SS: 424.3 ps against 350 in run 18 (FF: 308.1 ps,
+  met). Its path split 41.9 ps at the port, 137.8 ps in the four-inverter
+  trunk (whose late arrivals at the root gates' clock pins were 176.3 to
+  221.8 ps), 33.6 ps in the root gate, 62 ps of balancing, 70.5 ps in three
+  builder levels, 39.7 ps in the enable gate and 36.1 ps at the leaf. The
+  fifth attempt removes the trunk, merges each enable gate with its root gate
+  and builds one tree from the port (records of run 19): 277.9 ps after
+  routing in run 19, 294.1 ps at the tree stage of the committed flow.
+- Idle standard-cell power: the merged gates leave the builder's tree above
+  them running in idle. Run 19 read 17.42% against 15%. The committed flow
+  reads 13.64% at the tree stage; its routed figure comes with run 20.
 
 Skew now meets the specification at both corners (75.1 ps at SS, 66.5 ps at
 FF; run 13 read 86.0 and 73.2 ps). The swap stage lifts the clock branches
@@ -163,7 +173,14 @@ RTL change was made after freeze, in commit 3662fec: the sequencer and the
 core end of the APB registers (314 and 233 flops) each got a root clock gate.
 Its reason is the idle-power report, where these flops ran at the full rate in
 idle (run 10's tree at 17.81% of the workload's standard-cell power, against
-15%). The enables are proved exact by `make idle-gate-check`, and the bench's
+15%). Since run 19 the clock-tree stage merges each enable gate that
+synthesis adds with its root gate, the merged gate taking the AND of both
+enables, and copies gates per cluster and per SRAM. The RTL is unchanged. The
+reason is the insertion delay in the clock report, where the two gates and
+the levels between them took 144 ps of run 18's latest path. The netlist
+change is held to the RTL by `signoff`'s equiv and rtl checks and by the
+gate-level bench runs (gatesim, 24 of 24 in run 19), and the idle run's selects
+around the cycles in which the gates close pass on the final netlist. The enables are proved exact by `make idle-gate-check`, and the bench's
 idle run tests selects around the cycles in which the gates close. Coverage
 runs in CI (`make ci`, step `function`). The outline is fixed in
 `flow/scripts/floorplan.tcl`, sized from 54% starting utilization on the area
