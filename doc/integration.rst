@@ -436,8 +436,10 @@ are ten root gates in the RTL, one of them for the sequencer
 (``u_gate_registers``), and synthesis adds 100 enable gates behind them. The
 clock-tree stage merges each enable gate with its root gate, so that its enable is
 the AND of both, and copies every gate per quarter and per cluster of at most 128
-flops, which gives @@GATES@@ gates at their registers. Their clock pins see
-@@GATEPINS@@ at the slow corner in run 19. ``clk_apb`` drives the root buffer of
+flops, and gives each SRAM a copy of its gate beside its clock pin. That makes
+341 gates at their registers, whose clock pins see the edge 194.4 to 223.8 ps
+after the port at the slow corner (late arrivals at the clock-tree stage of
+trial y, the committed flow). ``clk_apb`` drives the root buffer of
 its tree about 45 µm from the pin, so its port sees more wire. The block sets no
 source latency, and the constraints time both clocks from their ports.
 
@@ -448,6 +450,12 @@ in the clock report (Clock report of interference_scanner), which ``make
 check-clock`` writes from the final database, with the arrival of every root
 gate and macro clock pin. The shift mode gives the same arrivals as the
 functional mode.
+
+The table below still gives run 14's figures, which belong to the trunk that runs 1
+to 18 used. At the clock-tree stage of the committed flow the ``clk_core`` latency
+is 294.1 ps at the slow corner and 204.2 ps at the fast corner, the mean register
+latency 249.6 ps at the slow corner, and the block loads the port with 16.4 fF. The
+table is renewed from the committed flow's closing run.
 
 .. list-table::
    :header-rows: 1
