@@ -11,7 +11,9 @@ survived or were caught late, and for L1 by comparing the model with exact
 arithmetic. L1, L5 and L6 are left as they are, for the reasons given. The T
 rows come from the review of the specification's Clock structure section, in
 which each case was worked through a trial of the clock-tree stage. T5 found no
-fault. T2, T3, T4 and T6 are met in run 14, and T1 is open.
+fault. T2, T3, T4 and T6 are met in run 14, and T1 is open. T7 to T13 come from a
+second review of that section for the structure of run 19, and T14 to T17 from a
+third, for the gate copies beside the SRAMs and the sized tree of trial y.
 
 Each status names the run or check that gives it. The bench check is the bench
 and mutants checks of run 14's sign-off, on the RTL of commit 3662fec (the
@@ -617,3 +619,53 @@ on and the same sign-off and own-check figures.
        describe the new tree.
      - reading of the notes
      - fixed in the integration notes
+   * - T14
+     - Third review of the Clock structure section, for trial y (a gate copy
+       for each SRAM, the tree above the gates sized down), on its repaired
+       tree-stage database. The sizing reads the slew only at each buffer's
+       output, where every sized buffer meets 55 ps but one at 55.5 ps. At the
+       pins that they drive, 64 of the 76 leaf-level buffers of the tree see
+       more than 55 ps at SS, up to 110.4 ps at ``clkbuf_leaf_72_clk_core/A``,
+       86 µm from its ``BUFx16f`` driver, and one pin below the taps reads
+       79.7 ps against 70. The wire sets these slews, so sizing cannot lower
+       them, and the text implied that no net spans more than 60 µm.
+     - medium
+     - State the limit as one at the buffer's output and give the input slews.
+       Splitting the long second-level nets is left for a later tree, since
+       the insertion delay keeps 56 ps to the limit and the specification's
+       slew limit applies at the flops' clock pins.
+     - ``signoff`` clocks (clock-pin slew at TT) on the committed flow's final
+       database
+     - text fixed; the long nets stand (README, known weaknesses)
+   * - T15
+     - The Power section still counted run 19's idle cells (86 ``BUFx16f``,
+       4 balancing buffers, 320 gate clock pins). Trial y runs 92 buffers
+       above the gates (72 of them ``BUFx4f``) and 341 gate clock pins in idle,
+       22 of them the macro copies, one emptied gate having been removed.
+     - low
+     - Give trial y's counts and its measured idle ratio.
+     - ``make check-idle-power`` on trial y's tree-stage database
+     - fixed in the specification; 13.64% at the tree stage
+   * - T16
+     - The budget table and the macro figures were read before repair. On the
+       repaired database the latest flop is at 294.1 ps (66.8, 145.4 and 81.9
+       ps by segment), the first segment 1.8 ps over its 65 ps because the
+       root buffer is sized down to ``BUFx10``, and the macros lie at 250.7 to
+       271.4 ps against flops of 235.6 to 294.1 ps.
+     - low
+     - Read the table and the macro range again from the repaired database
+       and state the overrun of the first segment.
+     - ``make check-clock`` on trial y's tree-stage database
+     - fixed in the specification
+   * - T17
+     - With the shift constraints and the kit's libraries, OpenSTA passes no
+       rising edge through a gate whose test enable is held at 1, so 12,975 of
+       the 13,093 ``clk_core`` flops have no clock in shift mode. With the
+       clock report's copy of the library, whose gate arc has no condition,
+       shift reads the functional figures (294.1 ps and 58.6 ps at SS, hold
+       +7.6 ps at FF). Not new in this revision.
+     - low
+     - The section says that shift-mode timing needs the condition removed.
+       Sign-off times the gated flops in shift mode.
+     - ``make check-clock`` in shift mode; ``signoff`` slack in shift mode
+     - fixed in the specification

@@ -328,12 +328,16 @@ for each quarter that holds eight of them or more.
 The tree builder makes one tree from the ``clk_core`` port to the clock pins of all
 gate copies and ungated taps, with buffers at most 60 µm apart and every path
 through the same number of levels. Its buffers run while the block is idle, so each
-is sized down, from the port downwards, as far as its slew stays within 55 ps at
-the slow corner (70 ps below the ungated taps) and the latest flop below it stays at
+is sized down, from the port downwards, as far as the slew at its output pin stays
+within 55 ps at the slow corner (70 ps below the ungated taps) and the latest flop below it stays at
 or before the latest flop of the clock as balanced. A buffer on the clock path of a
 flop that then lies past that latest arrival is sized up again. The block has no
-trunk of its own. The trunk of
-four ``INVx13`` inverters used up to run 18 took 138 ps to reach the quarters and
+trunk of its own.
+The 60 µm spacing holds along a branch, but a second-level net of the builder still
+reaches loads up to 86 µm from its driver, so the leaf-level buffers of the tree see
+up to 110 ps of slew at their inputs at the slow corner (design review T14). The
+specification's limit on clock slew applies at the flops' clock pins at the typical
+corner. The trunk of four ``INVx13`` inverters used up to run 18 took 138 ps to reach the quarters and
 left the root gates 45 ps apart.
 
 Branches that arrive early are delayed by buffers. The walk starts at the port. A
@@ -399,14 +403,18 @@ three more buffers when it lands more than 15 ps early. In run 19, where a macro
 buffer hung on the output of the gate copy that also drove its flops' leaf buffers,
 the macros landed 22 to 60 ps after that aim (design review T9), and in trial v,
 with the tree above the gates sized, up to 15.6 ps after the latest flop. With a gate copy of their
-own they land 7 to 28 ps after the aim and inside the flops' window (trial y: 254.1
-to 274.8 ps against flops of 239.0 to 297.6 ps), so none takes a delay buffer. Hold
+own they land 7 to 28 ps after the aim and inside the flops' window (trial y after
+repair: 250.7 to 271.4 ps against flops of 235.6 to 294.1 ps), so none takes a delay
+buffer. Hold
 at the macro inputs, which need 50 ps, is met by hold buffers instead of a lead.
 Routing moves the branches apart again, so after routing
 the early branches are lifted by taking cells on their clock paths to slower
 threshold-voltage flavours until the spread at the slow corner is within 76 ps. The flavours share footprint and pins, so no
 wire changes. Shift mode uses the same tree, since the
-test enables only hold the gates open. Hold buffers must stay under 10% of the
+test enables only hold the gates open. OpenSTA passes no rising edge through an ICG
+whose test enable is held at 1, so shift-mode timing with the kit's libraries leaves
+the gated flops unclocked. The clock report reads shift mode with a copy of the
+sequential library in which the gate's arc has no condition (design review T17). Hold buffers must stay under 10% of the
 standard-cell area.
 
 Power

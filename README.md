@@ -124,6 +124,10 @@ Known weaknesses:
   14 and 17, with the same wire length. Scan stitching's detailed placement
   put it back, so the later stages were equal byte for byte; a tie elsewhere
   might not be undone.
+- The clock tree's second-level nets reach loads up to 86 µm from their
+  drivers, and the leaf-level buffers see up to 110 ps of slew at their inputs
+  at SS in trial y (review row T14). Sizing cannot lower these, and the nets
+  were not split.
 - Two mutants survive, one bit of the fold's upper-word result mux and the
   spur tracker's quarter-3 tag; no input was found that shows either at a port
   or in a stored word (review rows L5, L6).
