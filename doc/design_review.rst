@@ -11,7 +11,7 @@ survived or were caught late, and for L1 by comparing the model with exact
 arithmetic. L1, L5 and L6 are left as they are, for the reasons given. The T
 rows come from the review of the specification's Clock structure section, in
 which each case was worked through a trial of the clock-tree stage. T5 found no
-fault. T2, T3, T4 and T6 are met in run 14, and T1 is open. T7 to T13 come from a
+fault. T2, T3, T4 and T6 are met in run 14, and T1 is met in run 20. T7 to T13 come from a
 second review of that section for the structure of run 19, and T14 to T17 from a
 third, for the gate copies beside the SRAMs and the sized tree of trial y.
 
@@ -363,7 +363,7 @@ on and the same sign-off and own-check figures.
        hang on the root gate's net directly. The latest path must lose at least
        31 ps at the slow corner, plus what routing moves.
      - clock report of ``make signoff``, insertion at each mode and corner
-     - open. ``make check-clock`` on run 14's final database reads 424.3 ps
+     - met in run 20. ``make check-clock`` on run 14's final database read 424.3 ps
        at the slow corner and 308.1 ps at the fast corner. The trunk reaches
        the root gates at 176.3 to 221.8 ps (clock report of run 14), so the
        port and trunk still overrun their 140 ps, and the two root gates
@@ -371,7 +371,11 @@ on and the same sign-off and own-check figures.
        swap stage (T2) lifts early branches only and leaves the latest flop
        where it was, and it brings the latest flops of the fold's quarter-3
        branch up to the same 424.3 ps as those of quarter 0. Run 13 read
-       424.4 ps, run 12 411.4 ps and run 8 393.1 ps.
+       424.4 ps, run 12 411.4 ps and run 8 393.1 ps. Run 20 has the fifth structure (merged gates, no trunk, one
+       tree from the port): ``make check-clock`` reads 290.2 ps at SS and
+       188.3 ps at FF in both modes, with 59.6 ps at the port and first
+       buffer, 143.8 ps in the builder's levels, 45.9 ps in the merged gate
+       and 40.9 ps at the leaf (records of runs 19 and 20).
    * - T2
      - The skew window can overflow. The macros are aimed 25 ps ahead of the
        mean flop arrival, and the macro loop leaves a macro up to 15 ps ahead
@@ -636,7 +640,9 @@ on and the same sign-off and own-check figures.
        slew limit applies at the flops' clock pins.
      - ``signoff`` clocks (clock-pin slew at TT) on the committed flow's final
        database
-     - text fixed; the long nets stand (README, known weaknesses)
+     - text fixed; the long nets stand (README, known weaknesses). Sign-off's
+       clock-pin slew at TT reads 43.6 ps against 60 on run 20's final
+       database.
    * - T15
      - The Power section still counted run 19's idle cells (86 ``BUFx16f``,
        4 balancing buffers, 320 gate clock pins). Trial y runs 92 buffers
@@ -645,7 +651,8 @@ on and the same sign-off and own-check figures.
      - low
      - Give trial y's counts and its measured idle ratio.
      - ``make check-idle-power`` on trial y's tree-stage database
-     - fixed in the specification; 13.64% at the tree stage
+     - fixed in the specification; 13.64% at the tree stage and 13.31% on
+       run 20's final database
    * - T16
      - The budget table and the macro figures were read before repair. On the
        repaired database the latest flop is at 294.1 ps (66.8, 145.4 and 81.9

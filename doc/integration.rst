@@ -9,32 +9,18 @@ and the AGC, and its north edge faces the MAC and the APB bus. The function,
 ports and registers are given in the specification and the interface document.
 These notes give what the chip needs to place, feed, clock and time the block.
 
-The figures here are from run 14, the closing run. A clean checkout of commit
-83a3ac5 ran ``make signoff`` from an empty build folder, which takes the RTL of
-commit 3662fec through synthesis, placement, the clock tree, routing, the swap
-stage, the final stage and the views, and then runs the sign-off with ``signoff
-run`` and the project's own checks on the final database. Synthesis, placement,
-the clock tree and routing reproduce run 13's. A figure that was not taken from
-run 14 names its run. The RTL is that of run 12, which puts the sequencer and
-the core end of the APB registers behind root clock gates of their own. The flow
-keeps every leaf clock net within 32 flops and a 36 µm half-perimeter, takes the
-timing views with the clock ports driven, and lets the swap stage change
-data-path cells as well as registers to mend hold. Since run 14 the swap stage
-also lifts the clock branches that routing left early (see `Clock entry`_). The
-block is not signed off. The open items that concern the chip are listed at the
-end.
-
-Run 17 is the later closing run, with the ECO round in the flow: it buffers 24
-hold endpoints with 28 cells after the swap stage and routes only the nets at
-them. Its sign-off moves five of run 14's recorded figures: hold slack
-+5.0 ps at FF and +12.3 ps at SS (run 14: +2.2 and +1.4 ps), setup slack
-+21.235 ps (+21.228), cell area 15,699.6 µm² (15,697.6), power 103.346 mW
-(103.345) and wire length 725,286 µm (725,272). The committed views are run
-17's; their arcs and the clock report's arrivals moved by less than a
-picosecond. Every other figure below is run 14's and equals run 17's where
-run 17's sign-off and own checks give it. Run 18 repeated run 17 as one
-``make signoff`` from a clean checkout: its databases from scan stitching on
-and its views equal run 17's, and so do its sign-off and own-check figures.
+The figures here are from run 20, the closing run of the present flow. A clean
+checkout of commit 6495f4e ran ``make signoff`` from an empty build folder, which
+takes the RTL of commit 3662fec through synthesis, placement, the clock tree,
+routing, the swap stage, the ECO round, the final stage and the views, and then
+runs the sign-off with ``signoff run`` and the project's own checks on the final
+database. Its clock tree is the fifth structure of the specification (Clock
+structure): merged clock gates copied down to their registers and beside each
+SRAM, and one tree from the port. A figure that was not read again on run 20 names
+its run. The synthesis, placement and scan-stitching databases equal run 18's byte
+for byte, so the outline, pins, grid and floorplan figures stand. The block is not signed off until one
+``make signoff`` from a clean checkout of the commit that holds run 20's views
+passes.
 
 Outline and pins
 ----------------
@@ -156,10 +142,10 @@ leaves of its budget.
      - 8.4 mV, 1.20%
      - leaves 1.80%
      - sample macro 3 of chain 1 at (246.5, 65.9) µm
-     - ``signoff`` power and ir, run 14
+     - ``signoff`` power and ir, run 20
    * - VSS
-     - 18.6 mV, 2.65%
-     - leaves 0.35%
+     - 18.5 mV, 2.64%
+     - leaves 0.36%
      - sample macro 2 of chain 1 at (246.5, 22.9) µm
      - as above
 
@@ -185,29 +171,30 @@ idle run, in which scans are stopped and APB is quiet.
      - total (mW)
      - source
    * - workload
-     - 18.04
+     - 17.42
      - 85.30
-     - 103.35 (estimate)
-     - ``signoff`` power, run 14
+     - 102.72 (estimate)
+     - ``signoff`` power, run 20
    * - workload
-     - 15.70
+     - 15.10
      - 31.10
-     - 46.80 (estimate)
-     - ``make check-idle-power``, run 14
+     - 46.20 (estimate)
+     - ``make check-idle-power``, run 20
    * - idle
-     - 0.99
+     - 2.01
      - 2.84
-     - 3.83 (estimate)
-     - ``make check-idle-power``, run 14
+     - 4.85 (estimate)
+     - ``make check-idle-power``, run 20
 
 The two workload rows are separate measurements with their own activity traces.
 The sign-off charges every SRAM at least its full-load power from the
 specification, as for the static drop, while the idle-power check takes the
 macros from their Liberty alone. In the sign-off row the clock network takes
-6.61 mW and leakage 3.13 mW, macros included. In idle the clock network takes
-0.54 mW, the flops 0.28 mW and leakage about 0.35 mW. The idle standard-cell
-power is 6.31% of the workload's, within the specification's 15% (runs 12 and
-13 read 6.25% and 6.37%).
+6.07 mW and leakage 3.11 mW, macros included. In idle the clock network takes
+1.56 mW, the flops 0.28 mW and leakage about 0.32 mW. The idle standard-cell
+power is 13.31% of the workload's, within the specification's 15%. The tree
+above the merged gates runs in idle, which the trunk and root gates of runs 12
+to 18 did not (6.31% in run 18).
 
 In idle every root enable of ``clk_core`` is low, those of the sequencer and of
 the core end of the APB registers included, so every gate is closed, the merged
@@ -215,9 +202,10 @@ ones too. The clock then reaches only the builder's tree above the gates, the
 gates' clock pins, the free branches and the ``clk_apb`` domain.
 The free flops of ``clk_core`` are the 108 pin registers of the sample and
 sideband inputs and the 10 synchronizer flops, 118 in all (run 8 left 663 flops
-outside its root gates). The free branches hold 31 buffers in run 14, 30 of
-them ``BUFx4f_ASAP7_75t_SL`` and one ``BUFx10_ASAP7_75t_SL``, because they run
-at the full clock rate in idle and are sized only for their slew. The enables
+outside its root gates). The free branches hold 20 buffers in run 20, nine of
+them ``BUFx4f_ASAP7_75t_SL``, and the tree above the gates 92, 72 of them
+``BUFx4f_ASAP7_75t_SL``, because they run at the full clock rate in idle and
+are sized down as far as slew and the latest flop allow. The enables
 of the sequencer's and the registers' gates are ORs of registered terms, given
 in the specification (Power), so a gated flop changes at the same edge as it
 would on the free clock. A sideband command, a channel select or an APB access
@@ -242,29 +230,27 @@ typical-only views, so their arcs are derated by 0.90 and 1.10. Setup
 uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both modes.
 
 ======================  ==========  ==========  ==========  ============================
-figure (ps), run 17     slow        typical     fast        source
+figure (ps), run 20     slow        typical     fast        source
 ======================  ==========  ==========  ==========  ============================
-setup slack, ``func``   +21.2       +195.2      +239.8      ``signoff`` slack
-setup slack, ``shift``  +352.9      +544.8      +645.7      ``signoff`` slack
-hold slack, both modes  +12.3       +7.1        +5.0        ``signoff`` slack
-clock-pin slew          not judged  42.6        not judged  ``signoff`` clocks
+setup slack, ``func``   +14.9       +232.0      +281.5      ``signoff`` slack
+setup slack, ``shift``  +353.9      +546.1      +639.6      ``signoff`` slack
+hold slack, both modes  +17.9       +10.5       +5.3        ``signoff`` slack
+clock-pin slew          not judged  43.6        not judged  ``signoff`` clocks
 ======================  ==========  ==========  ==========  ============================
 
 The worst setup and hold endpoints are flops, not macro pins, but paths to and
-from the macros rest on their typical-only views. In run 17 the worst hold slack
-is at the fast corner, +5.0 ps in both modes, from
-``u_capture_window/done_delay[1]_reg`` to ``u_apb_registers/mem_macro[4]_reg``;
-it equals the ECO round's margin, since the round buffers every endpoint under
-5 ps at either corner and no further. At the slow corner it is +12.3 ps, from
-``u_transform_control/power_drain[6]_reg`` to ``u_power_fold/sum_bin[6]_reg``.
-Both paths lie inside the block, so the chip's extraction of the boundary nets
-does not change them. Before the round, run 14's swap stage had left +1.39 ps
-at the slow corner and +2.16 ps at the fast corner, after changing the
-threshold voltage of 10 cells on the routed database (-5.5 ps at the fast
-corner before the swaps). The worst hold slack at an output port was +38.2 ps
-at the fast corner in run 14 (``agc_data[1]``); run 17's was not read.
+from the macros rest on their typical-only views. In run 20 the worst hold slack
+is at the fast corner, +5.3 ps in both modes, from
+``g_chain[0].u_butterfly_unit/product[2][13]_reg`` to the scan input of
+``g_chain[0].u_butterfly_unit/second_high[30]_reg``. The ECO round buffers every
+endpoint under 5 ps at either corner and no further. At the slow corner it is
++17.9 ps, from ``g_chain[0].u_butterfly_unit/pair_upper[18]_reg`` to the scan
+input of ``g_chain[0].u_butterfly_unit/operand_y[1][10]_reg``. Both paths lie
+inside the block, so the chip's extraction of the boundary nets does not change
+them. The worst hold slack at an output port is +39.7 ps at the fast corner
+(``agc_data[15]``).
 
-The clock-pin slew at the typical corner is 42.6 ps against the sign-off's
+The clock-pin slew at the typical corner is 43.6 ps against the sign-off's
 60 ps, and none of the 13,407 register clock pins is over. The clock-tree stage
 keeps every leaf net within 32 flops and a 36 µm half-perimeter, because run 12's
 leaf nets of up to 48 flops routed to 95.8 ps with 148 pins over. No signal pin
@@ -451,74 +437,60 @@ check-clock`` writes from the final database, with the arrival of every root
 gate and macro clock pin. The shift mode gives the same arrivals as the
 functional mode.
 
-The table below still gives run 14's figures, which belong to the trunk that runs 1
-to 18 used. At the clock-tree stage of the committed flow the ``clk_core`` latency
-is 294.1 ps at the slow corner and 204.2 ps at the fast corner, the mean register
-latency 249.6 ps at the slow corner, and the block loads the port with 16.4 fF. The
-table is renewed from the committed flow's closing run.
-
 .. list-table::
    :header-rows: 1
    :widths: 30 17 17 17 19
 
-   * - figure, run 14
+   * - figure, run 20
      - ``clk_core``, slow
      - ``clk_core``, fast
      - ``clk_apb``, slow
      - ``clk_apb``, fast
    * - mean register latency (ps)
-     - 350.6
-     - 246.3
-     - 125.1
-     - 74.7
+     - 231.1
+     - 153.1
+     - 86.8
+     - 59.2
    * - earliest early arrival (ps)
-     - 285.7
-     - 198.1
-     - 107.9
-     - 62.8
+     - 184.1
+     - 125.4
+     - 72.7
+     - 48.6
    * - latest late arrival, the insertion delay (ps)
-     - 424.3
-     - 308.1
-     - 145.9
-     - 90.8
+     - 290.2
+     - 188.3
+     - 104.6
+     - 74.1
    * - skew over flops and SRAM clock pins (ps)
-     - 75.1
-     - 66.5
-     - 19.8
-     - 17.9
+     - 74.6
+     - 43.6
+     - 19.1
+     - 17.5
    * - capacitance at the port (fF)
-     - 7.67
-     - 9.25
-     - 7.23
-     - 7.72
+     - 13.86
+     - 14.10
+     - 6.82
+     - 7.32
 
-At the typical corner the mean register latency is 280.3 ps for ``clk_core`` and
-91.7 ps for ``clk_apb`` (``signoff`` clocks, run 14). The capacitance is that of
-the block alone, pin and wire, with the Liberty's maximum pin capacitance, and
-the pin inverter of the ``clk_core`` trunk gives most of it. The earliest
-arrivals and the skews are set by flops, and the SRAM clock pins lie inside the
-flops' window (350.2 to 376.3 ps at the slow corner).
+At the typical corner the port registers' mean clock arrival is 179.9 ps for
+``clk_core`` and 68.5 ps for ``clk_apb`` (``signoff`` clocks, run 20). The
+capacitance is that of the block alone, pin and wire, with the Liberty's maximum
+pin capacitance, and the wire from the ``clk_core`` pin to the builder's root
+buffer gives most of it. The earliest arrivals and the skews are set by flops, and
+the SRAM clock pins lie inside the flops' window (231.3 to 263.2 ps at the slow
+corner).
 
-The skew now meets the specification's 80 ps at both corners and in both modes,
-with 75.1 ps at the slow corner and 66.5 ps at the fast corner, because the swap
-stage lifts the branches that routing left early. Its skew pass takes the
-earliest flop or SRAM clock pin, swaps the highest cell on its clock path whose
-loads all stay clear of the latest pin to the next slower threshold-voltage
-flavour, and repeats until the skew at the slow corner is within 76 ps. The
-flavours share footprint and pins, so the routed wires stay as they are. In run
-14 it made eight swaps on six root gates, each ``ICGx5`` from SLVT to LVT and
-two of them (``u_gate_fold/u_icg_q3`` and ``u_gate_registers/u_icg_q3``) on to
-RVT. The earliest late arrival at the slow corner rose from 338.3 ps (run 13,
-behind ``u_gate_fold/u_icg_q3``) to 349.3 ps (behind ``u_gate_capture/u_icg``).
-The pass judges the slow corner alone, and the fast corner was measured by the
-clock check afterwards. Run 12 read 75.5 ps and run 13 86.0 ps at the slow
-corner.
+The skew meets the specification's 80 ps at both corners and in both modes, with
+74.6 ps at the slow corner and 43.6 ps at the fast corner. The swap stage has a
+skew pass that takes the earliest flop or SRAM clock pin, swaps the highest cell on
+its clock path whose loads all stay clear of the latest pin to the next slower
+threshold-voltage flavour, and repeats until the skew at the slow corner is within
+76 ps. The flavours share footprint and pins, so the routed wires stay as they are.
+In run 20 the skew was within 76 ps before the pass, so it made no swap.
 
-The insertion delay of 424.3 ps at the slow corner still misses the
-specification's 350 ps in both modes, which is open. The latest flops sit behind
-``u_gate_fold/u_icg_q0``, and after the skew pass the latest flops behind
-``u_gate_fold/u_icg_q3`` also reach 424.3 ps. Runs 12 and 13 read 411.4 and
-424.4 ps.
+The insertion delay is 290.2 ps at the slow corner and 188.3 ps at the fast
+corner in both modes, against the specification's 350 ps. The latest flops sit
+behind ``u_gate_capture/u_icg_c10_g2``, a copy of the capture gate.
 
 Views
 -----
@@ -526,10 +498,8 @@ Views
 ``make views`` writes the hand-off views from the final database, each in an
 OpenROAD session of its own. The LEF abstract and the Liberty models are committed
 in ``views/``, and ``signoff run`` compares them with the rebuilt ones at every
-full run. The committed views were written from the final database that the swap
-stage of commit 2443e14 makes on run 13's routed database, and run 14's sign-off
-found the views that it rebuilt equal to them. Run 14's abstract is identical to
-run 12's.
+full run. The committed views were written by run 20, a clean checkout of the flow
+of commit 6495f4e. The abstract is identical to run 12's.
 
 .. list-table::
    :header-rows: 1
@@ -610,23 +580,16 @@ What the views do not cover:
 Open items
 ----------
 
-This item of run 14 concerns the chip and stands open:
+No item of run 20 that concerns the chip stands open. The ``clk_core`` insertion
+delay, which runs 12 to 18 missed (424.3 ps at the slow corner in run 18), is
+290.2 ps at the slow corner and 188.3 ps at the fast corner, and the skew is 74.6
+ps and 43.6 ps.
 
-- The ``clk_core`` insertion delay of 424.3 ps at the slow corner against the
-  specification's 350 ps, as given in `Clock entry`_. The fast corner meets it
-  with 308.1 ps. The latest flops sit behind the root gate copies
-  ``u_gate_fold/u_icg_q0`` and ``u_gate_fold/u_icg_q3``. Runs 12 and 13 read
-  411.4 and 424.4 ps.
-
-The ``clk_core`` skew, which run 13 missed with 86.0 ps, meets the
-specification in run 14 with 75.1 ps at the slow corner and 66.5 ps at the fast
-corner.
-
-The full ``signoff run`` on run 14's final database ends ``SIGNOFF PASS`` with
-30 checks passed and the record renewed, and ``signoff run --release`` on the
-same database with 31 passed. The comparison of the RTL with the final netlist proves every
-register, output, clock, reset and macro input equal, every scan input has a
-buffer at its pin, and no signal or register clock pin is over the limits. Of
-the project's own checks on the same database, the reset, threshold-voltage,
-hold-buffer, layout, scan-shift, idle-power and views checks pass, and ``make
-check-clock`` misses on the insertion delay, so the block is not signed off.
+The full ``signoff run`` on run 20's final database passed 29 checks and failed
+``rebuilt`` only, because the committed views were run 18's. With run 20's views
+committed, ``rebuilt`` passes on the same build folder. The comparison of the RTL
+with the final netlist proves every register, output, clock, reset and macro input
+equal, every scan input has a buffer at its pin, and no signal or register clock
+pin is over the limits. Every own check passes on the same database. The block is
+signed off once one ``make signoff`` from a clean checkout of the commit that
+holds these views ends ``SIGNOFF PASS``, which has not been run.

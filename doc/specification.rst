@@ -370,7 +370,7 @@ The budget at the slow corner is given by segment below, for the latest gated fl
 and the latest ungated one. The tree-stage figures come from placement parasitics
 with clock wires at the resistance of M5, which read above extraction after routing
 (run 18: 446.0 ps at the tree stage and 424.3 ps at sign-off, run 19: 299.4 ps and
-277.9 ps). The margin covers the routing drift of up to 33 ps between branches and
+277.9 ps, run 20 with the sized tree: 294.1 ps and 290.2 ps). The margin covers the routing drift of up to 33 ps between branches and
 the change that repair and legalization bring.
 
 =====================================  ======  ==========  ==========  ==========

@@ -189,3 +189,13 @@ before the clock tree the clocks are ideal.
      - 0
      - 15,602 standard cells
      - Run 19: the fifth insertion-delay attempt
+   * - 20
+     - 3662fec, flow of 6495f4e (clean clone, one ``make signoff``)
+     - GDS, full sign-off with the fifth clock-tree structure
+     - +14.9
+     - 0.0
+     - +5.3
+     - 0
+     - 0
+     - 15,506 standard cells
+     - Run 20: the closing run of the fifth clock-tree structure

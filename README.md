@@ -6,53 +6,47 @@ from each of four receive chains, windows and transforms them, and folds the
 power spectrum into interferer maps of 64 channels by 64 bins. When the MAC
 names the receive channel, it returns a gain backoff and up to four notch
 positions to the AGC within 24 cycles. It is a flat ASAP7 block at 1.0625 GHz
-with 22 SRAM macros and about 113,000 standard cells after routing (run 18).
+with 22 SRAM macros and about 113,000 standard cells after routing (run 20).
 
-![routed layout of run 18](runs/final.png)
+![routed layout of run 20](runs/final.png)
 
-The design is **not signed off**. Run 18, the closing run of release 1.0, is
-run 14's RTL (commit 3662fec) through the flow with the ECO round (commit
-b019564): one `make -j2 signoff SIGNOFF_FLAGS=--record` with 8 threads in a
-fresh clone of commit 92a77df whose build folder started empty, with no step by
-hand (the record of run 18 in `runs/`). Its `signoff run` ends `SIGNOFF PASS`
-in both modes (30 checks passed, the record renewed). Every own check passes
-but one: `make check-clock` reads a `clk_core` insertion delay of 424.3 ps at
-SS against 350 ps.
+Run 20 meets every target. It is run 14's RTL (commit 3662fec) through the flow of
+commit 6495f4e, whose clock tree is the fifth attempt at the insertion delay: one
+`make -j2 signoff SIGNOFF_FLAGS=--record` with 8 threads in a fresh clone whose
+build folder started empty, with no step by hand (records of runs 19 and 20 in
+`runs/`). Its `signoff run` passed 29 checks in both modes and failed only
+`rebuilt`, because the committed views were still run 18's, and every own check
+passed: `make check-clock` reads 290.2 ps of insertion delay at SS against 350,
+and `make check-idle-power` 13.31% against 15%. The views of run 20 are now
+committed, and `signoff run` on run 20's build folder at that commit passes
+`rebuilt` (see below). `signoff/pending` is empty.
 
-Since then the clock-tree stage has a new structure, the fifth attempt at the
-insertion delay (the record of run 19 in `runs/`). Run 19, one `make signoff`
-from an empty build folder with an earlier form of it, met the insertion delay
-after routing (277.9 ps at SS, skew 66.2 ps) and every check of `signoff run`
-but `rebuilt`, and missed the idle power (17.42% against 15%). The committed
-flow (commit 6495f4e, trial y of that record) sizes the ungated tree down and
-gives each SRAM a gate copy of its own. At the clock-tree stage it reads 294.1
-ps of insertion at SS, 58.6 ps of skew and 13.64% idle power. Its closing run,
-run 20, has not finished at this commit, so the table below still gives run
-18's figures, the committed views are run 18's (so `signoff run` fails
-`rebuilt` until they are renewed), and `signoff/pending` lists the insertion
-delay and the idle power.
+The design is **not yet signed off**: the requirements ask for `SIGNOFF PASS`
+from one `make signoff` in a clean checkout, and no such run has been made at the
+commit that holds run 20's views. Release 1.0 (run 18, recorded at commit
+c284855) stays buildable from that commit.
 
 ## Targets
 
-The figures are run 18's (see the opening paragraph for its commits), checked
+The figures are run 20's (see the opening paragraph for its commits), checked
 by `signoff run` with every check in both modes and by the own checks on the
-same final database (the record of run 18 in `runs/`). Slow is SS, 0.63 V,
+same final database (the record of run 20 in `runs/`). Slow is SS, 0.63 V,
 100 C; fast is FF.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
-| clock period | 0.941 ns (1.0625 GHz) | setup slack +21.2 ps at SS (func), +352.9 ps (shift) | `signoff` slack | met |
-| hold | 0 ps | +12.3 ps at SS, +7.1 ps at TT and +5.0 ps at FF, in both modes | `signoff` slack | met |
+| clock period | 0.941 ns (1.0625 GHz) | setup slack +14.9 ps at SS (func), +353.9 ps (shift) | `signoff` slack | met |
+| hold | 0 ps | +17.9 ps at SS, +10.5 ps at TT and +5.3 ps at FF, in both modes | `signoff` slack | met |
 | transform time a chain | 11,500 cycles | 11,279 | `+test=workload`, `FIGURE fft_cycles` | met |
 | select to command | 24 cycles | 16, also for selects in the cycles in which the idle gates close | `+test=workload`, `+test=idle` | met |
-| clock skew, flops and SRAM clock pins | 80 ps | 75.1 ps slow, 66.5 ps fast | `make check-clock` | met |
-| clock insertion delay | 350 ps | 424.3 ps slow, 308.1 ps fast | `make check-clock` | open |
-| clock-pin slew at typical | 60 ps | 42.6 ps | `signoff` clocks | met |
-| static IR drop | 3% per rail | 2.65% VSS, 1.20% VDD, every SRAM at its specification power, each bump taken as its pad | `signoff` ir | met |
-| power, workload | none | 103.3 mW at TT, 85.3 mW of it in the SRAMs at their specification power | `signoff` power | recorded |
-| idle power, standard cells | 15% of the workload's | 6.31% (0.99 against 15.70 mW at TT) | `make check-idle-power` | met |
-| hold buffers | 10% of cell area | 3.35% | `make check-hold-buffers` | met |
-| SLVT share | 25% of cells | 9.01% | `make check-slvt` | met |
+| clock skew, flops and SRAM clock pins | 80 ps | 74.6 ps slow, 43.6 ps fast | `make check-clock` | met |
+| clock insertion delay | 350 ps | 290.2 ps slow, 188.3 ps fast | `make check-clock` | met |
+| clock-pin slew at typical | 60 ps | 43.6 ps | `signoff` clocks | met |
+| static IR drop | 3% per rail | 2.64% VSS, 1.20% VDD, every SRAM at its specification power, each bump taken as its pad | `signoff` ir | met |
+| power, workload | none | 102.7 mW at TT, 85.3 mW of it in the SRAMs at their specification power | `signoff` power | recorded |
+| idle power, standard cells | 15% of the workload's | 13.31% (2.01 against 15.10 mW at TT) | `make check-idle-power` | met |
+| hold buffers | 10% of cell area | 2.25% | `make check-hold-buffers` | met |
+| SLVT share | 25% of cells | 8.85% | `make check-slvt` | met |
 | starting utilization | 54% | 54.10% | `make check-layout` | met |
 | die area | 55,800 µm² | 55,798.2 µm² | `signoff` goals | met |
 | aspect ratio | 2:1 | 1.18 | `make check-layout` | met |
@@ -63,9 +57,9 @@ same final database (the record of run 18 in `runs/`). Slow is SS, 0.63 V,
 | mutants | 85% of 30, 70% of 20 | 96.7%, 95.0% | `signoff` mutants | met |
 | coverage | 90% lines and branches | 99.7%, 98.4% | `signoff` coverage | met |
 | RTL against netlist | every register proved | all registers and outputs proved on the final netlist | `signoff` rtl | met |
-| port buffers and data slew | every switching port; Liberty's limits | every port buffered; no pin over the limits after the swap stage took one `INVx1` to SLVT | `signoff` electrical | met |
+| port buffers and data slew | every switching port; Liberty's limits | every port buffered; no pin over the limits | `signoff` electrical | met |
 | idle gates exact | every gated flop | proved for the sequencer (314 flops) and the register block (233) | `make idle-gate-check` | met |
-| hand-off views against flat timing | 1% of the period or 2 ps (9.41 ps) | +0.53 ps at `fe_data[73]` (setup), 504 slacks in each func view and 382 in each shift view | `make check-views` | met |
+| hand-off views against flat timing | 1% of the period or 2 ps (9.41 ps) | +2.86 ps at `agc_ready` (setup), 504 slacks in each func view and 382 in each shift view | `make check-views` | met |
 
 ## What is closed and what is open
 
@@ -77,28 +71,30 @@ idle-gate proof (`tests/idle_gate`); constraints for the functional and
 scan-shift modes (`constraints/`); the flow from synthesis to GDS and the
 hand-off views (`flow/`); the own checks.
 
-Open, with its row in `signoff/pending`:
+Open: one `make signoff` from a clean checkout at the commit that holds run
+20's views, and then `signoff run --release` and the tag of release 1.1.
+`signoff/pending` is empty.
 
-- Clock insertion delay at SS: 424.3 ps against 350 in run 18 (FF: 308.1 ps,
-  met). Its path split 41.9 ps at the port, 137.8 ps in the four-inverter
-  trunk (whose late arrivals at the root gates' clock pins were 176.3 to
-  221.8 ps), 33.6 ps in the root gate, 62 ps of balancing, 70.5 ps in three
-  builder levels, 39.7 ps in the enable gate and 36.1 ps at the leaf. The
-  fifth attempt removes the trunk, merges each enable gate with its root gate
-  and builds one tree from the port (records of run 19): 277.9 ps after
-  routing in run 19, 294.1 ps at the tree stage of the committed flow.
-- Idle standard-cell power: the merged gates leave the builder's tree above
-  them running in idle. Run 19 read 17.42% against 15%. The committed flow
-  reads 13.64% at the tree stage; its routed figure comes with run 20.
+The clock tree was restructured after run 18, whose insertion delay of 424.3 ps
+at SS split 41.9 ps at the port, 137.8 ps in the four-inverter trunk (late
+arrivals at the root gates' clock pins 176.3 to 221.8 ps), 33.6 ps in the root
+gate, 62 ps of balancing, 70.5 ps in three builder levels, 39.7 ps in the enable
+gate and 36.1 ps at the leaf. The fifth attempt models the clock ports as driven
+by `BUFx8`, removes the trunk, merges each enable gate with its root gate,
+copies the gates down to their registers and beside each SRAM, builds one tree
+from the port and sizes it down for idle power (records of runs 19 and 20). Run
+20's latest path is 59.6 ps at the port and first buffer, 143.8 ps in the
+builder's levels, 45.9 ps in the merged gate and 40.9 ps at the leaf.
 
-Skew now meets the specification at both corners (75.1 ps at SS, 66.5 ps at
-FF; run 13 read 86.0 and 73.2 ps). The swap stage lifts the clock branches
-that routing left early by taking their root gates to slower flavours, which
-keeps every wire as routed (record of run 14).
+Skew meets the specification at both corners (74.6 ps at SS, 43.6 ps at FF in
+run 20). The swap stage lifts the clock branches that routing left early by
+taking cells on their clock paths to slower flavours, which keeps every wire as
+routed (record of run 14). In run 20 the skew was already within its 76 ps, so
+no branch was lifted.
 
 `make eco` is now in the default flow (records of runs 15, 17 and 18). The
 round buffers the hold endpoints under 5 ps at either corner (28 buffers at 24
-endpoints in runs 17 and 18), hides every other routed net from the detailed router as
+endpoints in runs 17 and 18, 13 in run 20), hides every other routed net from the detailed router as
 fixed special wires, and routes only the nets at the new cells and the short
 nets beside them, with a peak of 11.2 GB at 8 threads (the whole-design route
 of the old round held 32 GB at a fifth of its first pass). The router does not
@@ -111,10 +107,11 @@ database.
 
 Known weaknesses:
 
-- Hold margin is 5.0 ps at FF in run 18, the ECO round's margin; before the
-  round the swap stage left 1.4 ps at SS and 2.2 ps at FF (run 14).
-- The ECO round takes an hour or more (65 minutes in run 17, 93 in run 18 on
-  the same databases, whose router passes ran about 1.4 times slower), since
+- Hold margin is 5.3 ps at FF in run 20, the ECO round's margin; before the
+  round the swap stage left 3.4 ps at FF.
+- Skew at SS is 74.6 ps in run 20, 5.4 ps inside the specification's 80 ps.
+- The ECO round took 65 minutes in run 17, 93 in run 18 on the same
+  databases (whose router passes ran about 1.4 times slower) and 25 in run 20, since
   every pass routes all of its nets again and checks them. Its blocks stand in for a rule
   that the router does not hold against special wires; the round's own check
   near the new wires and sign-off's routing check over the die are what show
@@ -160,7 +157,7 @@ they equal the rebuilt ones. The rest stays in `build/views`.
 | netlist | `build/views/interference_scanner.v` |
 | parasitics per corner | `build/views/interference_scanner_CORNER.spef` |
 | constraints of each mode as the block uses them | `build/views/func.sdc`, `shift.sdc` |
-| clock report for integration | Clock report of interference_scanner in `doc/`, from `make check-clock` on run 17's final database, which equals run 18's |
+| clock report for integration | Clock report of interference_scanner in `doc/`, from `make check-clock` on run 20's final database |
 
 `make check-views` times the block as its LEF and Liberty in a wrapper at
 every mode and corner, and holds each port's slack to the flat timing of the

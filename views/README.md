@@ -6,13 +6,11 @@ by hand. `signoff run` compares them with the views of each full run (`[[rebuilt
 `signoff/interference_scanner.toml`), so they must be committed again whenever the
 layout changes.
 
-The files committed now were written by `make views` (views script of commit ef25d3a)
-from the final database that the flow of commit b52ef2d makes on run 14's routed
-database (RTL of commit 3662fec): that flow ends with the ECO round, which buffers 24
-hold endpoints and routes only the nets at the new cells, in seven passes of route and
-check, so the arcs moved by a few thousandths of a picosecond from run 14's. Run 17, a
-clean checkout that reproduced run 14 up to the swap stage, rebuilds them with the same
-flow, and its `rebuilt` check compares the two. The abstract is unchanged from run 12.
+The files committed now were written by `make views` in run 20, a clean checkout of
+commit 6495f4e (RTL of commit 3662fec) whose build folder started empty. That flow
+has the clock tree of the fifth insertion-delay attempt, with merged clock gates and
+one tree from the port, so every clock arrival and with it every arc differs from run
+18's views. The abstract is unchanged from run 12.
 
 | file | contents |
 |---|---|
