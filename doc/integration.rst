@@ -587,9 +587,10 @@ ps and 43.6 ps.
 
 The full ``signoff run`` on run 20's final database passed 29 checks and failed
 ``rebuilt`` only, because the committed views were run 18's. With run 20's views
-committed, ``rebuilt`` passes on the same build folder. The comparison of the RTL
+committed, ``make signoff`` on the same build folder, whose stages were all up to
+date, ended ``SIGNOFF PASS`` with 31 checks passed and every own check passing. The comparison of the RTL
 with the final netlist proves every register, output, clock, reset and macro input
 equal, every scan input has a buffer at its pin, and no signal or register clock
-pin is over the limits. Every own check passes on the same database. The block is
-signed off once one ``make signoff`` from a clean checkout of the commit that
-holds these views ends ``SIGNOFF PASS``, which has not been run.
+pin is over the limits. The block is signed off once one ``make signoff`` from an
+empty build folder at a commit that holds these views ends ``SIGNOFF PASS``, which
+has not been run.

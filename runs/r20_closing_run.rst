@@ -9,7 +9,9 @@ and the locked limits beside it, ran ``make -j2 signoff SIGNOFF_FLAGS=--record``
 8 threads from 15:13 to 18:30, 3 hours 17 minutes, with no step by hand. Trial runs
 of 4 threads shared the machine during its first hour.
 
-Stage times were synthesis to scan stitching 43 minutes, the clock tree 17, routing
+The synthesis, placement and scan-stitching databases equal run 18's byte for byte,
+so the clock-tree stage is the first that differs. Stage times were synthesis to
+scan stitching 43 minutes, the clock tree 17, routing
 65, the swap stage 2, the ECO round 25, the final stage with the GDS 9, the views 8,
 and the sign-off with the own checks 28. The clock-tree stage gave trial y's figures
 exactly (flops 239.0 to 297.6 ps, SRAM clock pins 254.1 to 274.8 ps at SS with
@@ -124,14 +126,30 @@ pins lie at 231.3 to 263.2 ps. Skew rose from 58.6 ps at the tree stage to 74.6 
 since routing made the early branches earlier (215.6 ps against 235.6), inside the
 swap stage's 76 ps, so no branch was lifted.
 
+With the views
+--------------
+
+Run 20's views were committed at 5dc15c0. ``signoff run --only rebuilt`` on run
+20's build folder at that commit passed 13 of 13 items. The clone was then moved to
+5dc15c0 and ``make -j2 signoff`` ran from 18:39 to 19:12 on the same build folder.
+Every stage's inputs were unchanged, so it ran only the sign-off and the own checks::
+
+    SIGNOFF PASS interference_scanner: 31 passed; not applicable: frozen, antenna, levels
+    own checks open: none; failed: none
+
+The ``record`` check compared the figures with ``runs/signoff.csv`` as renewed by
+run 20. ``signoff run --release`` on the same build folder and commit then ran from
+19:13 to 19:38 and ended ``SIGNOFF PASS`` with 31 checks passed (frozen, antenna and
+levels not applicable).
+
 Not run or weak
 ---------------
 
-* With the committed views renewed from this run, ``rebuilt`` was run again on
-  run 20's build folder (README). A second ``make signoff`` from an empty folder
-  at the commit that holds these views was not run.
+* A second ``make signoff`` from an empty folder at the commit that holds these
+  views was not run.
 * The skew at SS is 5.4 ps inside the specification's 80 ps, the least margin of
   the clock figures.
 * The leaf-level buffers of the tree see up to 110 ps of slew at their inputs at SS
   (review row T14). Sign-off's clock-pin slew at TT is 43.6 ps against 60.
-* ``signoff run --release`` was not run.
+* ``signoff run --release`` ran on run 20's build folder, not on a run from an
+  empty folder at the commit that holds the views.

@@ -6,7 +6,7 @@ from each of four receive chains, windows and transforms them, and folds the
 power spectrum into interferer maps of 64 channels by 64 bins. When the MAC
 names the receive channel, it returns a gain backoff and up to four notch
 positions to the AGC within 24 cycles. It is a flat ASAP7 block at 1.0625 GHz
-with 22 SRAM macros and about 113,000 standard cells after routing (run 20).
+with 22 SRAM macros and about 111,000 standard cells after routing (run 20).
 
 ![routed layout of run 20](runs/final.png)
 
@@ -17,14 +17,19 @@ build folder started empty, with no step by hand (records of runs 19 and 20 in
 `runs/`). Its `signoff run` passed 29 checks in both modes and failed only
 `rebuilt`, because the committed views were still run 18's, and every own check
 passed: `make check-clock` reads 290.2 ps of insertion delay at SS against 350,
-and `make check-idle-power` 13.31% against 15%. The views of run 20 are now
-committed, and `signoff run` on run 20's build folder at that commit passes
-`rebuilt` (see below). `signoff/pending` is empty.
+and `make check-idle-power` 13.31% against 15%. Run 20's views were then
+committed (commit 5dc15c0), the clone was moved to that commit, and `make -j2
+signoff` on the same build folder, where every stage was up to date, ended
+`SIGNOFF PASS` with 31 checks passed and "own checks open: none; failed: none".
+`signoff run --release` on that build folder then ended `SIGNOFF PASS` with 31
+checks passed. `signoff/pending` is empty.
 
-The design is **not yet signed off**: the requirements ask for `SIGNOFF PASS`
-from one `make signoff` in a clean checkout, and no such run has been made at the
-commit that holds run 20's views. Release 1.0 (run 18, recorded at commit
-c284855) stays buildable from that commit.
+The design is **not yet signed off** in the sense of the requirements, which ask
+for `SIGNOFF PASS` from one `make signoff` in a clean checkout: run 20 began from
+an empty folder at commit 6495f4e, but no run has begun from an empty folder at
+a commit that holds run 20's views. That run, `signoff run --release` on it and
+the tag of release 1.1 are what remain. Release 1.0 (run 18, recorded at
+commit c284855) stays buildable from that commit.
 
 ## Targets
 
@@ -71,7 +76,7 @@ idle-gate proof (`tests/idle_gate`); constraints for the functional and
 scan-shift modes (`constraints/`); the flow from synthesis to GDS and the
 hand-off views (`flow/`); the own checks.
 
-Open: one `make signoff` from a clean checkout at the commit that holds run
+Open: one `make signoff` from an empty build folder at a commit that holds run
 20's views, and then `signoff run --release` and the tag of release 1.1.
 `signoff/pending` is empty.
 
@@ -120,7 +125,8 @@ Known weaknesses:
   inverter took a different orientation in `optimize_mirroring` than in runs
   14 and 17, with the same wire length. Scan stitching's detailed placement
   put it back, so the later stages were equal byte for byte; a tie elsewhere
-  might not be undone.
+  might not be undone. Run 20's synthesis, placement and scan-stitching
+  databases equal run 18's byte for byte.
 - The clock tree's second-level nets reach loads up to 86 µm from their
   drivers, and the leaf-level buffers see up to 110 ps of slew at their inputs
   at SS in trial y (review row T14). Sizing cannot lower these, and the nets
