@@ -11,7 +11,8 @@ survived or were caught late, and for L1 by comparing the model with exact
 arithmetic. L1, L5 and L6 are left as they are, for the reasons given. The T
 rows come from the review of the specification's Clock structure section, in
 which each case was worked through a trial of the clock-tree stage. T5 found no
-fault. T2, T3, T4 and T6 are met in run 14, and T1 is met in run 20. T7 to T13 come from a
+fault. T2, T3, T4 and T6 are met in run 14, and T1 is met in run 20 and again in run 21,
+the signed-off run. T7 to T13 come from a
 second review of that section for the structure of run 19, and T14 to T17 from a
 third, for the gate copies beside the SRAMs and the sized tree of trial y.
 

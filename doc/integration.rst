@@ -18,9 +18,11 @@ database. Its clock tree is the fifth structure of the specification (Clock
 structure): merged clock gates copied down to their registers and beside each
 SRAM, and one tree from the port. A figure that was not read again on run 20 names
 its run. The synthesis, placement and scan-stitching databases equal run 18's byte
-for byte, so the outline, pins, grid and floorplan figures stand. The block is not signed off until one
-``make signoff`` from a clean checkout of the commit that holds run 20's views
-passes.
+for byte, so the outline, pins, grid and floorplan figures stand. Run 21, one ``make
+signoff`` from an empty build folder at commit c82b13b, which holds run 20's views,
+ended ``SIGNOFF PASS`` with every own check passing; from scan stitching on its
+databases and views equal run 20's byte for byte (SPEF and GDS but for their dates),
+so every figure here holds for run 21, the signed-off run of release 1.1.
 
 Outline and pins
 ----------------
@@ -499,7 +501,8 @@ Views
 OpenROAD session of its own. The LEF abstract and the Liberty models are committed
 in ``views/``, and ``signoff run`` compares them with the rebuilt ones at every
 full run. The committed views were written by run 20, a clean checkout of the flow
-of commit 6495f4e. The abstract is identical to run 12's.
+of commit 6495f4e, and run 21 rebuilt them equal from an empty build folder. The
+abstract is identical to run 12's.
 
 .. list-table::
    :header-rows: 1
@@ -591,6 +594,7 @@ committed, ``make signoff`` on the same build folder, whose stages were all up t
 date, ended ``SIGNOFF PASS`` with 31 checks passed and every own check passing. The comparison of the RTL
 with the final netlist proves every register, output, clock, reset and macro input
 equal, every scan input has a buffer at its pin, and no signal or register clock
-pin is over the limits. The block is signed off once one ``make signoff`` from an
-empty build folder at a commit that holds these views ends ``SIGNOFF PASS``, which
-has not been run.
+pin is over the limits. Run 21, one ``make signoff`` from an empty build folder at
+commit c82b13b, which holds these views, ended ``SIGNOFF PASS`` with 30 checks passed
+and every own check passing, and ``signoff run --release`` on its build folder ended
+``SIGNOFF PASS`` with 31 checks passed: the block is signed off.

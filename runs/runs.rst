@@ -199,3 +199,13 @@ before the clock tree the clocks are ideal.
      - 0
      - 15,506 standard cells
      - Run 20: the closing run of the fifth clock-tree structure
+   * - 21
+     - 3662fec, flow of 6495f4e (clean clone of c82b13b, which holds run 20's views, one ``make signoff``)
+     - GDS, full sign-off with the fifth clock-tree structure, ``SIGNOFF PASS``
+     - +14.9 signed off
+     - 0.0
+     - +5.3 signed off
+     - 0
+     - 0
+     - 15,506 standard cells
+     - Run 21: the signed-off run of release 1.1

@@ -8,34 +8,34 @@ names the receive channel, it returns a gain backoff and up to four notch
 positions to the AGC within 24 cycles. It is a flat ASAP7 block at 1.0625 GHz
 with 22 SRAM macros and about 111,000 standard cells after routing (run 20).
 
-![routed layout of run 20](runs/final.png)
+![routed layout of run 20, equal to run 21's](runs/final.png)
 
-Run 20 meets every target. It is run 14's RTL (commit 3662fec) through the flow of
-commit 6495f4e, whose clock tree is the fifth attempt at the insertion delay: one
-`make -j2 signoff SIGNOFF_FLAGS=--record` with 8 threads in a fresh clone whose
-build folder started empty, with no step by hand (records of runs 19 and 20 in
-`runs/`). Its `signoff run` passed 29 checks in both modes and failed only
-`rebuilt`, because the committed views were still run 18's, and every own check
-passed: `make check-clock` reads 290.2 ps of insertion delay at SS against 350,
-and `make check-idle-power` 13.31% against 15%. Run 20's views were then
-committed (commit 5dc15c0), the clone was moved to that commit, and `make -j2
-signoff` on the same build folder, where every stage was up to date, ended
-`SIGNOFF PASS` with 31 checks passed and "own checks open: none; failed: none".
-`signoff run --release` on that build folder then ended `SIGNOFF PASS` with 31
-checks passed. `signoff/pending` is empty.
+The block is **signed off**. Run 21 is one `make -j2 signoff
+SIGNOFF_FLAGS=--record` with 8 threads in a fresh clone of commit c82b13b, whose
+build folder started empty and whose committed views are run 20's, with no step
+by hand (record of run 21 in `runs/`). Its `signoff run` ended `SIGNOFF PASS`
+with 30 checks passed in both modes (frozen, antenna, levels and record not
+applicable), and every own check passed: "own checks open: none; failed:
+none". `signoff run --release` on its build folder then ended `SIGNOFF PASS`
+with 31 checks passed. `signoff/pending` is empty. Release 1.1 (tag
+`v1.1`) hands this design to chip integration.
 
-The design is **not yet signed off** in the sense of the requirements, which ask
-for `SIGNOFF PASS` from one `make signoff` in a clean checkout: run 20 began from
-an empty folder at commit 6495f4e, but no run has begun from an empty folder at
-a commit that holds run 20's views. That run, `signoff run --release` on it and
-the tag of release 1.1 are what remain. Release 1.0 (run 18, recorded at
-commit c284855) stays buildable from that commit.
+Run 21 builds run 14's RTL (commit 3662fec) through the flow of commit 6495f4e,
+whose clock tree is the fifth attempt at the insertion delay (records of runs 19
+and 20). From scan stitching on, its databases equal run 20's byte for byte, and
+so do its views and GDS (the SPEF and GDS but for their date fields) and its
+recorded figures, so
+the figures below are run 20's, read again in run 21: `make check-clock` reads
+290.2 ps of insertion delay at SS against 350, and `make check-idle-power`
+13.31% against 15%. Release 1.0 (tag `v1.0`, commit 1ffc55e, run 14) stays
+buildable from its tag.
 
 ## Targets
 
-The figures are run 20's (see the opening paragraph for its commits), checked
-by `signoff run` with every check in both modes and by the own checks on the
-same final database (the record of run 20 in `runs/`). Slow is SS, 0.63 V,
+The figures are run 20's, which run 21, the signed-off run, gave again from
+an empty folder (see the opening paragraph), checked by `signoff run` with
+every check in both modes and by the own checks on the same final database
+(the records of runs 20 and 21 in `runs/`). Slow is SS, 0.63 V,
 100 C; fast is FF.
 
 | target | limit | measured | source | status |
@@ -76,9 +76,8 @@ idle-gate proof (`tests/idle_gate`); constraints for the functional and
 scan-shift modes (`constraints/`); the flow from synthesis to GDS and the
 hand-off views (`flow/`); the own checks.
 
-Open: one `make signoff` from an empty build folder at a commit that holds run
-20's views, and then `signoff run --release` and the tag of release 1.1.
-`signoff/pending` is empty.
+Open: no target. `signoff/pending` is empty, and run 21 signed the block off
+from an empty build folder. The weaknesses below stay listed.
 
 The clock tree was restructured after run 18, whose insertion delay of 424.3 ps
 at SS split 41.9 ps at the port, 137.8 ps in the four-inverter trunk (late
@@ -126,7 +125,9 @@ Known weaknesses:
   14 and 17, with the same wire length. Scan stitching's detailed placement
   put it back, so the later stages were equal byte for byte; a tie elsewhere
   might not be undone. Run 20's synthesis, placement and scan-stitching
-  databases equal run 18's byte for byte.
+  databases equal run 18's byte for byte; run 21's placement has the cell
+  in the orientation of runs 14 and 17 again, and its scan-stitching
+  database and every later one equal run 20's.
 - The clock tree's second-level nets reach loads up to 86 µm from their
   drivers, and the leaf-level buffers see up to 110 ps of slew at their inputs
   at SS in trial y (review row T14). Sizing cannot lower these, and the nets
@@ -262,6 +263,35 @@ Python 3 with NumPy.
 
 ## Release notes
 
+Release 1.1 (tag `v1.1`) hands the block to chip integration from run 21, with
+the design **signed off**.
+
+- One `make signoff` from an empty build folder at commit c82b13b (run 21)
+  ends `SIGNOFF PASS` with 30 checks passed in both modes, and every own
+  check passes. `signoff run --release` on its build folder then ends
+  `SIGNOFF PASS` with 31 checks passed.
+- The clock tree is the fifth structure of the specification (Clock
+  structure): the clock ports modelled as driven by `BUFx8`, no trunk, each
+  enable gate merged with its root gate and copied down to its registers and
+  beside each SRAM clock pin, one builder tree from the port, sized down for
+  idle power while the latest flop holds. The insertion delay at SS falls
+  from 424.3 ps (release 1.0's flow, run 18) to 290.2 ps against 350; skew is
+  74.6 ps at SS and 43.6 ps at FF against 80; idle standard-cell power rises
+  from 6.31% to 13.31% of the workload's against 15%.
+- Other figures: setup +14.9 ps at SS, hold +5.3 ps at FF, IR 2.64% VSS and
+  1.20% VDD, power 102.7 mW at TT, hold buffers 2.25%, SLVT 8.85%, views
+  within 2.86 ps of flat timing.
+- The ECO round (`make eco`) is in the default flow since release 1.0.
+- Pending: none.
+- Views: the LEF abstract and the twelve Liberty models in `views/`, the
+  constraints, netlist, SPEF and GDS from `make views`, the clock report and
+  the integration notes in `doc/`. They are run 20's, and run 21 rebuilt them
+  equal.
+- Build inputs: those of commit c82b13b (flow of 6495f4e, RTL of 3662fec).
+  The tag's commit adds the record of run 21 and changes only the README,
+  the documents and the records in `runs/`.
+- Known weaknesses: the list in "What is closed and what is open".
+
 Release 1.0 (tag `v1.0`) hands the block to chip integration from run 14, with
 the design **not signed off**. The insertion delay target has missed in four
 well-founded attempts, so the release goes ahead from the best routed
@@ -289,6 +319,5 @@ database, and the miss stays in the pending list.
 After release 1.0, the commits from 161a957 on rework `make eco` (hidden nets,
 its own rule check, blocks) and put it back in the default flow (commit
 b52ef2d), make the sign-off command and the own checks run side by side, and
-add the records of runs 15, 17 and 18. The views in `views/` are those of the
-flow with the round (commit 985140a), and runs 17 and 18 rebuilt them. No
-release has been tagged since 1.0.
+add the records of runs 15, 17 and 18. Release 1.1 follows from commit
+2aa14e7 on.

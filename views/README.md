@@ -10,7 +10,9 @@ The files committed now were written by `make views` in run 20, a clean checkout
 commit 6495f4e (RTL of commit 3662fec) whose build folder started empty. That flow
 has the clock tree of the fifth insertion-delay attempt, with merged clock gates and
 one tree from the port, so every clock arrival and with it every arc differs from run
-18's views. The abstract is unchanged from run 12.
+18's views. Run 21, the signed-off run, a clean checkout of commit c82b13b with an
+empty build folder, wrote them again equal byte for byte. The abstract is unchanged
+from run 12.
 
 | file | contents |
 |---|---|
