@@ -193,7 +193,7 @@ define view_session
 endef
 
 $(VIEWS_DIR)/inputs.sha256: FORCE
-	$(call stamp,flow/scripts/views.tcl $(BACKEND_CONSTRAINTS))
+	$(call stamp,flow/scripts/views.tcl flow/scripts/gate_liberty.tcl $(BACKEND_CONSTRAINTS))
 
 views: $(VIEW_FILES) $(VIEWS_DIR)/interference_scanner.gds
 

@@ -435,6 +435,8 @@ module apb_registers (
       spur_threshold <= 16'h0D49;
       backoff_reference <= 16'h6000;
       spur_age_limit <= 3'd4;
+    end else if (apb_reset_core) begin
+      config_valid <= 1'b0;
     end else if (new_config) begin
       config_valid <= 1'b1;
       table_loaded <= control_table_loaded;

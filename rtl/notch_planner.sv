@@ -192,10 +192,12 @@ module notch_planner (
   end
 
   // plan sequence
-  logic       plan_no_data;
-  logic [1:0] plan_band;
-  logic [5:0] plan_channel;
-  logic       load;
+  logic        plan_no_data;
+  logic [1:0]  plan_band;
+  logic [5:0]  plan_channel;
+  logic [15:0] plan_notch_threshold;
+  logic [15:0] plan_backoff_reference;
+  logic        load;
 
   assign load = plan_step[STEPS-1];
 
@@ -218,6 +220,8 @@ module notch_planner (
       plan_no_data <= start_no_data;
       plan_band <= start_band;
       plan_channel <= start_channel;
+      plan_notch_threshold <= notch_threshold;
+      plan_backoff_reference <= backoff_reference;
     end
   end
 
@@ -294,7 +298,7 @@ module notch_planner (
     if (half_order_valid) begin
       channel_mean <= 16'((sum_vector[21:0] + sum_vector[43:22]) >> 6);
     end
-    notch_floor <= {1'b0, channel_mean} + {1'b0, notch_threshold};
+    notch_floor <= {1'b0, channel_mean} + {1'b0, plan_notch_threshold};
   end
 
   // top four of each half
@@ -416,8 +420,8 @@ module notch_planner (
         upper_notch[i] <= {1'b0, held_entry[22*i+6 +: 16]} >= notch_floor;
         lower_notch[i] <= {1'b0, top_entry[22*i+6 +: 16]} >= notch_floor;
       end
-      upper_backoff <= backoff_of(held_entry[21:6], backoff_reference);
-      lower_backoff <= backoff_of(top_entry[21:6], backoff_reference);
+      upper_backoff <= backoff_of(held_entry[21:6], plan_backoff_reference);
+      lower_backoff <= backoff_of(top_entry[21:6], plan_backoff_reference);
     end
   end
 

@@ -9,6 +9,9 @@ module scan_sequencer (
 
   input  logic        config_valid,
   input  logic        table_loaded,
+  input  logic [2:0]  average_weight,
+  input  logic [15:0] spur_threshold,
+  input  logic [2:0]  spur_age_limit,
 
   input  logic        access_busy,
   input  logic [4:0]  access_macro,
@@ -24,6 +27,9 @@ module scan_sequencer (
 
   output logic        fold_start,
   output logic [2:0]  segment,
+  output logic [2:0]  scan_average_weight,
+  output logic [15:0] scan_spur_threshold,
+  output logic [2:0]  scan_spur_age_limit,
   input  logic        fold_done,
   output logic        spur_start,
   input  logic        spur_done,
@@ -113,10 +119,17 @@ module scan_sequencer (
   logic        configured;
   logic        capture_running;
   logic        capture_complete;
+  logic        clear_owed;
+  logic [1:0]  owed_band;
+  logic        owe_clear;
 
   assign configured = config_valid & table_loaded;
   assign capture_running = phase == PHASE_CAPTURE && !start_waiting;
   assign capture_complete = capture_running && capture_done;
+
+  // A start that is dropped before its capture begins still owes its band
+  // change. The comparison is with the band that an owed clear will leave.
+  assign owe_clear = start_waiting && (clear_owed ? scan_band != owed_band : !map_band_valid || scan_band != map_band);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,6 +143,11 @@ module scan_sequencer (
       segment <= 3'd0;
       map_band <= 2'd0;
       map_band_valid <= 1'b0;
+      clear_owed <= 1'b0;
+      owed_band <= 2'd0;
+      scan_average_weight <= 3'd3;
+      scan_spur_threshold <= 16'h0D49;
+      scan_spur_age_limit <= 3'd4;
       fft_cycles <= 32'd0;
       capture_start <= 1'b0;
       capture_abort <= 1'b0;
@@ -159,6 +177,14 @@ module scan_sequencer (
         clear_start <= 1'b1;
       end
 
+      // an owed clear waits for an indirect access that is in the core
+      if (clear_owed && !access_busy) begin
+        clear_owed <= 1'b0;
+        clear_start <= 1'b1;
+        map_band <= owed_band;
+        map_band_valid <= 1'b1;
+      end
+
       case (phase)
         PHASE_IDLE: begin
           if (start_command) begin
@@ -179,10 +205,17 @@ module scan_sequencer (
             transform_start <= 1'b1;
             transform_finished <= 1'b0;
             fft_cycles <= 32'd0;
+            scan_average_weight <= average_weight;
+            scan_spur_threshold <= spur_threshold;
+            scan_spur_age_limit <= spur_age_limit;
             if (start_command) begin
               start_refused <= 1'b1;
             end
           end else if (start_command) begin
+            if (owe_clear) begin
+              clear_owed <= 1'b1;
+              owed_band <= scan_band;
+            end
             capture_abort <= 1'b1;
             capture_discarded <= 1'b1;
             if (configured) begin
@@ -195,11 +228,15 @@ module scan_sequencer (
               start_refused <= 1'b1;
             end
           end else if (abort_command) begin
+            if (owe_clear) begin
+              clear_owed <= 1'b1;
+              owed_band <= scan_band;
+            end
             phase <= PHASE_IDLE;
             start_waiting <= 1'b0;
             capture_abort <= 1'b1;
             capture_discarded <= 1'b1;
-          end else if (start_waiting && !access_busy && !capture_abort) begin
+          end else if (start_waiting && !access_busy && !capture_abort && !clear_owed) begin
             // one idle cycle after an abort keeps a late capture_done of
             // the dropped capture from ending the new one
             start_waiting <= 1'b0;
@@ -265,7 +302,7 @@ module scan_sequencer (
   end
 
   // indirect access is refused from a scan start until the scan ends
-  assign access_blocked = phase != PHASE_IDLE || clear_start || clear_after_reset;
+  assign access_blocked = phase != PHASE_IDLE || clear_start || clear_after_reset || clear_owed;
 
   // counters
   always_ff @(posedge clk) begin
@@ -360,7 +397,7 @@ module scan_sequencer (
     end
   end
 
-  assign enable_sequencer = rst || sideband_command || start_command || abort_command || select_valid || phase != PHASE_IDLE || clear_after_reset || event_pending || linger_pending || unit_busy || planner_event;
+  assign enable_sequencer = rst || sideband_command || start_command || abort_command || select_valid || phase != PHASE_IDLE || clear_after_reset || clear_owed || event_pending || linger_pending || unit_busy || planner_event;
 
   assign enable_capture = gate_on[0];
   assign enable_twiddle = gate_on[1];

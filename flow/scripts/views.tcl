@@ -83,8 +83,9 @@ if {$view eq "parasitics"} {
 set mode $::env(VIEW_MODE)
 set name ${design}_${mode}_$corner
 set libraries [dict get {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES} $corner]
+source [file join [file dirname [info script]] gate_liberty.tcl]
 foreach library $::env($libraries) {
-  read_liberty $library
+  read_gate_liberty $library $views
 }
 read_spef $views/${design}_$corner.spef
 

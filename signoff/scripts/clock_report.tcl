@@ -15,24 +15,9 @@ read_db $database
 set block [ord::get_db_block]
 
 # libraries of one corner
-# The kit's clock gates give their falling-only arc a condition that turns off
-# the default arc when ENA or SE is held at 1, so with scan_en at 1 the timer
-# passes no edge to the gated flops. A copy of each such library drops the
-# condition.
+source [file join [file dirname [info script]] ../../flow/scripts/gate_liberty.tcl]
 foreach path $::env($libraries) {
-  if {[file extension $path] eq ".lib" && [string match *SEQ* [file tail $path]]} {
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {$mended > 0} {
-      set path [file join $work [file tail $path]]
-      set channel [open $path w]
-      puts -nonewline $channel $text
-      close $channel
-    }
-  }
-  read_liberty $path
+  read_gate_liberty $path $work
 }
 
 # parasitics

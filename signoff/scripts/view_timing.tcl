@@ -73,9 +73,10 @@ set libraries [dict get {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST
 set ::clock_tree_built 1
 
 # flat timing of the routed design
+source [file join [file dirname [info script]] ../../flow/scripts/gate_liberty.tcl]
 if {$side eq "flat"} {
   foreach library $::env($libraries) {
-    read_liberty $library
+    read_gate_liberty $library $::env(CHECK_WORK)
   }
   read_db $::env(CHECK_DB)
   read_spef $::env(CHECK_SPEF)
