@@ -229,6 +229,25 @@ foreach port $ports {
 }
 close $channel
 
+# ports left untimed in shift mode
+# The comparison cannot see a port that neither side times, so the shift timing must
+# reach every scan port and every data port that the functional timing reaches.
+if {$mode eq "shift"} {
+  set functional [read_table $work/flat_func_$corner.tsv]
+  foreach port [dict keys $flat] {
+    lassign [dict get $flat $port] direction setup hold
+    if {$direction ni {input output} || $port eq "scan_en"} continue
+    set timed_in_func 0
+    if {[dict exists $functional $port]} {
+      lassign [dict get $functional $port] - func_setup func_hold
+      set timed_in_func [expr {$func_setup ne "-" || $func_hold ne "-"}]
+    }
+    if {($timed_in_func || [string match scan_* $port]) && $setup eq "-" && $hold eq "-"} {
+      lappend failures "$port: untimed in the flat shift timing"
+    }
+  }
+}
+
 puts [format "views %s %s: rule |views - flat| <= max(1%% of %.2f ps, 2 ps) = %.2f ps at every port" \
   $mode $corner $period $limit]
 puts [format "views %s %s: %d slacks compared, worst difference %+.2f ps (%s)" \
