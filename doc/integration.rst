@@ -347,12 +347,12 @@ Resets
 ------
 
 ``rst_core_n`` resets the ``clk_core`` domain and ``rst_apb_n`` the ``clk_apb``
-domain. Both are active low and asserted asynchronously. Each is released
-through a two-flop synchronizer in its own domain, so the chip needs no order
-between them and may assert either alone or both together. Each must be held
-low for at least 20 ns (four APB cycles) with both clocks running, because the
-length covers the synchronizers, the root clock gates and the round trip of the
-reset state through the crossings.
+domain. Both are active low. Each is sampled by a two-flop synchronizer on its
+own clock, takes hold and is released two edges later, and needs its clock
+running. The chip needs no order between them and may assert either alone or
+both together. Each must be held low for at least 20 ns (four APB cycles) with
+both clocks running, because the length covers the synchronizers, the root
+clock gates and the round trip of the reset state through the crossings.
 
 .. list-table::
    :header-rows: 1

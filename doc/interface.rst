@@ -124,13 +124,23 @@ comes from a register, every access has at least one wait state.
      - APB cycles, setup included
    * - register in the APB domain
      - 3
+   * - refused in the APB domain (address not in the table, write to a
+       read-only register, ``MEM_COMMAND`` value or macro not valid,
+       core-domain access during a core reset)
+     - 3
    * - configuration register write while the previous configuration
        transfer is in flight
      - 3 to 7
    * - register in the core domain
      - 6
+   * - register in the core domain behind a configuration transfer
+     - 6 to 7
    * - ``MEM_COMMAND`` while idle
      - 7, or up to 8 while the planner holds a map macro
+   * - ``MEM_COMMAND`` refused by the core
+     - 6, or 7 behind a configuration transfer
+   * - core-domain access just after a core reset
+     - 6 to 9
    * - core-domain access just after an APB reset
      - 7 to 14
 
@@ -193,9 +203,10 @@ Each select that is served produces exactly one command.
 Registers
 ---------
 
-The APB domain holds the configuration. The core keeps a copy of it, which is
-sent again in full after either reset (see `Resets`_). Registers at 0x100 and
-above are in the core domain and are read through the crossing.
+The APB domain holds the configuration, ``CONTROL`` to ``SPUR_AGE_LIMIT``. The
+core keeps a copy of it, which is sent again in full after either reset (see
+`Resets`_). Registers at 0x100 and above are in the core domain and are read
+through the crossing.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +266,7 @@ above are in the core domain and are read through the crossing.
      - bits 2:0 phase (0 idle, 1 capture, 2 transform, 3 power and fold,
        4 spur update); bit 3 configuration valid; bit 4 map clear running;
        bit 5 map band valid; bits 7:6 map band; bit 8 command waiting
+       (``agc_valid`` is 1)
    * - 0x104
      - ``SCAN_COUNT``
      - RO
@@ -284,7 +296,7 @@ above are in the core domain and are read through the crossing.
      - ``SELECT_COUNT``
      - RO
      - 0
-     - commands issued
+     - commands issued, counted when the command is offered
    * - 0x11C
      - ``SUPERSEDED_COUNT``
      - RO
@@ -314,8 +326,8 @@ above are in the core domain and are read through the crossing.
      - ``MEM_COMMAND``
      - WO
      -
-     - writing 1 reads the word, 2 writes it; the access completes when the
-       core has done it
+     - the whole written value is the command. Writing 1 reads the word
+       and 2 writes it, and the access completes when the core has done it
    * - 0x210
      - ``MEM_RDATA_LOW``
      - RO
@@ -332,10 +344,15 @@ table completes with ``apb_pslverr``. A write to a read-only register has no
 effect and completes with ``apb_pslverr``. A read of ``MEM_COMMAND`` returns 0
 without an error. A ``MEM_COMMAND`` value other than 1 or 2 completes with
 ``apb_pslverr``. A refused read leaves ``MEM_RDATA_LOW`` and ``MEM_RDATA_HIGH``
-unchanged. Events of one kind that come less than 8 core cycles apart set
-their ``IRQ_STATUS`` bit once.
-The counters wrap at 2^32. ``apb_irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``,
-driven by a register.
+unchanged. The counters wrap at 2^32. ``apb_irq`` is
+``|(IRQ_STATUS & IRQ_ENABLE)``, driven by a register.
+
+An event sets its ``IRQ_STATUS`` bit within 25 ns of the change of its counter
+(``SCAN_COUNT``, ``REFUSED_COUNT`` or ``DISCARD_COUNT``), later by up to 8 core
+cycles when it is held back behind an earlier event of its kind. Events of one
+kind reach ``IRQ_STATUS`` at least 8 core cycles apart: one that comes sooner
+after the one before is held back until then, and events held back together
+set the bit once.
 
 Macros by indirect access
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,7 +372,8 @@ Macros by indirect access
    * - 16 + m (16 to 19)
      - map macro m
      - 64
-     - 4ch + b[5:4], holding bins b with b[3:2] = m
+     - 4ch + b[5:4], holding bins b with b[3:2] = m, bin b in bits
+       16·b[1:0] + 15 to 16·b[1:0]
    * - 20
      - twiddle table
      - 32
@@ -486,8 +504,7 @@ After the fold, each of the scan's eight channels is examined in the averaged
 map. Only these eight entries of the spur table change. Its 64 bins
 form four quarters of 16 (bins 16q to 16q+15). The floor of a quarter is the
 sum of its 16 codes divided by 16 (floor), the candidate's own code
-included. A bin whose code exceeds its
-quarter's floor by at least ``SPUR_THRESHOLD`` is a candidate. The
+included. A bin that has code − floor ≥ ``SPUR_THRESHOLD`` is a candidate. The
 channel's candidate is the one with the highest code, the lowest bin on a
 tie. Spur table entry ch (0 to 63) belongs to channel ch and holds:
 bit 27 valid, bits 26:21 channel, bits 20:15 bin, bits 14:7 level (code bits
@@ -511,6 +528,10 @@ bit 27 valid, bits 26:21 channel, bits 20:15 bin, bits 14:7 level (code bits
        ``SPUR_AGE_LIMIT``, so a lowered limit acts at the next update
    * - no entry, no candidate
      - unchanged
+
+An update that takes the candidate writes ch into the channel field, and
+ageing leaves the other fields as they are. The eight entries are updated one
+at a time in channel order, and ``SPUR_COUNT`` follows each update.
 
 Receive-channel select
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -551,18 +572,21 @@ Requests that meet
    * - twiddle table write during a scan
      - refused with ``apb_pslverr``
    * - scan start while an indirect access is in the core
-     - the scan starts when the access has completed, at most 4 cycles later;
-       it counts as capture in the meantime, so an abort then discards it
+     - the scan starts when the access has completed, at most 5 cycles
+       later, or 9 while the planner holds a map macro. It counts as capture
+       in the meantime, so an abort then discards it
    * - select while a command waits for ``agc_ready``
-     - the select waits; it is served when the command has been taken
+     - the select waits. It is served when the command has been taken, and
+       its command is registered within 24 cycles of the take
    * - select while the planner is busy or another select waits
      - the newest select waits, and a waiting older one is dropped and
        counted in ``SUPERSEDED_COUNT``
    * - select during the map clear, for another band, or for an unmeasured
        channel
-     - a command with no data. A select that reaches the planner in the
-       cycle of the scan start or earlier is served from the map as it was
-       before the clear
+     - a command with no data. A select whose cycle 2 comes before the
+       capture of the scan start begins (cycle 4 of a start from idle, 5 of a
+       restart, later behind an indirect access) is served from the map as it
+       was before the clear, and a later one gets no data
    * - scan start while idle
      - accepted if the configuration is valid and ``TABLE_LOADED`` is set,
        else refused (``REFUSED_COUNT``, ``IRQ_STATUS`` bit 1)
@@ -571,14 +595,16 @@ Requests that meet
        starts with the new band and segment
    * - scan start in transform, power, fold or spur update
      - refused and counted
-   * - scan start naming a band other than the map band
+   * - scan start naming a band other than the map band, or while the map
+       band is not valid
      - the maps, the measured marks and the spur table are cleared (256
        cycles, alongside the capture) and the map band becomes the new band
    * - abort during capture
      - the capture is discarded and the block returns to idle. An abort or
-       scan start in the cycle in which the last sample is written comes too
-       late: the scan completes, and such a scan start is refused and
-       counted
+       scan start at the port 9 or more core cycles after the last sample's
+       ``fe_valid`` comes too late, and one up to 8 cycles after it discards
+       the capture. After a late one the scan completes, and a late scan
+       start is refused and counted
    * - scan start during capture while the configuration is not valid or
        ``TABLE_LOADED`` is clear
      - the capture is discarded and the start is refused; both are counted

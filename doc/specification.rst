@@ -187,10 +187,11 @@ and these are left out of the fold. The map bin of bins 0 to 3 keeps two of its 
 bins and adds 1,024·log2(4/2) = 1,024 to its code. The map bin of bins 2,044 to
 2,047 keeps three and adds round(1,024·log2(4/3)) = 425.
 
-After a core reset, and on a scan start in a band other than the map band, the map
-store clears all 1,024 map words with the four macros in parallel (256 cycles,
-alongside the capture), together with the 64 spur entries and the 64 measured marks.
-A select during the clear returns a command with no data.
+After a core reset, and on a scan start in a band other than the map band or while
+the map band is not valid, the map store clears all 1,024 map words with the four
+macros in parallel (256 cycles, alongside the capture), together with the 64 spur
+entries and the 64 measured marks. A select during the clear returns a command with
+no data.
 
 After the fold, the spur tracker reads the eight channels (16 words each, one from
 each macro a cycle) and merges one candidate a channel into the spur table, as the
@@ -279,9 +280,10 @@ arrived. Until then, scan starts are refused and counted and selects return a
 command with no data. A write to a configuration register sends the whole
 configuration again. A scan keeps the averaging weight, spur threshold and age limit
 that the core held when its capture ended, so a configuration that arrives later
-applies from the next scan. The planner uses the copy held when the select is
-decoded. The effect of each reset at the ports and in the registers is listed in the
-interface document, Resets.
+applies from the next scan. The planner uses the copy held when it takes up the
+select: in cycle 2 of the command path, or in the cycle after the take for a select
+that waited. The effect of each reset at the ports and in the registers is listed in
+the interface document, Resets.
 
 Scan is full. Flops are mapped without ``DFFHQx4`` and swapped for ``SDFH`` cells by
 an odb script, because ``scan_replace`` crashes on ASAP7. Chains are stitched by

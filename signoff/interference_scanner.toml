@@ -95,14 +95,14 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset.stage[*]_reg"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through its own synchroniser"
+reason = "the core reset is sampled by a two-flop synchroniser on clk_core, and takes hold and is released two edges later"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_apb_n"]
 to = ["u_apb_reset.stage[*]_reg"]
 modes = ["func"]
-reason = "the APB reset is asserted asynchronously and released through its own synchroniser"
+reason = "the APB reset is sampled by a two-flop synchroniser on clk_apb, and takes hold and is released two edges later"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -63,8 +63,9 @@ with the same SRAM views.
 - The models hold no power data, and no arcs for `scan_en` (a case in both modes) or for
   the pins that the interface leaves unused.
 - `make check-views` holds each port's slack in the views to the flat timing of the
-  routed block within the larger of 1% of the 941.18 ps period and 2 ps. On run 13's
-  views the worst difference is +0.53 ps (`fe_data[73]` setup). The models are taken
-  with the clock ports driven by the constraints' `BUFx2_ASAP7_75t_R`, and their arcs
-  hold for that drive; on run 12's database a faster drive left the setup arcs up to
-  about 8.5 ps optimistic at the slow corner, and a slower one the hold arcs.
+  routed block within the larger of 1% of the 941.18 ps period and 2 ps. On the
+  committed views the worst difference is +2.86 ps (`agc_ready` setup, run 21). The
+  models are taken with the clock ports driven by the constraints'
+  `BUFx8_ASAP7_75t_SL`, and their arcs hold for that drive. A faster drive leaves the
+  setup arcs optimistic (up to about 8.5 ps at the slow corner between `BUFx2` and a
+  faster drive on run 12's database), and a slower one the hold arcs.
