@@ -234,11 +234,13 @@ on and the same sign-off and own-check figures.
        reset values while the APB registers still read what software wrote, so
        scans run with settings that software cannot see.
      - medium
-     - The APB registers hold the configuration, and after either reset the
-       whole configuration is sent again before a scan start or select uses
-       it.
+     - The APB registers hold the configuration. After either reset the core
+       copy is not valid from the cycle in which the core sees the reset
+       until the whole configuration has been sent again, and meanwhile scan
+       starts are refused and selects get a command with no data.
      - ``+test=resets``
-     - passes in the bench check and in run 14's gate-level runs
+     - passes for a core reset alone in the bench check and in run 14's
+       gate-level runs
    * - S5
      - A select that meets the first fold after a clear reads a channel in
        which some words are folded and the rest still hold 0, so the mean,

@@ -525,7 +525,8 @@ bit 27 valid, bits 26:21 channel, bits 20:15 bin, bits 14:7 level (code bits
      - bin and level of the candidate, hits 1, age 0
    * - entry, other candidate, or no candidate
      - age + 1; the entry is removed (all 28 bits 0) when age + 1 reaches
-       ``SPUR_AGE_LIMIT``, so a lowered limit acts at the next update
+       ``SPUR_AGE_LIMIT``, so a lowered limit acts at the first update that
+       uses it
    * - no entry, no candidate
      - unchanged
 
@@ -598,7 +599,11 @@ Requests that meet
    * - scan start naming a band other than the map band, or while the map
        band is not valid
      - the maps, the measured marks and the spur table are cleared (256
-       cycles, alongside the capture) and the map band becomes the new band
+       cycles, alongside the capture) and the map band becomes the new band.
+       This also holds for an accepted start that an abort or a later start
+       discards before its capture begins. Its clear waits for an indirect
+       access in the core, and a capture that would begin while the clear
+       waits begins one cycle after the clear
    * - abort during capture
      - the capture is discarded and the block returns to idle. An abort or
        scan start at the port 9 or more core cycles after the last sample's
@@ -637,10 +642,10 @@ specified.
    * - ``rst_apb_n`` alone
      - every APB register returns to its reset value, ``apb_pready``,
        ``apb_pslverr`` and ``apb_irq`` are 0, the core configuration
-       becomes not valid, and the reset values are sent
-       to the core once the APB domain has left reset, so a core that was
-       running keeps its scan but refuses the next scan start until
-       ``TABLE_LOADED`` is set again.
+       becomes not valid in the cycle in which the core sees the reset, and
+       the reset values are sent to the core once the APB domain has left
+       reset, so a core that was running keeps its scan but refuses the next
+       scan start until ``TABLE_LOADED`` is set again.
    * - both
      - as both of the above
    * - either, during an APB transfer to the core
