@@ -472,6 +472,8 @@ decoded command     ``start_command``, ``abort_command`` or ``select_valid``,
 phase               ``phase`` other than idle, for the phase control, ``fft_cycles``
                     and the transform cycle counters
 clear after reset   ``clear_after_reset``, for the clear sweep after reset
+owed clear          ``clear_owed``, for the clear and band change that a dropped
+                    scan start owes
 pulses              any of the ten one-cycle pulses of the sequencer, which fall
                     back to 0 and are counted
 linger              any linger count other than 0, which counts down
@@ -487,8 +489,9 @@ The terms of ``enable_registers`` are:
 term                condition, and the flops that it serves
 ==================  ==============================================================
 link reset          ``link_rst_core`` (the core reset, the core reset hold and
-                    echo, and the APB reset in the core), for every reset and for
-                    the core reset hold
+                    echo, and the APB reset in the core), for every reset, for
+                    the core reset hold and for the configuration valid flag,
+                    which the APB reset clears
 handshake           a synchronized request toggle, of configuration or of access,
                     that differs from its seen flop, for the seen flops, the
                     configuration copy and acknowledge, and a new access
