@@ -466,47 +466,6 @@ module interference_scanner_tb;
     return expected_maps[256 * ((bin >> 2) & 3) + 4 * channel + (bin >> 4)][16 * (bin & 3) +: 16];
   endfunction
 
-  function automatic logic [63:0] planned_command(input logic [1:0] band, input logic [5:0] channel,
-                                                  input int notch_threshold, input int backoff_reference);
-    logic [63:0] command;
-    int sum;
-    int mean;
-    int backoff;
-    int best_bin [4];
-    int best_code [4];
-    bit taken [64];
-    sum = 0;
-    for (int bin = 0; bin < 64; bin++) begin
-      sum += map_code(channel, bin);
-      taken[bin] = 1'b0;
-    end
-    mean = sum / 64;
-    for (int rank = 0; rank < 4; rank++) begin
-      best_bin[rank] = 0;
-      best_code[rank] = -1;
-      for (int bin = 0; bin < 64; bin++)
-        if (!taken[bin] && int'(map_code(channel, bin)) > best_code[rank]) begin
-          best_bin[rank] = bin;
-          best_code[rank] = map_code(channel, bin);
-        end
-      taken[best_bin[rank]] = 1'b1;
-    end
-    backoff = (best_code[0] - backoff_reference) / 64;
-    if (backoff < 0) backoff = 0;
-    if (backoff > 255) backoff = 255;
-    command = '0;
-    command[5:0] = channel;
-    command[7:6] = band;
-    command[23:16] = backoff[7:0];
-    command[39:24] = mean[15:0];
-    for (int rank = 0; rank < 4; rank++)
-      if (best_code[rank] - mean >= notch_threshold) begin
-        command[12 + rank] = 1'b1;
-        command[40 + 6 * rank +: 6] = best_bin[rank][5:0];
-      end
-    return command;
-  endfunction
-
   function automatic logic [63:0] pattern(input int macro, input int row);
     logic [31:0] low;
     low = {macro[7:0], row[7:0], ~macro[7:0], ~row[7:0]};
@@ -520,10 +479,114 @@ module interference_scanner_tb;
   bit spray_on = 1'b0;
   bit spray_running = 1'b0;
 
+  // settings held by a scan
+  logic [63:0] fold_words [0:2][0:127];
+  logic [27:0] case_spurs [0:2][0:7];
+
   // The timed sequences are class methods because Verilator copies a module task into every call site,
   // which made the bench take twenty minutes to compile. Loops that wait are kept one level deep, since
   // release 5.046 of the simulator loses updates made inside a nested loop that waits (its life pass).
+  // Functions with loops over the maps sit here too, because a module function is inlined and unrolled
+  // at every call site, which made the generated code five times larger.
   class sequences;
+
+    // planner
+    function automatic logic [63:0] planned_command(input logic [1:0] band, input logic [5:0] channel,
+                                                    input int notch_threshold, input int backoff_reference);
+      logic [63:0] command;
+      int sum;
+      int mean;
+      int backoff;
+      int best_bin [4];
+      int best_code [4];
+      bit taken [64];
+      sum = 0;
+      for (int bin = 0; bin < 64; bin++) begin
+        sum += map_code(channel, bin);
+        taken[bin] = 1'b0;
+      end
+      mean = sum / 64;
+      for (int rank = 0; rank < 4; rank++) begin
+        best_bin[rank] = 0;
+        best_code[rank] = -1;
+        for (int bin = 0; bin < 64; bin++)
+          if (!taken[bin] && int'(map_code(channel, bin)) > best_code[rank]) begin
+            best_bin[rank] = bin;
+            best_code[rank] = map_code(channel, bin);
+          end
+        taken[best_bin[rank]] = 1'b1;
+      end
+      backoff = (best_code[0] - backoff_reference) / 64;
+      if (backoff < 0) backoff = 0;
+      if (backoff > 255) backoff = 255;
+      command = '0;
+      command[5:0] = channel;
+      command[7:6] = band;
+      command[23:16] = backoff[7:0];
+      command[39:24] = mean[15:0];
+      for (int rank = 0; rank < 4; rank++)
+        if (best_code[rank] - mean >= notch_threshold) begin
+          command[12 + rank] = 1'b1;
+          command[40 + 6 * rank +: 6] = best_bin[rank][5:0];
+        end
+      return command;
+    endfunction
+
+    function automatic void peak_and_mean(input logic [5:0] channel, output int peak, output int mean);
+      int sum;
+      sum = 0;
+      peak = 0;
+      for (int bin = 0; bin < 64; bin++) begin
+        sum += map_code(channel, bin);
+        if (int'(map_code(channel, bin)) > peak) peak = map_code(channel, bin);
+      end
+      mean = sum / 64;
+    endfunction
+
+    // fold and spur update
+    function automatic logic [15:0] averaged_code(input logic [15:0] previous, input logic [15:0] code, input int weight);
+      int half;
+      half = weight >= 1 ? 1 << (weight - 1) : 0;
+      return 16'(int'(previous) + ((int'(code) - int'(previous) + half) >>> weight));
+    endfunction
+
+    function automatic logic [63:0] averaged_word(input logic [63:0] previous, input logic [63:0] codes, input int weight);
+      logic [63:0] word;
+      for (int i = 0; i < 4; i++) word[16 * i +: 16] = averaged_code(previous[16 * i +: 16], codes[16 * i +: 16], weight);
+      return word;
+    endfunction
+
+    function automatic logic [27:0] updated_spur(input logic [27:0] entry, input int channel, input int threshold,
+                                                input int age_limit);
+      int floor;
+      int best_bin;
+      int best_code;
+      int age;
+      logic [7:0] level;
+      best_bin = -1;
+      best_code = -1;
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        floor = 0;
+        for (int bin = 16 * quarter; bin < 16 * quarter + 16; bin++) floor += map_code(channel, bin);
+        floor = floor / 16;
+        for (int bin = 16 * quarter; bin < 16 * quarter + 16; bin++)
+          if (int'(map_code(channel, bin)) - floor >= threshold && int'(map_code(channel, bin)) > best_code) begin
+            best_bin = bin;
+            best_code = map_code(channel, bin);
+          end
+      end
+      level = best_code[15:8];
+      if (!entry[27]) begin
+        if (best_bin < 0) return entry;
+        return {1'b1, 6'(channel), 6'(best_bin), level, 4'd1, 3'd0};
+      end
+      if (best_bin >= 0 && best_bin == int'(entry[20:15]))
+        return {1'b1, 6'(channel), 6'(best_bin), level, entry[6:3] == 4'd15 ? 4'd15 : entry[6:3] + 4'd1, 3'd0};
+      if (best_bin >= 0 && level > entry[14:7]) return {1'b1, 6'(channel), 6'(best_bin), level, 4'd1, 3'd0};
+      age = int'(entry[2:0]) + 1;
+      if (age >= (age_limit == 0 ? 1 : age_limit)) return '0;
+      return {entry[27:3], 3'(age)};
+    endfunction
 
     task automatic load_case(input string name);
       string path;
@@ -552,18 +615,23 @@ module interference_scanner_tb;
       if (case_scan_count == 0) fail($sformatf("case %s lists no scan", name));
     endtask
 
-    task automatic load_scan(input int scan);
+    task automatic load_samples(input int scan);
       string path;
       samples[SAMPLES-1] = '1;
+      path = case_file($sformatf("scan%0d_samples.hex", scan));
+      if (file_present(path)) $readmemh(path, samples);
+      if (samples[SAMPLES-1] === '1) fail($sformatf("%s is short", path));
+    endtask
+
+    task automatic load_scan(input int scan);
+      string path;
       for (int i = 0; i < 1024; i++) expected_maps[i] = '0;
       for (int i = 0; i < 64; i++) expected_spurs[i] = '0;
       for (int i = 0; i < 16; i++) begin
         case_selects[i] = '0;
         case_commands[i] = '0;
       end
-      path = case_file($sformatf("scan%0d_samples.hex", scan));
-      if (file_present(path)) $readmemh(path, samples);
-      if (samples[SAMPLES-1] === '1) fail($sformatf("%s is short", path));
+      load_samples(scan);
       path = case_file($sformatf("scan%0d_maps.hex", scan));
       if (file_present(path)) $readmemh(path, expected_maps);
       path = case_file($sformatf("scan%0d_spurs.hex", scan));
@@ -1086,6 +1154,7 @@ module interference_scanner_tb;
       access_sweep(0, first_select, first_command);
       access_sweep(1, first_select, first_command);
       access_sweep(2, first_select, first_command);
+      settings_at_take(first_select);
 
       // scan start straight out of idle
       load_scan(1);
@@ -1216,6 +1285,105 @@ module interference_scanner_tb;
       if (offset >= 100) fail($sformatf("%s did not end within the sweep", access_name(kind)));
       $display("%s: selects in cycles 0 to %0d of the access, which ended in cycle %0d", access_name(kind), offset - 1,
                end_offset);
+    endtask
+
+    // Cycle 0 is the first cycle of a configuration write's setup phase, which cannot reach the core before
+    // cycle 12. A free planner takes up the select in its cycle 2, a waiting one in the cycle after the AGC
+    // takes the command ahead of it, and each takes the threshold and reference of that cycle.
+    task automatic setting_beside_select(input logic [11:0] address, input int value, input int mode, input int offset,
+                                         input logic [7:0] select, input logic [63:0] ahead, input logic [63:0] expected,
+                                         input string label);
+      longint base;
+      longint sent;
+      int offers_then;
+      wait_core_cycles(QUIET_CYCLES);
+
+      // a command waits for agc_ready and the select waits behind it
+      if (mode != 0) begin
+        ready_percent = 0;
+        offers_then = offers_seen;
+        drive_select(select);
+        sent = last_sideband_cycle;
+        wait_offer(offers_then, label);
+        wait_core_cycles(2);
+        drive_select(select);
+        wait_core_cycles(4);
+      end
+
+      fork
+        apb_write(address, value);
+        begin
+          wait (apb_psel === 1'b1);
+          @(negedge clk_core);
+          base = core_cycle;
+          if (mode == 0) begin
+            select_in_cycle(base + offset, select, label);
+          end else if (mode == 1) begin
+            // agc_ready is chosen at the falling edge, so the take is in cycle base + offset
+            while (core_cycle < base + offset - 1) @(negedge clk_core);
+            #0.1;
+            ready_percent = 100;
+          end
+        end
+      join
+      if (mode == 2) begin
+        wait_core_ready(label);
+        ready_percent = 100;
+      end
+      if (mode != 0) expect_command(ahead, sent, 1'b0, {label, ", command ahead"});
+      expect_command(expected, last_sideband_cycle, mode == 0, label);
+      wait_core_ready(label);
+    endtask
+
+    // Notch 0 of the channel is valid with one threshold only, and its backoff is 20 with one reference
+    // and 0 with the other. Each write flips one of them.
+    task automatic settings_at_take(input logic [7:0] select);
+      string label;
+      string name;
+      int peak;
+      int mean;
+      int notch [2];
+      int reference [2];
+      logic [63:0] commands [4];
+      logic [63:0] earlier;
+      int now;
+      int mode;
+      int offset;
+      bit flip_reference;
+      peak_and_mean(select[5:0], peak, mean);
+      notch = '{peak - mean, peak - mean + 1};
+      reference = '{peak - 20 * 64, peak};
+      for (int i = 0; i < 4; i++) commands[i] = planned_command(select[7:6], select[5:0], notch[i / 2], reference[i % 2]);
+      if (reference[0] < 0 || !commands[0][12] || commands[0][23:16] != 8'd20 || commands[3][12] || commands[3][23:16] != 8'd0)
+        fail($sformatf("select %h: the planner settings give commands %h and %h, which cannot tell them apart", select,
+                       commands[0], commands[3]));
+      apb_write(REG_NOTCH_THRESHOLD, notch[0]);
+      apb_write(REG_BACKOFF_REFERENCE, reference[0]);
+      wait_core_ready("planner settings");
+      now = 0;
+
+      // offsets 0 to 7 free, 1 to 7 waiting, and waiting past the arrival, for each register
+      for (int step = 0; step < 32; step++) begin
+        flip_reference = step >= 16;
+        offset = step % 16;
+        mode = offset < 8 ? 0 : (offset < 15 ? 1 : 2);
+        if (mode == 1) offset -= 7;
+        earlier = commands[now];
+        now = flip_reference ? now ^ 1 : now ^ 2;
+        name = flip_reference ? "BACKOFF_REFERENCE" : "NOTCH_THRESHOLD";
+        if (mode == 0) label = $sformatf("select %0d cycles into a write of %s %h", offset, name,
+                                         flip_reference ? reference[now % 2] : notch[now / 2]);
+        else if (mode == 1) label = $sformatf("select waiting until %0d cycles into a write of %s %h", offset, name,
+                                              flip_reference ? reference[now % 2] : notch[now / 2]);
+        else label = $sformatf("select waiting while %s %h arrives", name,
+                               flip_reference ? reference[now % 2] : notch[now / 2]);
+        setting_beside_select(flip_reference ? REG_BACKOFF_REFERENCE : REG_NOTCH_THRESHOLD,
+                              flip_reference ? reference[now % 2] : notch[now / 2], mode, offset, select, earlier,
+                              mode == 2 ? commands[now] : earlier, label);
+      end
+      apb_write(REG_NOTCH_THRESHOLD, case_config[1]);
+      apb_write(REG_BACKOFF_REFERENCE, case_config[3]);
+      wait_core_ready("planner settings restored");
     endtask
 
     // The scan start goes out in the first cycle that the bench drives after the idle stretch, and the scan
@@ -1375,8 +1543,276 @@ module interference_scanner_tb;
       setup_block(name, 32'd1);
       for (int scan = 0; scan < case_scan_count; scan++) run_case_scan(scan, 1'b0);
       check_planner(case_scan_count - 1);
-      if (name == "band_change") check_map_sparse(5, "band_change, whole map");
+      if (name == "band_change") begin
+        check_map_sparse(5, "band_change, whole map");
+        dropped_band_starts();
+      end
+      if (name == "spur_ageing") settings_held_by_scans();
       check_counters({name, " end"});
+    endtask
+
+    // A scan start in cycle 0, then in cycle gap an abort or a scan start back in the home band.
+    task automatic start_then(input logic [1:0] band, input bit back, input logic [1:0] home, input int gap);
+      @(negedge clk_core);
+      while (sideband_taken) @(negedge clk_core);
+      sideband_taken = 1'b1;
+      mac_sb = sideband_word(OP_SCAN_START, band, 6'($urandom()));
+      repeat (gap) begin
+        @(negedge clk_core);
+        mac_sb = '0;
+      end
+      mac_sb = back ? sideband_word(OP_SCAN_START, home, 6'($urandom())) : sideband_word(OP_ABORT, home, 6'($urandom()));
+      @(negedge clk_core);
+      mac_sb = '0;
+      sideband_taken = 1'b0;
+    endtask
+
+    function automatic string start_place(input int place);
+      if (place == 0) return "from idle";
+      if (place == 1) return "restarting a capture in the home band";
+      return "behind an indirect map read";
+    endfunction
+
+    // The start in the other band is accepted, so its clear and band change stand whatever follows it. A
+    // start back in the home band then owes a second clear. The maps hold either a scan of the home band,
+    // whose measured marks let a select tell the old maps, or a written map word and spur entry.
+    task automatic band_start_dropped(input int place, input bit back, input int gap, input int delay, input bit measured,
+                                      input logic [1:0] home, input logic [1:0] other);
+      string label;
+      logic [63:0] word;
+      logic [63:0] value;
+      logic [27:0] spur;
+      bit refused;
+      int macro;
+      int row;
+      int entry;
+      logic [2:0] segment;
+      logic [5:0] channel;
+      segment = scan_segment(1);
+      channel = {segment, 3'd3};
+      label = $sformatf("scan start in band %0d %s%s, then %s %0d cycles later", other, start_place(place),
+                        place == 2 ? $sformatf(" (%0d cycles into it)", delay) : "",
+                        back ? $sformatf("a scan start in band %0d", home) : "an abort", gap);
+
+      // maps of the home band
+      if (measured) begin
+        load_scan(1);
+        start_scan_timed(home, segment, 4);
+        wait_scan_done(32'd1, {label, ", scan of the home band"});
+        select_channel(home, channel, planned_command(home, channel, case_config[1], case_config[3]),
+                       {label, ", select before the start"});
+      end
+      macro = delay % 4;
+      row = 32 * segment + gap;
+      entry = 8 * segment + 7;
+      value = pattern(MACRO_MAP + macro, row);
+      spur = {1'b1, 6'(entry), 6'(delay), 8'hA5, 4'd3, 3'd1};
+      memory_write(MACRO_MAP + macro, row, value);
+      memory_write(MACRO_SPUR, entry, {36'd0, spur});
+
+      if (place == 1) begin
+        send_sideband(OP_SCAN_START, home, {segment, 3'd0});
+        expected_discards++;
+        wait_core_cycles(SETTLE_CYCLES);
+      end
+
+      // an access in the core finishes before the clear, or is refused
+      if (place == 2) begin
+        fork
+          begin
+            memory_command(1'b0, MACRO_MAP + macro, row, '0, word, refused);
+            if (!refused && word !== value)
+              fail($sformatf("%s: the map read gave %h, expected %h from before the clear", label, word, value));
+          end
+          begin
+            wait (apb_psel && apb_penable && apb_paddr == REG_MEM_COMMAND);
+            wait_core_cycles(delay);
+            start_then(other, back, home, gap);
+          end
+        join
+      end else begin
+        start_then(other, back, home, gap);
+      end
+      expected_discards++;
+      if (back) begin
+        wait_core_cycles(800);
+        send_sideband(OP_ABORT, home, '0);
+        expected_discards++;
+        map_band = home;
+      end else begin
+        map_band = other;
+      end
+
+      // cleared maps and spur table in the new map band
+      wait_core_ready(label);
+      check_status_idle(label);
+      check_register(REG_DISCARD_COUNT, expected_discards, {label, ", DISCARD_COUNT"});
+      clear_irq(32'h4, label);
+      check_register(REG_SPUR_COUNT, 32'd0, {label, ", SPUR_COUNT"});
+      memory_read(MACRO_SPUR, entry, word);
+      if (word !== '0) fail($sformatf("%s: spur entry %0d reads %h after the clear", label, entry, word));
+      for (int i = 0; i < 8; i++) expected_spurs[8 * segment + i] = '0;
+      if (measured) begin
+        check_map_cleared(32 * segment, 4, label);
+      end else begin
+        memory_read(MACRO_MAP + macro, row, word);
+        if (word !== '0) fail($sformatf("%s: map word %0d of macro %0d reads %h after the clear", label, row, macro, word));
+      end
+      select_channel(home, channel, no_data_command(home, channel), {label, ", select of the home band"});
+
+      // back to the home band
+      if (!back) begin
+        send_sideband(OP_SCAN_START, home, {segment, 3'd0});
+        wait_core_cycles(SETTLE_CYCLES);
+        send_sideband(OP_ABORT, home, '0);
+        expected_discards++;
+        map_band = home;
+        wait_core_ready(label);
+        clear_irq(32'h4, {label, ", back to the home band"});
+      end
+      check_status_idle({label, ", home band"});
+    endtask
+
+    task automatic dropped_band_starts();
+      logic [1:0] home;
+      logic [1:0] other;
+      home = scan_band(1);
+      other = home + 2'd1;
+      if (map_band != int'(home)) fail($sformatf("case %s: the map band is not that of scan 1", case_name));
+      apply_config(1'b1);
+      for (int index = 0; index < 12; index++)
+        band_start_dropped(index / 6, index % 2, 1 + (index / 2) % 3, 0, 1'b1, home, other);
+      for (int index = 0; index < 2 * 3 * 14; index++)
+        band_start_dropped(2, index % 2, 1 + (index / 2) % 3, index / 6, 1'b0, home, other);
+      check_counters("dropped band starts");
+    endtask
+
+    function automatic string write_time(input int kind);
+      if (kind == 0) return "50 cycles after the last sample";
+      if (kind == 1) return "11000 cycles after the last sample";
+      if (kind == 2) return "in the fold";
+      return "as reset values, by an APB reset in the transform";
+    endfunction
+
+    // The weight, spur threshold and age limit that the core holds at the end of the capture serve the whole
+    // fold and spur update. Values written in the capture arrive before its end; the later ones, written at
+    // the point that the kind names, must not apply. Expected results are averaged from the maps as they
+    // stand, and the later values must give other results, or the check could not tell them apart.
+    task automatic held_settings_scan(input int kind, input int scan, input int weight, input int threshold,
+                                      input int age_limit, input int late_weight, input int late_threshold,
+                                      input int late_age);
+      string label;
+      logic [31:0] status;
+      logic [63:0] previous [128];
+      logic [63:0] word;
+      logic [27:0] spurs_before [8];
+      logic [27:0] entry;
+      int segment;
+      int row;
+      int changed [3];
+      bit fold_seen;
+      segment = scan_segment(scan);
+      label = $sformatf("%s scan %0d samples, weight %0d, spur threshold %h, age limit %0d at the capture end, %0d, %h, %0d %s",
+                        case_name, scan, weight, threshold, age_limit, late_weight, late_threshold, late_age,
+                        write_time(kind));
+
+      // results of the held and of the later values
+      changed = '{0, 0, 0};
+      for (int i = 0; i < 128; i++) begin
+        row = 256 * (i / 32) + 32 * segment + i % 32;
+        previous[i] = expected_maps[row];
+        expected_maps[row] = averaged_word(previous[i], fold_words[scan][i], late_weight);
+      end
+      for (int i = 0; i < 128; i++) begin
+        row = 256 * (i / 32) + 32 * segment + i % 32;
+        word = averaged_word(previous[i], fold_words[scan][i], weight);
+        if (word !== expected_maps[row]) changed[0]++;
+        expected_maps[row] = word;
+      end
+      for (int i = 0; i < 8; i++) begin
+        spurs_before[i] = expected_spurs[8 * segment + i];
+        entry = updated_spur(spurs_before[i], 8 * segment + i, threshold, age_limit);
+        if (updated_spur(spurs_before[i], 8 * segment + i, late_threshold, age_limit) !== entry) changed[1]++;
+        if (updated_spur(spurs_before[i], 8 * segment + i, threshold, late_age) !== entry) changed[2]++;
+        expected_spurs[8 * segment + i] = entry;
+      end
+      if (changed[0] == 0 || changed[1] == 0 || changed[2] == 0)
+        fail($sformatf("%s: the later values change %0d map words and %0d and %0d spur entries, too few to tell",
+                       label, changed[0], changed[1], changed[2]));
+
+      // held values written in the capture
+      load_samples(scan);
+      fork
+        start_scan_timed(scan_band(scan), 3'(segment), 4);
+        begin
+          wait_core_cycles(300);
+          apb_write(REG_CONTROL, {25'd0, 3'(weight), 4'd1});
+          apb_write(REG_SPUR_THRESHOLD, threshold);
+          apb_write(REG_SPUR_AGE_LIMIT, age_limit);
+        end
+      join
+
+      // later values
+      fold_seen = 1'b0;
+      case (kind)
+        0: wait_core_cycles(50);
+        1: wait_core_cycles(11000);
+        2: begin
+          wait_core_cycles(10000);
+          for (int poll = 0; poll < 400 && !fold_seen; poll++) begin
+            apb_read(REG_STATUS, status);
+            fold_seen = status[2:0] == 3'd3;
+          end
+          if (!fold_seen) fail($sformatf("%s: STATUS never showed the fold", label));
+        end
+        default: wait_core_cycles(5000);
+      endcase
+      if (kind == 3) begin
+        pulse_reset(1'b0, 1'b1, 20.0);
+        apb_wait_check = 1'b0;
+        apb_write(REG_IRQ_ENABLE, 32'd1);
+        apb_wait_check = 1'b1;
+      end else begin
+        apb_write(REG_CONTROL, {25'd0, 3'(late_weight), 4'd1});
+        apb_write(REG_SPUR_THRESHOLD, late_threshold);
+        apb_write(REG_SPUR_AGE_LIMIT, late_age);
+      end
+      wait_scan_done(32'd1, label);
+      check_scan_results(scan, label);
+      if (kind == 3) apply_config(1'b1);
+    endtask
+
+    // The case's weight 0 leaves each map equal to the codes of its last scan, so the codes of all three
+    // scans are known and can be averaged with any weight.
+    task automatic settings_held_by_scans();
+      int segment;
+      logic [27:0] entry;
+      segment = scan_segment(0);
+      if (case_config[0] != 0 || case_scan_count != 3) fail($sformatf("case %s needs weight 0 and three scans", case_name));
+      for (int scan = 0; scan < 3; scan++) begin
+        if (scan_segment(scan) != segment || scan_band(scan) != scan_band(0))
+          fail($sformatf("case %s: scan %0d is of another band or segment", case_name, scan));
+        load_scan(scan);
+        for (int i = 0; i < 128; i++) fold_words[scan][i] = expected_maps[256 * (i / 32) + 32 * segment + i % 32];
+        for (int i = 0; i < 8; i++) case_spurs[scan][i] = expected_spurs[8 * segment + i];
+      end
+
+      // the bench's spur update against the case's
+      for (int scan = 0; scan < 3; scan++) begin
+        for (int i = 0; i < 128; i++) expected_maps[256 * (i / 32) + 32 * segment + i % 32] = fold_words[scan][i];
+        for (int i = 0; i < 8; i++) begin
+          entry = updated_spur(scan == 0 ? 28'd0 : case_spurs[scan - 1][i], 8 * segment + i, case_config[2], case_config[4]);
+          if (entry !== case_spurs[scan][i])
+            fail($sformatf("case %s: the spur reading of the specification gives %h for entry %0d after scan %0d, the case %h",
+                           case_name, entry, 8 * segment + i, scan, case_spurs[scan][i]));
+        end
+      end
+
+      held_settings_scan(0, 0, 5, 32'h0D49, 7, 6, 32'hFFFF, 1);
+      held_settings_scan(1, 1, 6, 32'h0300, 1, 2, 32'hFFFF, 7);
+      held_settings_scan(2, 2, 2, 32'hFFFF, 2, 5, 32'h0200, 1);
+      held_settings_scan(3, 0, 5, 32'hFFFF, 1, CONTROL_RESET[6:4], THRESHOLD_RESET, AGE_RESET);
+      apply_config(1'b1);
     endtask
 
     // writable registers, with the bits that hold a value
@@ -2067,6 +2503,70 @@ module interference_scanner_tb;
       apb_write(REG_IRQ_ENABLE, 32'h7);
     endtask
 
+    // From the cycle in which the core sees an APB reset until the reset values arrive, the core configuration
+    // is not valid. Probes 30 to 41 core cycles after the fall of a 20 ns pulse lie in that window for any
+    // phase of the two clocks. STATUS cannot show it, since a core-domain read waits for the values.
+    task automatic probe_after_apb_reset(input int kind, input int offset, input logic [1:0] band,
+                                         input logic [2:0] segment, input logic [5:0] channel);
+      string label;
+      longint fall;
+      logic [31:0] refused;
+      logic [31:0] discards;
+      logic [31:0] status;
+      case (kind)
+        0: label = "select";
+        1: label = "scan start from idle";
+        default: label = "scan start in capture";
+      endcase
+      label = $sformatf("%s %0d core cycles after the fall of rst_apb_n", label, offset);
+      if (kind == 2) send_sideband(OP_SCAN_START, band, {segment, 3'd0});
+      wait_core_cycles(20);
+      rst_apb_n = 1'b0;
+      fall = core_cycle;
+      fork
+        begin
+          #(20.0);
+          rst_apb_n = 1'b1;
+        end
+        begin
+          while (core_cycle < fall + offset) @(negedge clk_core);
+          if (kind == 0) begin
+            drive_select({band, channel});
+          end else begin
+            sideband_taken = 1'b1;
+            mac_sb = sideband_word(OP_SCAN_START, band, {segment, 3'($urandom())});
+            @(negedge clk_core);
+            mac_sb = '0;
+            sideband_taken = 1'b0;
+          end
+        end
+      join
+      if (kind == 0) expect_command(no_data_command(band, channel), last_sideband_cycle, 1'b1, label);
+      wait_core_cycles(100);
+
+      // refused and counted, and a capture in progress discarded
+      if (kind != 0) begin
+        check_register(REG_IRQ_STATUS, kind == 1 ? 32'h2 : 32'h6, {label, ", IRQ_STATUS"});
+        apb_read(REG_REFUSED_COUNT, refused);
+        apb_read(REG_DISCARD_COUNT, discards);
+        if (refused != expected_refused + 1 || discards != expected_discards + (kind == 2))
+          fail($sformatf("%s: REFUSED_COUNT %0d and DISCARD_COUNT %0d, expected %0d and %0d", label, refused, discards,
+                         expected_refused + 1, expected_discards + (kind == 2)));
+        expected_refused = refused;
+        expected_discards = discards;
+        apb_read(REG_STATUS, status);
+        if (status[2:0] != 3'd0) begin
+          fail($sformatf("%s: STATUS %h, a capture runs", label, status));
+          send_sideband(OP_ABORT, band, '0);
+          expected_discards++;
+          wait_core_cycles(100);
+        end
+        apb_write(REG_IRQ_STATUS, 32'h7);
+      end
+      check_status_idle(label);
+      apply_config(1'b1);
+    endtask
+
     // A configuration write in each APB cycle after a core reset meets the configuration that is sent
     // again, and waits for it as for any transfer in flight.
     task automatic config_writes_after_core_reset();
@@ -2183,6 +2683,13 @@ module interference_scanner_tb;
       clear_irq(32'h2, "scan start after an APB reset");
       check_counters("after an APB reset");
       apply_config(1'b1);
+
+      // selects and scan starts while the core sees the APB reset
+      select_channel(band, channel, planned_command(band, channel, case_config[1], case_config[3]),
+                     "select of a measured channel before the APB resets");
+      for (int index = 0; index < 3 * 12; index++) probe_after_apb_reset(index / 12, 30 + index % 12, band, segment, channel);
+      check_counters("probes after APB resets");
+      apb_write(REG_IRQ_ENABLE, 32'h7);
 
       events_across_resets(band, segment);
       config_writes_after_core_reset();
@@ -2649,6 +3156,8 @@ module interference_scanner_tb;
       "resets": limit_us = 400.0;
       "collisions": limit_us = 300.0;
       "idle": limit_us = 800.0;
+      "band_change": limit_us = 1000.0;
+      "spur_ageing": limit_us = 400.0;
       default: limit_us = 200.0;
     endcase
     #(limit_us * 1000.0);
