@@ -566,9 +566,6 @@ What the views do not cover:
 - The macros have no layout in the kit, so the GDS holds empty cells for the 22
   SRAM macros and the chip must merge their layout. Their timing comes from
   typical-only views, derated by 10%, so figures through a macro are estimates.
-- In shift mode no clock edge passes a clock gate whose test enable is held at 1
-  in OpenSTA, so the shift models have no arcs for ``agc_*``, ``scan_in[7:1]``
-  and ``scan_out[7:1]``, and the flat timing leaves the same ports untimed.
 - The clock-to-output tables are exact at the constraints' 4 fF load only.
 - The kit has no device LVS deck. Sign-off traced pins and nets of the layout
   against the netlist.

@@ -42,7 +42,11 @@ includes the block's own insertion delay. The arcs hold the 5% derates of the bl
 constraints and the 10% derates of its typical-only SRAM views, so the models must be
 read without further derating, as the constraints that `make views` writes beside them
 (`build/views/interference_scanner_MODE_CORNER.sdc`) do. Read each model with
-`read_liberty -max` and its early twin with `read_liberty -min`. The clock pins carry
+`read_liberty -max` and its early twin with `read_liberty -min`. The models are
+taken with the kit's sequential libraries read without the condition on the clock
+gates' falling CLK to GCLK arc, which drops that arc while `scan_en` holds the test
+enable at 1. The shift models therefore have arcs at every scan port and at the AGC
+port, as the functional ones do. The clock pins carry
 the capacitance of their own nets and first stages, without the 4 fF that the block's
 constraints add at every port.
 
@@ -53,10 +57,6 @@ with the same SRAM views.
 
 ## Limits
 
-- In shift mode OpenSTA passes no clock edge through a clock gate whose test enable is
-  held at 1, so the registers behind the root gates are unclocked there. The shift
-  models therefore have no arcs for `agc_*`, `scan_in[7:1]` and `scan_out[7:1]`, and
-  the flat timing of the block leaves the same ports untimed.
 - The clock-to-output tables are scaled to the derated arrivals at the load of the
   block's constraints (4 fF), so at other loads they follow the shape of the nominal
   table that `write_timing_model` wrote. Its clock tree path arcs are nominal too.
