@@ -24,7 +24,10 @@ gate-level runs are the gatesim check of the same sign-off, which ran each of
 the 12 runs on the synthesized and on the final netlist from three random
 start states and from all ones, and passed 24 of 24. Run 14's sign-off ended
 ``SIGNOFF PASS`` with 31 checks passed. The model tests are ``make
-model-test``, which passes 27 of 27.
+model-test``, which passes 27 of 27. Run 22 repeated the bench, mutants and
+gatesim checks on the RTL of release 1.2 (commit da88d58) with the testbench
+of commit 384a4ea: 12 of 12 runs, 29 of 30 and 19 of 20 mutants caught, and 24
+of 24 gate-level runs.
 
 Run 17, the later closing run, adds the ECO round to the flow on the same RTL
 and testbench. Its sign-off repeated the bench, mutants and gatesim checks with
@@ -239,8 +242,8 @@ on and the same sign-off and own-check figures.
        until the whole configuration has been sent again, and meanwhile scan
        starts are refused and selects get a command with no data.
      - ``+test=resets``
-     - passes for a core reset alone in the bench check and in run 14's
-       gate-level runs
+     - passes for either reset alone in run 22's bench and gatesim checks
+       (the APB reset alone with probes 30 to 41 core cycles after its fall)
    * - S5
      - A select that meets the first fold after a clear reads a channel in
        which some words are folded and the rest still hold 0, so the mean,

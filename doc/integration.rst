@@ -9,20 +9,18 @@ and the AGC, and its north edge faces the MAC and the APB bus. The function,
 ports and registers are given in the specification and the interface document.
 These notes give what the chip needs to place, feed, clock and time the block.
 
-The figures here are from run 20, the closing run of the present flow. A clean
-checkout of commit 6495f4e ran ``make signoff`` from an empty build folder, which
-takes the RTL of commit 3662fec through synthesis, placement, the clock tree,
-routing, the swap stage, the ECO round, the final stage and the views, and then
-runs the sign-off with ``signoff run`` and the project's own checks on the final
-database. Its clock tree is the fifth structure of the specification (Clock
-structure): merged clock gates copied down to their registers and beside each
-SRAM, and one tree from the port. A figure that was not read again on run 20 names
-its run. The synthesis, placement and scan-stitching databases equal run 18's byte
-for byte, so the outline, pins, grid and floorplan figures stand. Run 21, one ``make
-signoff`` from an empty build folder at commit c82b13b, which holds run 20's views,
-ended ``SIGNOFF PASS`` with every own check passing; from scan stitching on its
-databases and views equal run 20's byte for byte (SPEF and GDS but for their dates),
-so every figure here holds for run 21, the signed-off run of release 1.1.
+The figures here are from run 22, the layout of release 1.2. A clean clone of
+commit da88d58 took the RTL of release 1.2 from an empty build folder through
+synthesis, placement, the clock tree, routing, the swap stage, the ECO round, the
+final stage and the views. Its views were committed at commit e8ed850, and ``make
+signoff`` on run 22's build folder at that commit, which rebuilt no stage, ran the
+sign-off with ``signoff run`` and the project's own checks on the final database.
+Its clock tree is the fifth structure of the specification (Clock structure):
+merged clock gates copied down to their registers and beside each SRAM, and one
+tree from the port. A figure that was not read again on run 22 names its run. The
+abstract equals run 12's byte for byte, so the outline, pin and strap figures
+stand. Run 22 is not signed off: one net misses the slew limit at the fast corner
+(see `Open items`_).
 
 Outline and pins
 ----------------
@@ -87,8 +85,8 @@ origin. Each bus runs in bit order with bit 0 at the lowest coordinate.
 
 The west edge holds 163 pins, the north edge 102 and the south edge 17. The
 scan outputs are not in bit order, because the pin placer ordered them freely
-within their region. The positions are those of run 14's abstract, which is
-identical to those of runs 12 and 13.
+within their region. The positions are those of run 22's abstract, which is
+identical to run 12's.
 
 Power grid
 ----------
@@ -144,7 +142,7 @@ leaves of its budget.
      - 8.4 mV, 1.20%
      - leaves 1.80%
      - sample macro 3 of chain 1 at (246.5, 65.9) µm
-     - ``signoff`` power and ir, run 20
+     - ``signoff`` power and ir, run 22
    * - VSS
      - 18.5 mV, 2.64%
      - leaves 0.36%
@@ -153,7 +151,7 @@ leaves of its budget.
 
 The percentages are of the typical supply of 0.7 V, at which the power was
 analysed (103 mW in all). Against 3% of the slow corner's 0.63 V (18.9 mV) the
-worst rail keeps 0.3 mV. The figures are estimates, because the macro currents
+worst rail keeps 0.4 mV. The figures are estimates, because the macro currents
 come from the macros' typical-only Liberty and the specification's figures.
 
 Power
@@ -173,28 +171,28 @@ idle run, in which scans are stopped and APB is quiet.
      - total (mW)
      - source
    * - workload
-     - 17.42
-     - 85.30
-     - 102.72 (estimate)
-     - ``signoff`` power, run 20
+     - 17.51
+     - 85.31
+     - 102.82 (estimate)
+     - ``signoff`` power, run 22
    * - workload
-     - 15.10
+     - 15.20
      - 31.10
-     - 46.20 (estimate)
-     - ``make check-idle-power``, run 20
+     - 46.30 (estimate)
+     - ``make check-idle-power``, run 22
    * - idle
-     - 2.01
+     - 2.15
      - 2.84
-     - 4.85 (estimate)
-     - ``make check-idle-power``, run 20
+     - 4.99 (estimate)
+     - ``make check-idle-power``, run 22
 
 The two workload rows are separate measurements with their own activity traces.
 The sign-off charges every SRAM at least its full-load power from the
 specification, as for the static drop, while the idle-power check takes the
 macros from their Liberty alone. In the sign-off row the clock network takes
-6.07 mW and leakage 3.11 mW, macros included. In idle the clock network takes
-1.56 mW, the flops 0.28 mW and leakage about 0.32 mW. The idle standard-cell
-power is 13.31% of the workload's, within the specification's 15%. The tree
+6.16 mW and leakage 3.12 mW, macros included. In idle the clock network takes
+1.69 mW, the flops 0.28 mW and leakage about 0.32 mW. The idle standard-cell
+power is 14.14% of the workload's, within the specification's 15%. The tree
 above the merged gates runs in idle, which the trunk and root gates of runs 12
 to 18 did not (6.31% in run 18).
 
@@ -204,8 +202,8 @@ ones too. The clock then reaches only the builder's tree above the gates, the
 gates' clock pins, the free branches and the ``clk_apb`` domain.
 The free flops of ``clk_core`` are the 108 pin registers of the sample and
 sideband inputs and the 10 synchronizer flops, 118 in all (run 8 left 663 flops
-outside its root gates). The free branches hold 20 buffers in run 20, nine of
-them ``BUFx4f_ASAP7_75t_SL``, and the tree above the gates 92, 72 of them
+outside its root gates). The free branches hold 26 buffers in run 22, 16 of
+them ``BUFx4f_ASAP7_75t_SL``, and the tree above the gates 124, 105 of them
 ``BUFx4f_ASAP7_75t_SL``, because they run at the full clock rate in idle and
 are sized down as far as slew and the latest flop allow. The enables
 of the sequencer's and the registers' gates are ORs of registered terms, given
@@ -232,33 +230,36 @@ typical-only views, so their arcs are derated by 0.90 and 1.10. Setup
 uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both modes.
 
 ======================  ==========  ==========  ==========  ============================
-figure (ps), run 20     slow        typical     fast        source
+figure (ps), run 22     slow        typical     fast        source
 ======================  ==========  ==========  ==========  ============================
-setup slack, ``func``   +14.9       +232.0      +281.5      ``signoff`` slack
-setup slack, ``shift``  +353.9      +546.1      +639.6      ``signoff`` slack
-hold slack, both modes  +17.9       +10.5       +5.3        ``signoff`` slack
-clock-pin slew          not judged  43.6        not judged  ``signoff`` clocks
+setup slack, ``func``   +14.9       +243.9      +287.4      ``signoff`` slack
+setup slack, ``shift``  +372.4      +550.0      +646.1      ``signoff`` slack
+hold slack, both modes  +14.9       +9.8        +5.1        ``signoff`` slack
+clock-pin slew          not judged  54.1        not judged  ``signoff`` clocks
 ======================  ==========  ==========  ==========  ============================
 
 The worst setup and hold endpoints are flops, not macro pins, but paths to and
-from the macros rest on their typical-only views. In run 20 the worst hold slack
-is at the fast corner, +5.3 ps in both modes, from
-``g_chain[0].u_butterfly_unit/product[2][13]_reg`` to the scan input of
-``g_chain[0].u_butterfly_unit/second_high[30]_reg``. The ECO round buffers every
+from the macros rest on their typical-only views. In run 22 the worst hold slack
+is at the fast corner, +5.1 ps in both modes, from
+``g_chain[3].u_sample_bank/output_data[1][28]_reg`` to the scan input of
+``g_chain[1].u_butterfly_unit/power_pair[32]_reg``. The ECO round buffers every
 endpoint under 5 ps at either corner and no further. At the slow corner it is
-+17.9 ps, from ``g_chain[0].u_butterfly_unit/pair_upper[18]_reg`` to the scan
-input of ``g_chain[0].u_butterfly_unit/operand_y[1][10]_reg``. Both paths lie
++14.9 ps, from ``u_apb_registers/u_config_request_sync/data_out_reg`` to the scan
+input of ``u_apb_registers/config_request_seen_reg``. Both paths lie
 inside the block, so the chip's extraction of the boundary nets does not change
-them. The worst hold slack at an output port is +39.7 ps at the fast corner
-(``agc_data[15]``).
+them. The worst hold slack at an output port is +42.2 ps at the fast corner
+(``apb_prdata[30]``).
 
-The clock-pin slew at the typical corner is 43.6 ps against the sign-off's
-60 ps, and none of the 13,407 register clock pins is over. The clock-tree stage
+The clock-pin slew at the typical corner is 54.1 ps against the sign-off's
+60 ps, and none of the 13,464 register clock pins is over. The clock-tree stage
 keeps every leaf net within 32 flops and a 36 µm half-perimeter, because run 12's
 leaf nets of up to 48 flops routed to 95.8 ps with 148 pins over. No signal pin
-of run 14 is over the slew or capacitance limits. The worst signal slew is
-296.7 ps at the slow corner against 320 ps, and the swap stage took the driver
-of ``mem_done[1]`` to SLVT for slew, as in run 12.
+of run 22 is over the capacitance limits, and none is over the 320 ps slew limit
+at the slow and typical corners (worst 317.3 and 319.4 ps). At the fast corner
+24 pins of one net are over, worst 335.5 ps at
+``g_chain[2].u_sample_bank/_2031_/A2`` (see `Open items`_). The swap stage took
+two ``BUFx10`` drivers in ``g_chain[2].u_sample_bank``, that net's among them,
+to SLVT for slew.
 
 Port budgets
 ------------
@@ -332,10 +333,10 @@ larger load must be timed again.
 The inside budget is the period less the outside delay and the setup
 uncertainty. Every input but ``agc_ready`` is registered at its pin and every
 output comes from a register. ``agc_ready`` is not registered at its pin and
-drives the hold enables of the 65 flops of the command register within the
-same 491 ps. The registers on port paths sit within 27.1 ps of the mean latency
-of ``clk_core`` at the slow corner and within 26.4 ps at the fast corner
-(``signoff`` clocks, run 14).
+reaches one flop alone, the valid flop of the command register, within the
+same 491 ps. The registers on port paths sit within 24.1 ps of the mean latency
+of ``clk_core`` at the slow corner and within 26.5 ps at the fast corner
+(``signoff`` clocks, run 22).
 
 The resets and ``scan_en`` have no outside budget. Both resets are asynchronous
 and bounded inside to 941 ps from the pin to their synchronizers, without a hold
@@ -396,20 +397,19 @@ timed as the functional mode.
 chain  input           output           clock         flops  ``scan_out`` polarity
 =====  ==============  ===============  ============  =====  ======================
 0      ``scan_in[0]``  ``scan_out[0]``  ``clk_apb``   314    as shifted in
-1      ``scan_in[1]``  ``scan_out[1]``  ``clk_core``  1,870  as shifted in
-2      ``scan_in[2]``  ``scan_out[2]``  ``clk_core``  1,870  as shifted in
-3      ``scan_in[3]``  ``scan_out[3]``  ``clk_core``  1,871  inverted
-4      ``scan_in[4]``  ``scan_out[4]``  ``clk_core``  1,870  as shifted in
-5      ``scan_in[5]``  ``scan_out[5]``  ``clk_core``  1,871  inverted
-6      ``scan_in[6]``  ``scan_out[6]``  ``clk_core``  1,870  as shifted in
-7      ``scan_in[7]``  ``scan_out[7]``  ``clk_core``  1,871  inverted
+1      ``scan_in[1]``  ``scan_out[1]``  ``clk_core``  1,878  as shifted in
+2      ``scan_in[2]``  ``scan_out[2]``  ``clk_core``  1,879  inverted
+3      ``scan_in[3]``  ``scan_out[3]``  ``clk_core``  1,878  as shifted in
+4      ``scan_in[4]``  ``scan_out[4]``  ``clk_core``  1,879  inverted
+5      ``scan_in[5]``  ``scan_out[5]``  ``clk_core``  1,878  as shifted in
+6      ``scan_in[6]``  ``scan_out[6]``  ``clk_core``  1,879  inverted
+7      ``scan_in[7]``  ``scan_out[7]``  ``clk_core``  1,879  inverted
 =====  ==============  ===============  ============  =====  ======================
 
 A chain's output is inverted when its length is odd, because each scan flop
-passes its QN output on. The lengths are run 14's stitching (the same as that
-of runs 12 and 13), and a new layout can change them. The scan-shift check
-(``make check-scan-shift``) shifted 256 bits through each chain of run 14's
-final netlist, and none was broken.
+passes its QN output on. The lengths are run 22's stitching, and a new layout
+can change them. The scan-shift check (``make check-scan-shift``) shifted 256
+bits through each chain of run 22's final netlist, and none was broken.
 
 Clock entry
 -----------
@@ -425,11 +425,12 @@ are ten root gates in the RTL, one of them for the sequencer
 clock-tree stage merges each enable gate with its root gate, so that its enable is
 the AND of both, and copies every gate per quarter and per cluster of at most 128
 flops, and gives each SRAM a copy of its gate beside its clock pin. That makes
-341 gates at their registers, whose clock pins see the edge 194.4 to 223.8 ps
-after the port at the slow corner (late arrivals at the clock-tree stage of
-trial y, the committed flow). ``clk_apb`` drives the root buffer of
-its tree about 45 µm from the pin, so its port sees more wire. The block sets no
-source latency, and the constraints time both clocks from their ports.
+331 gates at their registers, whose clock pins see the edge 167.0 to 221.1 ps
+after the port at the slow corner in run 22 (late arrivals, Clock report of
+interference_scanner, Every clock gate and macro clock pin). ``clk_apb`` drives
+the root buffer of its tree over about 53 µm of routed wire from the pin. The
+block sets no source latency, and the constraints time both clocks from their
+ports.
 
 The chip's clock tree should balance the block against its mean register
 latency: the chip's clock must reach the block's port that much ahead of the
@@ -443,56 +444,57 @@ functional mode.
    :header-rows: 1
    :widths: 30 17 17 17 19
 
-   * - figure, run 20
+   * - figure, run 22
      - ``clk_core``, slow
      - ``clk_core``, fast
      - ``clk_apb``, slow
      - ``clk_apb``, fast
    * - mean register latency (ps)
-     - 231.1
-     - 153.1
-     - 86.8
-     - 59.2
+     - 236.3
+     - 157.1
+     - 87.3
+     - 59.3
    * - earliest early arrival (ps)
-     - 184.1
-     - 125.4
-     - 72.7
-     - 48.6
+     - 190.2
+     - 130.8
+     - 75.5
+     - 50.5
    * - latest late arrival, the insertion delay (ps)
-     - 290.2
-     - 188.3
-     - 104.6
-     - 74.1
+     - 286.2
+     - 197.5
+     - 98.7
+     - 68.1
    * - skew over flops and SRAM clock pins (ps)
-     - 74.6
-     - 43.6
-     - 19.1
-     - 17.5
+     - 66.1
+     - 46.7
+     - 10.2
+     - 9.4
    * - capacitance at the port (fF)
-     - 13.86
-     - 14.10
-     - 6.82
-     - 7.32
+     - 14.77
+     - 15.26
+     - 7.31
+     - 7.80
 
-At the typical corner the port registers' mean clock arrival is 179.9 ps for
-``clk_core`` and 68.5 ps for ``clk_apb`` (``signoff`` clocks, run 20). The
+At the typical corner the port registers' mean clock arrival is 184.3 ps for
+``clk_core`` and 68.7 ps for ``clk_apb`` (``signoff`` clocks, run 22). The
 capacitance is that of the block alone, pin and wire, with the Liberty's maximum
 pin capacitance, and the wire from the ``clk_core`` pin to the builder's root
 buffer gives most of it. The earliest arrivals and the skews are set by flops, and
-the SRAM clock pins lie inside the flops' window (231.3 to 263.2 ps at the slow
-corner).
+the SRAM clock pins lie inside the flops' window at the slow corner (220.1 to
+276.6 ps against the flops' 220.1 to 286.2 ps).
 
 The skew meets the specification's 80 ps at both corners and in both modes, with
-74.6 ps at the slow corner and 43.6 ps at the fast corner. The swap stage has a
+66.1 ps at the slow corner and 46.7 ps at the fast corner. The swap stage has a
 skew pass that takes the earliest flop or SRAM clock pin, swaps the highest cell on
 its clock path whose loads all stay clear of the latest pin to the next slower
 threshold-voltage flavour, and repeats until the skew at the slow corner is within
 76 ps. The flavours share footprint and pins, so the routed wires stay as they are.
-In run 20 the skew was within 76 ps before the pass, so it made no swap.
+In run 22 the skew was within 76 ps before the pass, so it made no swap.
 
-The insertion delay is 290.2 ps at the slow corner and 188.3 ps at the fast
-corner in both modes, against the specification's 350 ps. The latest flops sit
-behind ``u_gate_capture/u_icg_c10_g2``, a copy of the capture gate.
+The insertion delay is 286.2 ps at the slow corner and 197.5 ps at the fast
+corner in both modes, against the specification's 350 ps. At the slow corner the
+latest flops sit behind ``u_power_fold/_13502__q2``, a copy of a merged gate of
+the power fold, and at the fast corner on the free branches.
 
 Views
 -----
@@ -500,8 +502,8 @@ Views
 ``make views`` writes the hand-off views from the final database, each in an
 OpenROAD session of its own. The LEF abstract and the Liberty models are committed
 in ``views/``, and ``signoff run`` compares them with the rebuilt ones at every
-full run. The committed views were written by run 20, a clean checkout of the flow
-of commit 6495f4e, and run 21 rebuilt them equal from an empty build folder. The
+full run. The committed views were written by run 22, a clean clone of commit
+da88d58, and the sign-off found them equal to run 22's rebuilt views. The
 abstract is identical to run 12's.
 
 .. list-table::
@@ -533,18 +535,18 @@ abstract is identical to run 12's.
 
 ``make check-views`` times the block as its LEF and Liberty in a wrapper at every
 mode and corner and holds each port's slack to the flat timing of the routed design
-within the larger of 1% of the period and 2 ps (9.41 ps). It passes on run 14's
+within the larger of 1% of the period and 2 ps (9.41 ps). It passes on run 22's
 views. The worst difference in each view is:
 
 =====  ==========  ===================  ==================  =======================
 mode   corner      slacks compared      worst difference    port
 =====  ==========  ===================  ==================  =======================
-func   slow        504                  +0.50 ps            ``fe_data[73]``, setup
-func   typical     504                  +0.51 ps            ``fe_data[73]``, setup
-func   fast        504                  +0.53 ps            ``fe_data[73]``, setup
-shift  slow        382                  +0.50 ps            ``fe_data[73]``, setup
-shift  typical     382                  +0.52 ps            ``fe_data[73]``, setup
-shift  fast        382                  +0.53 ps            ``fe_data[73]``, setup
+func   slow        504                  +0.80 ps            ``agc_ready``, setup
+func   typical     504                  +0.81 ps            ``agc_ready``, setup
+func   fast        504                  +0.83 ps            ``agc_ready``, setup
+shift  slow        536                  +0.80 ps            ``agc_ready``, setup
+shift  typical     536                  +0.81 ps            ``agc_ready``, setup
+shift  fast        536                  +0.83 ps            ``agc_ready``, setup
 =====  ==========  ===================  ==================  =======================
 
 Run 12's views failed the check in three views, worst +13.03 ps at
@@ -580,18 +582,23 @@ What the views do not cover:
 Open items
 ----------
 
-No item of run 20 that concerns the chip stands open. The ``clk_core`` insertion
-delay, which runs 12 to 18 missed (424.3 ps at the slow corner in run 18), is
-290.2 ps at the slow corner and 188.3 ps at the fast corner, and the skew is 74.6
-ps and 43.6 ps.
+Run 22 misses one limit of the sign-off. At the fast corner, in both modes, 24
+load pins of one net, ``g_chain[2].u_sample_bank/net11515``, are over the 320 ps
+slew limit, worst 335.5 ps at ``g_chain[2].u_sample_bank/_2031_/A2``. The net is a
+read select of 50 loads behind a ``BUFx10_ASAP7_75t_SL`` whose output slew is
+28.8 ps, so the transition builds in the routed wire. The net lies inside the
+block and touches no port. The fix has not run yet, and the block is not signed
+off until a layout with it passes.
 
-The full ``signoff run`` on run 20's final database passed 29 checks and failed
-``rebuilt`` only, because the committed views were run 18's. With run 20's views
-committed, ``make signoff`` on the same build folder, whose stages were all up to
-date, ended ``SIGNOFF PASS`` with 31 checks passed and every own check passing. The comparison of the RTL
-with the final netlist proves every register, output, clock, reset and macro input
-equal, every scan input has a buffer at its pin, and no signal or register clock
-pin is over the limits. Run 21, one ``make signoff`` from an empty build folder at
-commit c82b13b, which holds these views, ended ``SIGNOFF PASS`` with 30 checks passed
-and every own check passing, and ``signoff run --release`` on its build folder ended
-``SIGNOFF PASS`` with 31 checks passed: the block is signed off.
+``make signoff`` on run 22's build folder at commit e8ed850 ended ``SIGNOFF FAIL``:
+``electrical`` failed on that net alone, and 28 checks passed, ``rebuilt`` among
+them, so the committed views are run 22's. ``lock`` was not applicable only
+because the clone lacked the lock folder. With the miss in the pending list and
+the lock folder in place, ``signoff run`` at commit b5b63e3 on the same build
+folder ended ``SIGNOFF OPEN`` with 30 checks passed and ``electrical`` open.
+Every own check passed. The comparison
+of the RTL with the final netlist proves every register, output, clock, reset and
+macro input equal, every port has a buffer at its pin, and no register clock pin
+is over the slew limit. The ``clk_core`` insertion delay, which runs 12 to 18
+missed (424.3 ps at the slow corner in run 18), is 286.2 ps at the slow corner
+and 197.5 ps at the fast corner, and the skew is 66.1 ps and 46.7 ps.

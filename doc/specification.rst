@@ -448,7 +448,7 @@ Most of the remaining power is
 leakage, so SLVT cells (at most 25% of cells) are used only on paths that need
 them. The ratio is taken from the scan and idle intervals of the workload run.
 
-The sequencer (314 flops) and the core end of the APB registers (233 flops: the
+The sequencer (339 flops) and the core end of the APB registers (233 flops: the
 configuration copy, the indirect-access engine and the core ends of the handshakes
 and event toggles) have a root gate each. Each enable is the OR of the terms listed
 below. Each term is a condition under which some flop behind the gate can take a

@@ -209,3 +209,13 @@ before the clock tree the clocks are ideal.
      - 0
      - 15,506 standard cells
      - Run 21: the signed-off run of release 1.1
+   * - 22
+     - da88d58, RTL of release 1.2 (clean clone, one ``make signoff``; sign-off again at e8ed850 and b5b63e3)
+     - GDS, full sign-off, ``SIGNOFF OPEN`` on the FF slew of one net
+     - +14.9
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 15,597 standard cells
+     - Run 22: the layout of release 1.2

@@ -8,51 +8,45 @@ names the receive channel, it returns a gain backoff and up to four notch
 positions to the AGC within 24 cycles. It is a flat ASAP7 block at 1.0625 GHz
 with 22 SRAM macros and about 111,000 standard cells after routing (run 20).
 
-![routed layout of run 20, equal to run 21's](runs/final.png)
+![routed layout of run 22](runs/final.png)
 
-The block is **signed off**. Run 21 is one `make -j2 signoff
-SIGNOFF_FLAGS=--record` with 8 threads in a fresh clone of commit c82b13b, whose
-build folder started empty and whose committed views are run 20's, with no step
-by hand (record of run 21 in `runs/`). Its `signoff run` ended `SIGNOFF PASS`
-with 30 checks passed in both modes (frozen, antenna, levels and record not
-applicable), and every own check passed: "own checks open: none; failed:
-none". `signoff run --release` on its build folder then ended `SIGNOFF PASS`
-with 31 checks passed. `signoff/pending` is empty. Release 1.1 (tag
-`v1.1`) hands this design to chip integration.
+Release 1.2 mends four RTL defects against the specification and the interface
+document, and its shift-mode views now have arcs at every scan port and at the
+AGC port. Its layout, run 22, is **not signed off**. `signoff run` passes every
+check in both modes but one: electrical, where 24 load pins of one routed net
+in the sample bank of chain 2 exceed the FF libraries' 320 ps slew limit (worst
+335.5 ps). The miss stands in `signoff/pending`, so the run ends `SIGNOFF
+OPEN`, and every own check passes. Run 22 is one `make -j2 signoff` with 8
+threads in a fresh clone of commit da88d58 with an empty build folder; its
+sign-off was run again on the same build folder at commit e8ed850, which holds
+run 22's views and the new testbench and rebuilt no stage, and at commit
+b5b63e3, which adds the pending row (record of run 22 in `runs/`).
 
-Run 21 builds run 14's RTL (commit 3662fec) through the flow of commit 6495f4e,
-whose clock tree is the fifth attempt at the insertion delay (records of runs 19
-and 20). From scan stitching on, its databases equal run 20's byte for byte, and
-so do its views and GDS (the SPEF and GDS but for their date fields) and its
-recorded figures, so
-the figures below are run 20's, read again in run 21: `make check-clock` reads
-290.2 ps of insertion delay at SS against 350, and `make check-idle-power`
-13.31% against 15%. Release 1.0 (tag `v1.0`, commit 1ffc55e, run 14) stays
-buildable from its tag.
+Release 1.1 (tag `v1.1`, commit 707f406, run 21) is the last signed-off
+layout, and release 1.0 (tag `v1.0`, commit 1ffc55e, run 14) stays buildable
+from its tag.
 
 ## Targets
 
-The figures are run 20's, which run 21, the signed-off run, gave again from
-an empty folder (see the opening paragraph), checked by `signoff run` with
-every check in both modes and by the own checks on the same final database
-(the records of runs 20 and 21 in `runs/`). Slow is SS, 0.63 V,
-100 C; fast is FF.
+The figures are run 22's, checked by `signoff run` with every check in both
+modes and by the own checks on the same final database (record of run 22 in
+`runs/`). Slow is SS, 0.63 V, 100 C; fast is FF.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
-| clock period | 0.941 ns (1.0625 GHz) | setup slack +14.9 ps at SS (func), +353.9 ps (shift) | `signoff` slack | met |
-| hold | 0 ps | +17.9 ps at SS, +10.5 ps at TT and +5.3 ps at FF, in both modes | `signoff` slack | met |
+| clock period | 0.941 ns (1.0625 GHz) | setup slack +14.9 ps at SS (func), +372.4 ps (shift) | `signoff` slack | met |
+| hold | 0 ps | +14.9 ps at SS, +9.8 ps at TT and +5.1 ps at FF, in both modes | `signoff` slack | met |
 | transform time a chain | 11,500 cycles | 11,279 | `+test=workload`, `FIGURE fft_cycles` | met |
 | select to command | 24 cycles | 16, also for selects in the cycles in which the idle gates close | `+test=workload`, `+test=idle` | met |
-| clock skew, flops and SRAM clock pins | 80 ps | 74.6 ps slow, 43.6 ps fast | `make check-clock` | met |
-| clock insertion delay | 350 ps | 290.2 ps slow, 188.3 ps fast | `make check-clock` | met |
-| clock-pin slew at typical | 60 ps | 43.6 ps | `signoff` clocks | met |
+| clock skew, flops and SRAM clock pins | 80 ps | 66.1 ps slow, 46.7 ps fast | `make check-clock` | met |
+| clock insertion delay | 350 ps | 286.2 ps slow, 197.5 ps fast | `make check-clock` | met |
+| clock-pin slew at typical | 60 ps | 54.1 ps | `signoff` clocks | met |
 | static IR drop | 3% per rail | 2.64% VSS, 1.20% VDD, every SRAM at its specification power, each bump taken as its pad | `signoff` ir | met |
-| power, workload | none | 102.7 mW at TT, 85.3 mW of it in the SRAMs at their specification power | `signoff` power | recorded |
-| idle power, standard cells | 15% of the workload's | 13.31% (2.01 against 15.10 mW at TT) | `make check-idle-power` | met |
-| hold buffers | 10% of cell area | 2.25% | `make check-hold-buffers` | met |
-| SLVT share | 25% of cells | 8.85% | `make check-slvt` | met |
-| starting utilization | 54% | 54.10% | `make check-layout` | met |
+| power, workload | none | 102.8 mW at TT | `signoff` power | recorded |
+| idle power, standard cells | 15% of the workload's | 14.14% | `make check-idle-power` | met |
+| hold buffers | 10% of cell area | 2.60% | `make check-hold-buffers` | met |
+| SLVT share | 25% of cells | 8.84% | `make check-slvt` | met |
+| starting utilization | 54% | 54.18% | `make check-layout` | met |
 | die area | 55,800 µm² | 55,798.2 µm² | `signoff` goals | met |
 | aspect ratio | 2:1 | 1.18 | `make check-layout` | met |
 | routing layers | M7 at most | M7 | `signoff` routing, `make check-layout` | met |
@@ -62,22 +56,27 @@ every check in both modes and by the own checks on the same final database
 | mutants | 85% of 30, 70% of 20 | 96.7%, 95.0% | `signoff` mutants | met |
 | coverage | 90% lines and branches | 99.7%, 98.4% | `signoff` coverage | met |
 | RTL against netlist | every register proved | all registers and outputs proved on the final netlist | `signoff` rtl | met |
-| port buffers and data slew | every switching port; Liberty's limits | every port buffered; no pin over the limits | `signoff` electrical | met |
-| idle gates exact | every gated flop | proved for the sequencer (314 flops) and the register block (233) | `make idle-gate-check` | met |
-| hand-off views against flat timing | 1% of the period or 2 ps (9.41 ps) | +2.86 ps at `agc_ready` (setup), 504 slacks in each func view and 382 in each shift view | `make check-views` | met |
+| port buffers and data slew | every switching port; Liberty's limits | every port buffered; 24 pins of one net over the FF slew limit, worst 335.5 ps against 320 | `signoff` electrical | missed, pending |
+| idle gates exact | every gated flop | proved for the sequencer (339 flops) and the register block (233) | `make idle-gate-check` | met |
+| hand-off views against flat timing | 1% of the period or 2 ps (9.41 ps), every port timed in both modes | +0.83 ps at `agc_ready` (setup, fast), 504 slacks in each func view and 536 in each shift view | `make check-views` | met |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface document, the integration notes and
 the review table (`doc/`); the bit-exact reference model (`model/`); the RTL
-of every unit (`rtl/`, frozen but for the idle gates); the testbench with
+of every unit (`rtl/`, frozen but for the idle gates and the mends of release 1.2); the testbench with
 twelve runs (`tb/`); the bank-map proof (`tests/bank_map_check`) and the
 idle-gate proof (`tests/idle_gate`); constraints for the functional and
 scan-shift modes (`constraints/`); the flow from synthesis to GDS and the
 hand-off views (`flow/`); the own checks.
 
-Open: no target. `signoff/pending` is empty, and run 21 signed the block off
-from an empty build folder. The weaknesses below stay listed.
+Open: the slew limit at FF on one routed net, `g_chain[2].u_sample_bank/net11515`
+(its row in `signoff/pending`). The net is a read select with 50 loads behind
+a `BUFx10_ASAP7_75t_SL` whose output slew is 28.8 ps, so the transition builds
+in the routed wire; repair at global route saw it within the limit, and the
+swap stage's database reads the same 335.5 ps. The fix, a buffer that the ECO
+round inserts at the loads over the limit, was not run to its end before this
+landing. The weaknesses below stay listed.
 
 The clock tree was restructured after run 18, whose insertion delay of 424.3 ps
 at SS split 41.9 ps at the port, 137.8 ps in the four-inverter trunk (late
@@ -90,11 +89,11 @@ from the port and sizes it down for idle power (records of runs 19 and 20). Run
 20's latest path is 59.6 ps at the port and first buffer, 143.8 ps in the
 builder's levels, 45.9 ps in the merged gate and 40.9 ps at the leaf.
 
-Skew meets the specification at both corners (74.6 ps at SS, 43.6 ps at FF in
-run 20). The swap stage lifts the clock branches that routing left early by
+Skew meets the specification at both corners (66.1 ps at SS, 46.7 ps at FF in
+run 22). The swap stage lifts the clock branches that routing left early by
 taking cells on their clock paths to slower flavours, which keeps every wire as
-routed (record of run 14). In run 20 the skew was already within its 76 ps, so
-no branch was lifted.
+routed (record of run 14). In runs 20 and 22 the skew was already within its 76 ps,
+so no branch was lifted.
 
 `make eco` is now in the default flow (records of runs 15, 17 and 18). The
 round buffers the hold endpoints under 5 ps at either corner (28 buffers at 24
@@ -111,11 +110,15 @@ database.
 
 Known weaknesses:
 
-- Hold margin is 5.3 ps at FF in run 20, the ECO round's margin; before the
-  round the swap stage left 3.4 ps at FF.
-- Skew at SS is 74.6 ps in run 20, 5.4 ps inside the specification's 80 ps.
+- Hold margin is 5.1 ps at FF in run 22, the ECO round's margin; before the
+  round the swap stage left 3.0 ps at FF.
+- Skew at SS is 66.1 ps in run 22, 13.9 ps inside the specification's 80 ps.
+- The clock-pin slew at TT is 54.1 ps in run 22 against 60 (43.6 ps in run
+  20), and idle standard-cell power is 14.14% against 15% (13.31% in run 20).
 - The ECO round took 65 minutes in run 17, 93 in run 18 on the same
-  databases (whose router passes ran about 1.4 times slower) and 25 in run 20, since
+  databases (whose router passes ran about 1.4 times slower), 25 in run 20 and
+  60 in run 22 (seven passes, whose checks read 13, 7, 9, 1, 1, 3 and 0
+  violations), since
   every pass routes all of its nets again and checks them. Its blocks stand in for a rule
   that the router does not hold against special wires; the round's own check
   near the new wires and sign-off's routing check over the die are what show
@@ -127,7 +130,8 @@ Known weaknesses:
   might not be undone. Run 20's synthesis, placement and scan-stitching
   databases equal run 18's byte for byte; run 21's placement has the cell
   in the orientation of runs 14 and 17 again, and its scan-stitching
-  database and every later one equal run 20's.
+  database and every later one equal run 20's. Run 22, on new RTL, was run
+  once, so its repeatability was not checked.
 - The clock tree's second-level nets reach loads up to 86 µm from their
   drivers, and the leaf-level buffers see up to 110 ps of slew at their inputs
   at SS in trial y (review row T14). Sizing cannot lower these, and the nets
@@ -164,11 +168,15 @@ they equal the rebuilt ones. The rest stays in `build/views`.
 | netlist | `build/views/interference_scanner.v` |
 | parasitics per corner | `build/views/interference_scanner_CORNER.spef` |
 | constraints of each mode as the block uses them | `build/views/func.sdc`, `shift.sdc` |
-| clock report for integration | Clock report of interference_scanner in `doc/`, from `make check-clock` on run 20's final database |
+| clock report for integration | Clock report of interference_scanner in `doc/`, from `make check-clock` on run 22's final database |
 
 `make check-views` times the block as its LEF and Liberty in a wrapper at
 every mode and corner, and holds each port's slack to the flat timing of the
-routed design within the larger of 1% of the period and 2 ps. The
+routed design within the larger of 1% of the period and 2 ps. The timing
+models and the flat side of that check read the kit's sequential libraries
+without the clock gates' `(ENA) + (!ENA * SE)` arc condition, which would drop
+the gates' arc while `scan_en` holds the test enable at 1, and the check fails
+a port that the shift timing leaves untimed. The
 integration notes give the pin map, the grid and its assumed feed, power,
 corners, port budgets, resets, scan and the clock entry.
 
@@ -181,7 +189,14 @@ RTL change was made after freeze, in commit 3662fec: the sequencer and the
 core end of the APB registers (314 and 233 flops) each got a root clock gate.
 Its reason is the idle-power report, where these flops ran at the full rate in
 idle (run 10's tree at 17.81% of the workload's standard-cell power, against
-15%). Since run 19 the clock-tree stage merges each enable gate that
+15%). Release 1.2 (commit da88d58) changes the RTL of four units, each for a
+testbench run that fails on release 1.1: the sequencer holds the averaging
+weight, spur threshold and age limit from the end of each capture and owes the
+clear and band change of a start dropped before its capture begins
+(`+test=spur_ageing`, `+test=band_change`), the planner takes the notch
+threshold and backoff reference when it takes up a select (`+test=idle`), and
+the core configuration is not valid while an APB reset alone is seen in the
+core (`+test=resets`). Since run 19 the clock-tree stage merges each enable gate that
 synthesis adds with its root gate, the merged gate taking the AND of both
 enables, and copies gates per cluster and per SRAM. The RTL is unchanged. The
 reason is the insertion delay in the clock report, where the two gates and
@@ -246,7 +261,7 @@ added the later ones).
 | `check-layout` | `signoff/scripts/layout_check.tcl` | utilization, aspect ratio, pin sides, macro orientation and routing layers of the final layout |
 | `check-scan-shift` | `tests/scan_shift` | shift through all eight chains on the final netlist in Icarus |
 | `check-reset-xcheck` | `tests/reset_xcheck` | no control output unknown after reset, four-state, in Icarus |
-| `check-views` | `signoff/scripts/view_timing.tcl` | every port's slack in the views against the flat timing, each mode and corner |
+| `check-views` | `signoff/scripts/view_timing.tcl` | every port's slack in the views against the flat timing, each mode and corner, and every scan and functional data port timed in shift mode |
 
 The SDC sets no transition limit on the clock paths, so there is no own
 clock-pin slew check; `signoff`'s clocks check holds clock pins to 60 ps at
@@ -262,6 +277,25 @@ with its built-in slang front end, Verilator, Icarus Verilog, KLayout and
 Python 3 with NumPy.
 
 ## Release notes
+
+Release 1.2 is not tagged yet. Its layout, run 22, is **not signed off**, and
+release 1.1 stays the signed-off hand-off.
+
+- RTL: the four mends named in "RTL freeze", each with a testbench run that
+  fails on release 1.1 and passes on release 1.2 (testbench of commit
+  384a4ea). The bench, coverage, mutants and gatesim checks pass on run 22.
+- Views: the shift-mode models have arcs at `scan_in[7:1]`, `scan_out[7:1]`
+  and the AGC port (536 slacks compared in each shift view against 382
+  before), and `make check-views` fails a port that the shift timing leaves
+  untimed (seen to fail on run 22's database with the kit's libraries read
+  unchanged: 77 ports untimed in shift at SS). The committed views are run
+  22's.
+- `signoff run` on run 22's build folder at commit b5b63e3 ends `SIGNOFF
+  OPEN`: electrical misses the FF slew limit on one net (pending), and every
+  other check passes. Every own check passes.
+- Other figures: setup +14.9 ps at SS, hold +5.1 ps at FF, skew 66.1 ps,
+  insertion delay 286.2 ps, idle power 14.14%, IR 2.64% VSS, views within
+  0.83 ps of flat timing.
 
 Release 1.1 (tag `v1.1`) hands the block to chip integration from run 21, with
 the design **signed off**.
