@@ -101,7 +101,7 @@ $(ECO_ODB): $(SWAP_ODB) $(ECO_DIR)/inputs.sha256
 	INPUT_DB=$(SWAP_ODB) INPUT_SPEF=$(SWAP_DIR)/routed.spef HOLD_LISTS="$(ECO_MODES:%=$(@D)/hold_%.txt)" \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OUTPUT_DB=$(@D)/placed.odb SDC_FILE=$(FLOW_SDC) REPORTS_DIR=$(@D) \
 	  $(ECO_LISTS) $(call openroad,flow/scripts/eco.tcl,$(@D)/eco.log)
-	grep -E "^([0-9]+ (hold|input|nets)|hold (endpoint left|buffers )|buffers inserted|nothing to mend)" $(@D)/eco.log
+	grep -E "^([0-9]+ (hold|input|nets|slew)|hold (endpoint left|buffers )|slew buffer|buffers inserted|nothing to mend)" $(@D)/eco.log
 	rm -f $(@D)/blocks.txt; : > $(@D)/extra_freed.txt
 	for round in $(ECO_ROUNDS); do \
 	  INPUT_DB=$(@D)/placed.odb OUTPUT_DB=$(@D)/hidden.odb ECO_WINDOW=$(ECO_WINDOW) ECO_SPAN=$(ECO_SPAN) $(ECO_LISTS) \

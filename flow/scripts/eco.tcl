@@ -141,6 +141,43 @@ if {[llength $hold_buffers] > 0} {
 foreach entry $short {
   utl::report "hold endpoint left under the margin: $entry"
 }
+
+# slew in the routed wires
+# A long net can pass repair_design at global route and still build its transition
+# in the routed wire (run 22: 335 ps at FF on a sample-bank read select of 50 loads,
+# behind a driver with 29 ps at its output). The loads over the limit at either
+# corner get a buffer of their own at their centre, and the net is routed again.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set slew_report [sta::redirect_string_end]
+set slew_loads {}
+foreach line [split $slew_report \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name slack]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} {
+      utl::error FLW 96 "slew violation at $name, which is not a load pin"
+    }
+    dict set slew_loads [get_full_name [get_nets -of_objects $pin]] $name 1
+  }
+}
+set slew_buffers {}
+dict for {net loads} $slew_loads {
+  set pins [get_pins [dict keys $loads]]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    set x [expr {$x + double([$box xMin]) / $units}]
+    set y [expr {$y + double([$box yMin]) / $units}]
+  }
+  set count [llength $pins]
+  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name slew -net_name net_slew]
+  lappend slew_buffers [sta::sta_to_db_inst $buffer]
+  utl::report "slew buffer [[lindex $slew_buffers end] getName] takes $count loads of $net"
+}
+utl::report "[llength $slew_buffers] slew buffers"
+set buffers [concat $buffers $slew_buffers]
 report_slack "buffers inserted, new nets unrouted"
 
 # Writes the lists that eco_hide.py reads: the new cells, and the nets that lost their
