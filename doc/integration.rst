@@ -9,18 +9,22 @@ and the AGC, and its north edge faces the MAC and the APB bus. The function,
 ports and registers are given in the specification and the interface document.
 These notes give what the chip needs to place, feed, clock and time the block.
 
-The figures here are from run 22, the layout of release 1.2. A clean clone of
-commit da88d58 took the RTL of release 1.2 from an empty build folder through
-synthesis, placement, the clock tree, routing, the swap stage, the ECO round, the
-final stage and the views. Its views were committed at commit e8ed850, and ``make
-signoff`` on run 22's build folder at that commit, which rebuilt no stage, ran the
-sign-off with ``signoff run`` and the project's own checks on the final database.
+The figures here are from runs 22 and 23, the layouts of release 1.2. A clean
+clone of commit da88d58 took the RTL of release 1.2 from an empty build folder
+through synthesis, placement, the clock tree, routing, the swap stage, the ECO
+round, the final stage and the views (run 22). Run 23 took run 22's build folder
+from the swap stage on, through the ECO round with its slew buffer (commit
+38ac529), the final stage and the views. Its views were committed at commit
+83b374e, and ``make signoff`` on run 23's build folder at that commit, which
+rebuilt no stage, ran the sign-off with ``signoff run`` and the project's own
+checks on the final database. Every figure that both runs read is equal but the
+``clk_core`` insertion delay and skew at the slow corner, 286.4 ps and 66.3 ps in
+run 23 (286.2 ps and 66.1 ps in run 22), and the slew at the fast corner.
 Its clock tree is the fifth structure of the specification (Clock structure):
 merged clock gates copied down to their registers and beside each SRAM, and one
 tree from the port. A figure that was not read again on run 22 names its run. The
 abstract equals run 12's byte for byte, so the outline, pin and strap figures
-stand. Run 22 is not signed off: one net misses the slew limit at the fast corner
-(see `Open items`_).
+stand. Run 23 is signed off (see `Open items`_).
 
 Outline and pins
 ----------------
@@ -256,10 +260,10 @@ keeps every leaf net within 32 flops and a 36 µm half-perimeter, because run 12
 leaf nets of up to 48 flops routed to 95.8 ps with 148 pins over. No signal pin
 of run 22 is over the capacitance limits, and none is over the 320 ps slew limit
 at the slow and typical corners (worst 317.3 and 319.4 ps). At the fast corner
-24 pins of one net are over, worst 335.5 ps at
-``g_chain[2].u_sample_bank/_2031_/A2`` (see `Open items`_). The swap stage took
-two ``BUFx10`` drivers in ``g_chain[2].u_sample_bank``, that net's among them,
-to SLVT for slew.
+24 load pins of one net, ``g_chain[2].u_sample_bank/net11515``, were over in run
+22 (worst 335.5 ps), because the transition built in its routed wire. The ECO
+round gives loads over the limit a buffer at their centre and routes their nets
+again, and in run 23 no signal pin is over the limits at any corner.
 
 Port budgets
 ------------
@@ -481,17 +485,17 @@ capacitance is that of the block alone, pin and wire, with the Liberty's maximum
 pin capacitance, and the wire from the ``clk_core`` pin to the builder's root
 buffer gives most of it. The earliest arrivals and the skews are set by flops, and
 the SRAM clock pins lie inside the flops' window at the slow corner (220.1 to
-276.6 ps against the flops' 220.1 to 286.2 ps).
+276.6 ps against the flops' 220.1 to 286.4 ps).
 
 The skew meets the specification's 80 ps at both corners and in both modes, with
-66.1 ps at the slow corner and 46.7 ps at the fast corner. The swap stage has a
+66.3 ps at the slow corner and 46.7 ps at the fast corner. The swap stage has a
 skew pass that takes the earliest flop or SRAM clock pin, swaps the highest cell on
 its clock path whose loads all stay clear of the latest pin to the next slower
 threshold-voltage flavour, and repeats until the skew at the slow corner is within
 76 ps. The flavours share footprint and pins, so the routed wires stay as they are.
 In run 22 the skew was within 76 ps before the pass, so it made no swap.
 
-The insertion delay is 286.2 ps at the slow corner and 197.5 ps at the fast
+The insertion delay is 286.4 ps at the slow corner and 197.5 ps at the fast
 corner in both modes, against the specification's 350 ps. At the slow corner the
 latest flops sit behind ``u_power_fold/_13502__q2``, a copy of a merged gate of
 the power fold, and at the fast corner on the free branches.
@@ -502,8 +506,8 @@ Views
 ``make views`` writes the hand-off views from the final database, each in an
 OpenROAD session of its own. The LEF abstract and the Liberty models are committed
 in ``views/``, and ``signoff run`` compares them with the rebuilt ones at every
-full run. The committed views were written by run 22, a clean clone of commit
-da88d58, and the sign-off found them equal to run 22's rebuilt views. The
+full run. The committed views were written by run 23, and the sign-off found them
+equal to run 23's rebuilt views. The
 abstract is identical to run 12's.
 
 .. list-table::
@@ -535,7 +539,7 @@ abstract is identical to run 12's.
 
 ``make check-views`` times the block as its LEF and Liberty in a wrapper at every
 mode and corner and holds each port's slack to the flat timing of the routed design
-within the larger of 1% of the period and 2 ps (9.41 ps). It passes on run 22's
+within the larger of 1% of the period and 2 ps (9.41 ps). It passes on run 23's
 views. The worst difference in each view is:
 
 =====  ==========  ===================  ==================  =======================
@@ -582,23 +586,12 @@ What the views do not cover:
 Open items
 ----------
 
-Run 22 misses one limit of the sign-off. At the fast corner, in both modes, 24
-load pins of one net, ``g_chain[2].u_sample_bank/net11515``, are over the 320 ps
-slew limit, worst 335.5 ps at ``g_chain[2].u_sample_bank/_2031_/A2``. The net is a
-read select of 50 loads behind a ``BUFx10_ASAP7_75t_SL`` whose output slew is
-28.8 ps, so the transition builds in the routed wire. The net lies inside the
-block and touches no port. The fix has not run yet, and the block is not signed
-off until a layout with it passes.
-
-``make signoff`` on run 22's build folder at commit e8ed850 ended ``SIGNOFF FAIL``:
-``electrical`` failed on that net alone, and 28 checks passed, ``rebuilt`` among
-them, so the committed views are run 22's. ``lock`` was not applicable only
-because the clone lacked the lock folder. With the miss in the pending list and
-the lock folder in place, ``signoff run`` at commit b5b63e3 on the same build
-folder ended ``SIGNOFF OPEN`` with 30 checks passed and ``electrical`` open.
+No item of run 23 that concerns the chip stands open. ``make signoff`` on run 23's
+build folder at commit 83b374e ended ``SIGNOFF PASS`` with 30 checks passed in
+both modes, ``rebuilt`` among them, so the committed views are run 23's.
 Every own check passed. The comparison
 of the RTL with the final netlist proves every register, output, clock, reset and
 macro input equal, every port has a buffer at its pin, and no register clock pin
 is over the slew limit. The ``clk_core`` insertion delay, which runs 12 to 18
-missed (424.3 ps at the slow corner in run 18), is 286.2 ps at the slow corner
-and 197.5 ps at the fast corner, and the skew is 66.1 ps and 46.7 ps.
+missed (424.3 ps at the slow corner in run 18), is 286.4 ps at the slow corner
+and 197.5 ps at the fast corner, and the skew is 66.3 ps and 46.7 ps.

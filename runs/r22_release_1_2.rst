@@ -41,8 +41,7 @@ round hid the net and left its wire as routed.
 The fix in preparation is a step of the ECO round that reads the routed slew
 violators and gives the loads over the limit on each net a buffer at their centre,
 so that the round routes both nets again. On run 22's swap database it inserts one
-``BUFx4f_ASAP7_75t_R`` for the 24 loads. It was not run to its end before this
-record.
+``BUFx4f_ASAP7_75t_R`` for the 24 loads. Run 23 ran it (record of run 23).
 
 Stage times
 -----------

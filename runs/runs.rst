@@ -219,3 +219,13 @@ before the clock tree the clocks are ideal.
      - 0
      - 15,597 standard cells
      - Run 22: the layout of release 1.2
+   * - 23
+     - 38ac529, RTL of release 1.2 (run 22's build folder from the swap stage; sign-off at 83b374e)
+     - GDS, full sign-off with the ECO round's slew buffer, ``SIGNOFF PASS``
+     - +14.9 signed off
+     - 0.0
+     - +5.1 signed off
+     - 0
+     - 0
+     - 15,597 standard cells
+     - Run 23: the slew buffer of the ECO round

@@ -8,29 +8,32 @@ names the receive channel, it returns a gain backoff and up to four notch
 positions to the AGC within 24 cycles. It is a flat ASAP7 block at 1.0625 GHz
 with 22 SRAM macros and about 111,000 standard cells after routing (run 20).
 
-![routed layout of run 22](runs/final.png)
+![routed layout of run 22; run 23 adds one buffer](runs/final.png)
 
-Release 1.2 mends four RTL defects against the specification and the interface
-document, and its shift-mode views now have arcs at every scan port and at the
-AGC port. Its layout, run 22, is **not signed off**. `signoff run` passes every
-check in both modes but one: electrical, where 24 load pins of one routed net
-in the sample bank of chain 2 exceed the FF libraries' 320 ps slew limit (worst
-335.5 ps). The miss stands in `signoff/pending`, so the run ends `SIGNOFF
-OPEN`, and every own check passes. Run 22 is one `make -j2 signoff` with 8
-threads in a fresh clone of commit da88d58 with an empty build folder; its
-sign-off was run again on the same build folder at commit e8ed850, which holds
-run 22's views and the new testbench and rebuilt no stage, and at commit
-b5b63e3, which adds the pending row (record of run 22 in `runs/`).
+The block is **signed off** at release 1.2, which mends four RTL defects against
+the specification and the interface document and gives the shift-mode views
+arcs at every scan port and at the AGC port. Run 22 laid out the RTL of release
+1.2 in one `make -j2 signoff` with 8 threads from a fresh clone of commit
+da88d58 with an empty build folder, and missed only the FF slew limit on one
+routed net (record of run 22 in `runs/`). Run 23 took run 22's build folder
+from the swap stage on, through the ECO round with a slew buffer for that net
+(commit 38ac529), the final stage and the views. `make signoff` on run 23's
+build folder at commit 83b374e, which holds its views and rebuilt no stage,
+ended `SIGNOFF PASS` with 30 checks passed in both modes (frozen, antenna,
+levels and record not applicable), and every own check passed: "own checks
+open: none; failed: none" (record of run 23). `signoff/pending` is empty. No
+clean-checkout `make signoff` has run at the release commit; its stages up to
+the swap stage are run 22's, whose inputs are equal.
 
-Release 1.1 (tag `v1.1`, commit 707f406, run 21) is the last signed-off
-layout, and release 1.0 (tag `v1.0`, commit 1ffc55e, run 14) stays buildable
+Release 1.1 (tag `v1.1`, commit 707f406, run 21) stays buildable from its
+tag, and so does release 1.0 (tag `v1.0`, commit 1ffc55e, run 14) stays buildable
 from its tag.
 
 ## Targets
 
-The figures are run 22's, checked by `signoff run` with every check in both
-modes and by the own checks on the same final database (record of run 22 in
-`runs/`). Slow is SS, 0.63 V, 100 C; fast is FF.
+The figures are run 23's, checked by `signoff run` with every check in both
+modes and by the own checks on the same final database (records of runs 22 and
+23 in `runs/`). Slow is SS, 0.63 V, 100 C; fast is FF.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
@@ -38,8 +41,8 @@ modes and by the own checks on the same final database (record of run 22 in
 | hold | 0 ps | +14.9 ps at SS, +9.8 ps at TT and +5.1 ps at FF, in both modes | `signoff` slack | met |
 | transform time a chain | 11,500 cycles | 11,279 | `+test=workload`, `FIGURE fft_cycles` | met |
 | select to command | 24 cycles | 16, also for selects in the cycles in which the idle gates close | `+test=workload`, `+test=idle` | met |
-| clock skew, flops and SRAM clock pins | 80 ps | 66.1 ps slow, 46.7 ps fast | `make check-clock` | met |
-| clock insertion delay | 350 ps | 286.2 ps slow, 197.5 ps fast | `make check-clock` | met |
+| clock skew, flops and SRAM clock pins | 80 ps | 66.3 ps slow, 46.7 ps fast | `make check-clock` | met |
+| clock insertion delay | 350 ps | 286.4 ps slow, 197.5 ps fast | `make check-clock` | met |
 | clock-pin slew at typical | 60 ps | 54.1 ps | `signoff` clocks | met |
 | static IR drop | 3% per rail | 2.64% VSS, 1.20% VDD, every SRAM at its specification power, each bump taken as its pad | `signoff` ir | met |
 | power, workload | none | 102.8 mW at TT | `signoff` power | recorded |
@@ -56,7 +59,7 @@ modes and by the own checks on the same final database (record of run 22 in
 | mutants | 85% of 30, 70% of 20 | 96.7%, 95.0% | `signoff` mutants | met |
 | coverage | 90% lines and branches | 99.7%, 98.4% | `signoff` coverage | met |
 | RTL against netlist | every register proved | all registers and outputs proved on the final netlist | `signoff` rtl | met |
-| port buffers and data slew | every switching port; Liberty's limits | every port buffered; 24 pins of one net over the FF slew limit, worst 335.5 ps against 320 | `signoff` electrical | missed, pending |
+| port buffers and data slew | every switching port; Liberty's limits | every port buffered; no pin over the limits | `signoff` electrical | met |
 | idle gates exact | every gated flop | proved for the sequencer (339 flops) and the register block (233) | `make idle-gate-check` | met |
 | hand-off views against flat timing | 1% of the period or 2 ps (9.41 ps), every port timed in both modes | +0.83 ps at `agc_ready` (setup, fast), 504 slacks in each func view and 536 in each shift view | `make check-views` | met |
 
@@ -70,13 +73,8 @@ idle-gate proof (`tests/idle_gate`); constraints for the functional and
 scan-shift modes (`constraints/`); the flow from synthesis to GDS and the
 hand-off views (`flow/`); the own checks.
 
-Open: the slew limit at FF on one routed net, `g_chain[2].u_sample_bank/net11515`
-(its row in `signoff/pending`). The net is a read select with 50 loads behind
-a `BUFx10_ASAP7_75t_SL` whose output slew is 28.8 ps, so the transition builds
-in the routed wire; repair at global route saw it within the limit, and the
-swap stage's database reads the same 335.5 ps. The fix, a buffer that the ECO
-round inserts at the loads over the limit, was not run to its end before this
-landing. The weaknesses below stay listed.
+Open: no target. `signoff/pending` is empty, and run 23 signed the block off.
+The weaknesses below stay listed.
 
 The clock tree was restructured after run 18, whose insertion delay of 424.3 ps
 at SS split 41.9 ps at the port, 137.8 ps in the four-inverter trunk (late
@@ -89,8 +87,8 @@ from the port and sizes it down for idle power (records of runs 19 and 20). Run
 20's latest path is 59.6 ps at the port and first buffer, 143.8 ps in the
 builder's levels, 45.9 ps in the merged gate and 40.9 ps at the leaf.
 
-Skew meets the specification at both corners (66.1 ps at SS, 46.7 ps at FF in
-run 22). The swap stage lifts the clock branches that routing left early by
+Skew meets the specification at both corners (66.3 ps at SS, 46.7 ps at FF in
+run 23). The swap stage lifts the clock branches that routing left early by
 taking cells on their clock paths to slower flavours, which keeps every wire as
 routed (record of run 14). In runs 20 and 22 the skew was already within its 76 ps,
 so no branch was lifted.
@@ -112,13 +110,12 @@ Known weaknesses:
 
 - Hold margin is 5.1 ps at FF in run 22, the ECO round's margin; before the
   round the swap stage left 3.0 ps at FF.
-- Skew at SS is 66.1 ps in run 22, 13.9 ps inside the specification's 80 ps.
+- Skew at SS is 66.3 ps in run 23, 13.7 ps inside the specification's 80 ps.
 - The clock-pin slew at TT is 54.1 ps in run 22 against 60 (43.6 ps in run
   20), and idle standard-cell power is 14.14% against 15% (13.31% in run 20).
 - The ECO round took 65 minutes in run 17, 93 in run 18 on the same
   databases (whose router passes ran about 1.4 times slower), 25 in run 20 and
-  60 in run 22 (seven passes, whose checks read 13, 7, 9, 1, 1, 3 and 0
-  violations), since
+  60 in run 22 and 77 in run 23 beside other runs (seven passes each), since
   every pass routes all of its nets again and checks them. Its blocks stand in for a rule
   that the router does not hold against special wires; the round's own check
   near the new wires and sign-off's routing check over the die are what show
@@ -132,6 +129,9 @@ Known weaknesses:
   in the orientation of runs 14 and 17 again, and its scan-stitching
   database and every later one equal run 20's. Run 22, on new RTL, was run
   once, so its repeatability was not checked.
+- Run 23 is not a clean-checkout run: it continued run 22's build folder from
+  the swap stage. The routed slew of a long net is checked only in the ECO
+  round, after detailed routing.
 - The clock tree's second-level nets reach loads up to 86 µm from their
   drivers, and the leaf-level buffers see up to 110 ps of slew at their inputs
   at SS in trial y (review row T14). Sizing cannot lower these, and the nets
@@ -168,7 +168,7 @@ they equal the rebuilt ones. The rest stays in `build/views`.
 | netlist | `build/views/interference_scanner.v` |
 | parasitics per corner | `build/views/interference_scanner_CORNER.spef` |
 | constraints of each mode as the block uses them | `build/views/func.sdc`, `shift.sdc` |
-| clock report for integration | Clock report of interference_scanner in `doc/`, from `make check-clock` on run 22's final database |
+| clock report for integration | Clock report of interference_scanner in `doc/`, from `make check-clock` on run 23's final database |
 
 `make check-views` times the block as its LEF and Liberty in a wrapper at
 every mode and corner, and holds each port's slack to the flat timing of the
@@ -278,24 +278,27 @@ Python 3 with NumPy.
 
 ## Release notes
 
-Release 1.2 is not tagged yet. Its layout, run 22, is **not signed off**, and
-release 1.1 stays the signed-off hand-off.
+Release 1.2 (tag `v1.2`) hands the block to chip integration from run 23, with
+the design **signed off**.
 
 - RTL: the four mends named in "RTL freeze", each with a testbench run that
   fails on release 1.1 and passes on release 1.2 (testbench of commit
-  384a4ea). The bench, coverage, mutants and gatesim checks pass on run 22.
+  384a4ea). The bench, coverage, mutants and gatesim checks pass.
 - Views: the shift-mode models have arcs at `scan_in[7:1]`, `scan_out[7:1]`
   and the AGC port (536 slacks compared in each shift view against 382
   before), and `make check-views` fails a port that the shift timing leaves
   untimed (seen to fail on run 22's database with the kit's libraries read
   unchanged: 77 ports untimed in shift at SS). The committed views are run
-  22's.
-- `signoff run` on run 22's build folder at commit b5b63e3 ends `SIGNOFF
-  OPEN`: electrical misses the FF slew limit on one net (pending), and every
-  other check passes. Every own check passes.
-- Other figures: setup +14.9 ps at SS, hold +5.1 ps at FF, skew 66.1 ps,
-  insertion delay 286.2 ps, idle power 14.14%, IR 2.64% VSS, views within
+  23's.
+- Layout: run 22 from an empty build folder at commit da88d58 missed the FF
+  slew limit on one net (335.5 ps against 320). The ECO round now buffers
+  the loads over the limit (commit 38ac529), and run 23, from run 22's swap
+  stage, ends `SIGNOFF PASS` with 30 checks passed, with every own check
+  passing.
+- Figures: setup +14.9 ps at SS, hold +5.1 ps at FF, skew 66.3 ps,
+  insertion delay 286.4 ps, idle power 14.14%, IR 2.64% VSS, views within
   0.83 ps of flat timing.
+- Pending: none.
 
 Release 1.1 (tag `v1.1`) hands the block to chip integration from run 21, with
 the design **signed off**.

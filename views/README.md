@@ -6,13 +6,10 @@ by hand. `signoff run` compares them with the views of each full run (`[[rebuilt
 `signoff/interference_scanner.toml`), so they must be committed again whenever the
 layout changes.
 
-The files committed now were written by `make views` in run 20, a clean checkout of
-commit 6495f4e (RTL of commit 3662fec) whose build folder started empty. That flow
-has the clock tree of the fifth insertion-delay attempt, with merged clock gates and
-one tree from the port, so every clock arrival and with it every arc differs from run
-18's views. Run 21, the signed-off run, a clean checkout of commit c82b13b with an
-empty build folder, wrote them again equal byte for byte. The abstract is unchanged
-from run 12.
+The files committed now were written by `make views` in run 23, the layout of
+release 1.2 with the ECO round's slew buffer, on the stages of run 22 (a clean
+clone of commit da88d58) up to the swap stage. Its sign-off found them equal to
+the rebuilt views. The abstract is unchanged from run 12.
 
 | file | contents |
 |---|---|
@@ -64,7 +61,7 @@ with the same SRAM views.
   the pins that the interface leaves unused.
 - `make check-views` holds each port's slack in the views to the flat timing of the
   routed block within the larger of 1% of the 941.18 ps period and 2 ps. On the
-  committed views the worst difference is +2.86 ps (`agc_ready` setup, run 21). The
+  committed views the worst difference is +0.83 ps (`agc_ready` setup, fast, run 23). The
   models are taken with the clock ports driven by the constraints'
   `BUFx8_ASAP7_75t_SL`, and their arcs hold for that drive. A faster drive leaves the
   setup arcs optimistic (up to about 8.5 ps at the slow corner between `BUFx2` and a
