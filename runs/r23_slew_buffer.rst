@@ -42,6 +42,15 @@ applicable in a run with ``--record``; against run 22 the renewed
 ``runs/signoff.csv`` changes only the cell area (15,596.5 to 15,596.6 µm²) and
 the wire length (725,380 to 725,388 µm).
 
+``signoff run signoff/interference_scanner.toml --release`` in the same clone, on
+the same build folder, with its own output folder, then ran from 04:40 to 05:10::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS interference_scanner: 31 passed; not applicable: frozen, antenna, levels
+
+``make ci`` in a clean clone of commit 8026218 with an empty ``HOME`` printed
+"7 passed, 0 failed" (04:40 to 04:53).
+
 Against run 22
 --------------
 

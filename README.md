@@ -21,7 +21,9 @@ from the swap stage on, through the ECO round with a slew buffer for that net
 build folder at commit 83b374e, which holds its views and rebuilt no stage,
 ended `SIGNOFF PASS` with 30 checks passed in both modes (frozen, antenna,
 levels and record not applicable), and every own check passed: "own checks
-open: none; failed: none" (record of run 23). `signoff/pending` is empty. No
+open: none; failed: none" (record of run 23). `signoff run --release` on the
+same build folder then ended `SIGNOFF PASS` with 31 checks passed, the record
+compared. `signoff/pending` is empty. No
 clean-checkout `make signoff` has run at the release commit; its stages up to
 the swap stage are run 22's, whose inputs are equal.
 
@@ -294,7 +296,8 @@ the design **signed off**.
   slew limit on one net (335.5 ps against 320). The ECO round now buffers
   the loads over the limit (commit 38ac529), and run 23, from run 22's swap
   stage, ends `SIGNOFF PASS` with 30 checks passed, with every own check
-  passing.
+  passing. `signoff run --release` on its build folder ends `SIGNOFF PASS`
+  with 31 checks passed.
 - Figures: setup +14.9 ps at SS, hold +5.1 ps at FF, skew 66.3 ps,
   insertion delay 286.4 ps, idle power 14.14%, IR 2.64% VSS, views within
   0.83 ps of flat timing.
